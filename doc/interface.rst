@@ -1,0 +1,520 @@
+.. ============================================================================
+.. interface.rst    Ports, registers and behaviour at the ports
+.. ============================================================================
+
+=====================================
+Chiavari-DTU interface specification
+=====================================
+
+1 Operation
+===========
+
+The debug trigger and trace unit (DTU) watches the fabric's watch bus on
+clk_bus and the CPU retire port on clk_core. Up to 32 bus comparators
+(``N_BUS_CMP``) each select one of sixteen 64-bit groups and test it against
+a masked value and an unsigned range. An eight-state sequencer combines the
+registered matches with core events and an occurrence counter. While the
+current state enables trace, the packer writes one 128-bit record per clk_bus
+cycle into a 2,048-record circular trace buffer. Core records come from eight
+core comparators through a 256-record dual-clock FIFO and fill the cycles
+without a bus record. Entering the programmed final state fires the trigger.
+After a programmed number of post-trigger records the trace stops and, where
+enabled, the unit asks the SoC clock controller to stop the functional clocks.
+The stopped SoC chains are then shifted out through the TAP and the dump port.
+
+Software programs the unit and reads the trace buffer over the AHB-Lite slave.
+All register fields and record layouts in this document are normative. Where
+two requests meet on one register or resource, the outcome is given in
+section 9.
+
+2 Ports
+=======
+
+The ports are listed below with their clock. Inputs on a clock are sampled on
+its rising edge and outputs are launched from rising-edge flops.
+
+================== ===== ====== ==========================================================
+Port               Dir   Clock  Function
+================== ===== ====== ==========================================================
+clk_bus            in           Bus clock, 133 MHz (7.5 ns), through clock controller A
+rst_bus_n          in           Bus-side reset, active low, asserted asynchronously
+clk_core           in           CPU clock, 166 MHz (6.0 ns), through clock controller B
+rst_core_n         in           Core-side reset, active low, asserted asynchronously
+tck                in           JTAG clock, 20 MHz (50 ns)
+tap_trst_n         in           TAP reset, active low, asserted asynchronously
+scan_clk           in           Scan shift clock, 25 MHz (40 ns), pulsed only in shift
+wb_data[1023:0]    in    bus    Watch bus, group g in bits 64g+63 to 64g
+wb_valid[15:0]     in    bus    Group valid, bit g for group g
+core_ret_valid     in    core   Retire beat valid
+core_ret_pc[31:0]  in    core   PC of the retired instruction
+core_ret_mem       in    core   The instruction accessed memory
+core_ret_store     in    core   The access was a store (with core_ret_mem)
+core_ret_addr[31:0] in   core   Data address of the access
+core_halt_req      out   core   Halt request to the CPU, held until cleared
+ahb_hsel           in    bus    AHB-Lite slave select
+ahb_haddr[15:0]    in    bus    Address within the 64 KB window
+ahb_htrans[1:0]    in    bus    Transfer type
+ahb_hwrite         in    bus    Write
+ahb_hsize[2:0]     in    bus    Size, only 32-bit (010) is accepted
+ahb_hburst[2:0]    in    bus    Burst type, not used (each beat is a single transfer)
+ahb_hprot[3:0]     in    bus    Protection, not used
+ahb_hwdata[31:0]   in    bus    Write data
+ahb_hready         in    bus    Transfer ready on the bus
+ahb_hreadyout      out   bus    Slave ready, registered
+ahb_hresp          out   bus    Slave response (1 is ERROR), registered
+ahb_hrdata[31:0]   out   bus    Read data, registered
+evt_irq            out   bus    Trigger interrupt, level, cleared by software
+evt_clk_stop_req   out   bus    Request to stop the SoC functional clocks
+tap_tms            in    tck    Test mode select
+tap_tdi            in    tck    Test data in
+tap_tdo            out   tck    Test data out, launched on the rising edge of tck
+dump_shift[3:0]    out   tck    Shift enable of stopped chain c, one bit per chain
+dump_in[3:0]       in    tck    Scan output of stopped chain c
+dump_out           out   tck    Scan input of the stopped chains (TDI, registered)
+scan_en            in           Scan enable (1 in shift)
+scan_mode          in           Scan mode (1 in shift and capture)
+scan_in[15:0]      in    scan   Scan chain inputs
+scan_out[15:0]     out   scan   Scan chain outputs
+================== ===== ====== ==========================================================
+
+3 Clocks and resets
+===================
+
+3.1 Clock domains
+-----------------
+
+The unit has three functional clock domains and a test clock. They are
+asynchronous to each other, and every signal between them passes one of the
+crossings of section 3.3.
+
+3.2 Resets
+----------
+
+Each reset is active low and may be asserted at any time, asynchronously to
+every clock. Its release is synchronized inside the unit by two flops of the
+domain's clock. Each reset must be held low for at least 120 ns (16 clk_bus
+cycles, 20 clk_core cycles) while clk_bus and clk_core run. tap_trst_n must be
+held low for at least 100 ns. At power-on all three resets are asserted
+together.
+
+The table below gives what each reset clears and what it leaves alone. The
+trace buffer's contents survive every reset.
+
+=========== ============================================ =============================================
+Reset       Clears                                       Leaves unchanged
+=========== ============================================ =============================================
+rst_bus_n   every register of section 5, the sequencer,   core_halt_req, the core comparators'
+            the timestamp, the trace pointers, evt_irq,   working configuration, the TAP and its IR,
+            evt_clk_stop_req, the FIFO (both sides),      the trace buffer contents
+            the core event count (both sides), a core
+            command or halt action in flight
+rst_core_n  the core comparators' working configuration   the sequencer, its state and counter, every
+            (all disabled), core_halt_req, the core       register of section 5, the trace buffer,
+            timestamp, the drop count, the FIFO (both     evt_irq, evt_clk_stop_req
+            sides), a core command or halt action in
+            flight (CORE_BUSY and HALT_PENDING clear)
+tap_trst_n  the TAP controller (Test-Logic-Reset, IR =    everything else
+            IDCODE, DUMP_SEL = 0), dump_shift, the tck
+            side of the status crossing
+=========== ============================================ =============================================
+
+A reset of one domain alone never shows the other domain an event, a halt, a
+count or a FIFO record that did not happen. While a domain is in reset, its
+ports accept nothing:
+
+* Retire beats are ignored while rst_core_n is low and until the second
+  clk_core rising edge after it rises. The beat presented in the third clk_core
+  cycle after the rise is the first one taken.
+* An AHB transfer addressed to the unit while rst_bus_n is low, or before the
+  bus side has left reset, is held with ``ahb_hreadyout`` low and performed
+  once the bus side leaves reset. The address-phase register, ``ahb_hreadyout``
+  and ``ahb_hresp`` have no reset of their own for this reason. They are
+  rewritten from the bus in every cycle, and settle at the first clk_bus edge
+  of a reset because HTRANS is IDLE then. A transfer is therefore never
+  completed with OKAY and lost.
+* evt_irq and evt_clk_stop_req go low as soon as rst_bus_n is asserted, also
+  with clk_bus stopped. core_halt_req goes low as soon as rst_core_n is
+  asserted.
+
+The flops that drive SRAM pins, and the flops one stage ahead of them, take a
+synchronously asserted reset, so an asynchronous reset assertion never changes
+an SRAM pin inside its setup and hold window. The far ends of crossings whose
+output feeds logic that is not in reset are cleared the same way.
+
+3.3 Crossings
+-------------
+
+The crossings between the clock domains are listed below with their scheme.
+
+=============================== ============ =================================================
+Crossing                        Direction    Scheme
+=============================== ============ =================================================
+FIFO write and read pointers    both         9-bit Gray counts, two-flop synchronizers
+FIFO records                    core to bus  qualified by the synchronized write pointer
+Core event count                core to bus  3-bit Gray count, two-flop synchronizer
+Core configuration              bus to core  qualified by a request and acknowledge handshake
+Core command (apply, clear)     bus to core  level request with acknowledge
+Halt action                     bus to core  level request with acknowledge
+Status snapshot                 bus to tck   qualified snapshot with request and acknowledge
+Trigger, stop and clock stop    bus to tck   levels, two-flop synchronizers
+Resets                          each         reset synchronizers
+=============================== ============ =================================================
+
+4 Trace records
+===============
+
+4.1 Layout
+----------
+
+Every record is 128 bits. Bits 127:126 give its type (01 bus sample, 10 core
+record, 11 marker; 00 is never written). The fields are listed below.
+
+============= ========== ================================================================
+Record        Bits       Field
+============= ========== ================================================================
+bus (01)      125:122    group of the traced value
+bus           121:90     match vector, bit i for bus comparator i (bits from N_BUS_CMP up are 0)
+bus           89:64      timestamp of the sample (section 4.2)
+bus           63:0       value of the traced group in the same sample
+core (10)     125:118    core match vector, bit j for core comparator j (enabled matches only)
+core          117        core_ret_mem of the beat
+core          116        core_ret_store of the beat
+core          115:90     core timestamp of the beat (section 4.2)
+core          89:64      0
+core          63:32      core_ret_addr of the beat
+core          31:0       core_ret_pc of the beat
+marker (11)   125:122    kind, 0001 is FIFO overflow
+marker        121:116    0
+marker        115:90     core timestamp when the marker was written into the FIFO
+marker        89:16      0
+marker        15:0       number of core records dropped since the last marker, saturating at 65,535
+============= ========== ================================================================
+
+4.2 Timestamps
+--------------
+
+The bus timestamp is a 26-bit count of clk_bus cycles. It is cleared when
+CTRL.ENABLE is set, counts every clk_bus cycle while ENABLE is 1, and wraps.
+The timestamps of two bus records differ by exactly the number of clk_bus
+cycles between their samples. The core timestamp is a 26-bit count of clk_core
+cycles since rst_core_n was released, and wraps.
+
+4.3 Which records are written
+-----------------------------
+
+In each clk_bus cycle the packer writes at most one record. A bus record is
+written for a watch-bus sample when trace is enabled for it and the qualifier
+holds. Trace is enabled when CTRL.ENABLE is 1, STATUS.STOPPED is 0, and the
+sequencer state in which the sample's match vector is evaluated has ACTION.TRACE
+set. The qualifier (CTRL.QUAL) is one of the following.
+
+===== ===================================================================
+QUAL  A bus record is written for a sample when
+===== ===================================================================
+0     always
+1     any bus comparator matched the sample
+2     the traced group was valid (wb_valid) in the sample
+3     never (core records only)
+===== ===================================================================
+
+The traced group is CTRL.GROUP, or with CTRL.GROUP_AUTO set the group of the
+lowest-numbered comparator that matched the sample (CTRL.GROUP when none did).
+
+A core record or marker is taken from the FIFO in a cycle without a bus
+record. It is written when trace is enabled (as above, for the current state)
+and CTRL.CORE_TRACE is 1. Otherwise the packer takes it from the FIFO and
+discards it. Records leave the FIFO in the order they entered it.
+
+Records are written at the write pointer (register WPTR), which then advances by one and wraps from 2,047 to 0. The first wrap sets
+STATUS.WRAPPED. Records are stored at consecutive indices, so record index r is
+in bank r mod 4.
+
+5 Registers
+===========
+
+5.1 Map
+-------
+
+The unit decodes a 64 KB window (``ahb_haddr[15:0]``). Every register is 32
+bits wide and word aligned. Bits not listed read as 0 and ignore writes. The
+regions of the window are listed below.
+
+=============== ========================================== ========
+Offset          Region                                     Access
+=============== ========================================== ========
+0x0000-0x00FF   control and status                         mixed
+0x0100-0x01FF   sequencer, 8 states of 0x20 bytes          RW
+0x0200-0x027F   core comparator shadows, 8 of 0x10 bytes   RW
+0x1000-0x17FF   bus comparators, 32 of 0x40 bytes          RW
+0x8000-0xFFFF   trace buffer, 2,048 records of 16 bytes    RO
+=============== ========================================== ========
+
+Any other offset, a bus comparator at or above N_BUS_CMP, offset 0xC of a core
+comparator, and the unlisted offsets in each region are unmapped.
+
+5.2 Control and status
+----------------------
+
+The control and status registers are listed below.
+
+======= ============ ====== ==========================================================================
+Offset  Name         Access Fields
+======= ============ ====== ==========================================================================
+0x000   ID           RO     [31:16] 0x4454, [15:8] version 0x01, [7:0] N_BUS_CMP
+0x004   CTRL         RW     [0] ENABLE, [1] CORE_TRACE, [2] HALT_EN, [3] CLK_STOP_EN, [5:4] QUAL,
+                            [6] GROUP_AUTO, [11:8] GROUP, [18:16] FINAL_STATE
+0x008   STATUS       RO     [2:0] STATE, [3] TRIGGERED, [4] STOPPED, [5] WRAPPED, [6] CORE_BUSY,
+                            [7] HALT_PENDING, [8] CLK_STOP (evt_clk_stop_req), [9] IRQ (evt_irq)
+0x00C   IRQ_CLEAR    WO     [0] write 1 to clear evt_irq (reads as 0)
+0x010   POST_COUNT   RW     [10:0] records written after the trigger
+0x014   POST_LIMIT   RW     [23:0] clk_bus cycles after the trigger before the trace stops, 0 is no limit
+0x018   WPTR         RO     [10:0] index of the next record to be written
+0x01C   TRIG_PTR     RO     [10:0] WPTR when the trigger fired (first post-trigger record)
+0x020   TSTAMP       RO     [25:0] current bus timestamp
+0x024   CORE_CMD     RW     write: [0] APPLY, [1] HALT_CLEAR; read: [0] CORE_BUSY
+======= ============ ====== ==========================================================================
+
+Writing CTRL with ENABLE 1 while ENABLE was 0 starts a run. The sequencer
+goes to state 0 and loads the occurrence counter from state 0's CNT_LOAD.
+TRIGGERED, STOPPED, WRAPPED, WPTR, TRIG_PTR, the timestamp, evt_irq and
+evt_clk_stop_req are cleared. Writing ENABLE 0 ends the run. No record is
+written while ENABLE is 0, and the sequencer holds its state. Writing ENABLE 0
+also clears evt_clk_stop_req. Other CTRL fields may be changed while ENABLE is
+1 and take effect for the next sample.
+
+5.3 Sequencer
+-------------
+
+Each state s has eight registers at 0x100 + 0x20 * s, listed below.
+
+======= ========== ===========================================================================
+Offset  Name       Fields
+======= ========== ===========================================================================
++0x00   T0_MASK    [31:0] bus matches that transition 0 uses
++0x04   T0_CTRL    [0] EN, [1] CORE (core event), [2] COUNT (counter expired), [3] ALL, [6:4] TARGET
++0x08   T1_MASK    [31:0] bus matches that transition 1 uses
++0x0C   T1_CTRL    as T0_CTRL
++0x10   CNT_MASK   [31:0] bus matches that decrement the counter
++0x14   CNT_CTRL   [0] CORE (core events decrement), [1] CYCLES (every cycle decrements),
+                   [2] RELOAD (load CNT_LOAD on entry to this state)
++0x18   CNT_LOAD   [15:0] counter load value
++0x1C   ACTION     [0] TRACE (trace is enabled in this state)
+======= ========== ===========================================================================
+
+In each clk_bus cycle the sequencer evaluates both transitions of its current
+state on the event vector: the registered bus match vector of one sample, the
+core event (at least one core event arrived in this cycle), and the counter
+expiry (the counter is 0). A transition's selected events are the bus matches
+in its mask, the core event if CORE is set and the expiry if COUNT is set. With
+ALL 0 it fires when any selected event is true, and with ALL 1 when all of them
+are. A transition with EN 0 or no selected event never fires. Transition 0 wins
+when both fire. The sequencer takes the transition's TARGET as its state in the
+next cycle (a transition to the same state counts as an entry).
+
+The occurrence counter is 16 bits. On entry to a state whose CNT_CTRL.RELOAD
+is set it is loaded with that state's CNT_LOAD. In every other cycle it
+decreases by the number of count events of the current state, and stops at 0.
+The count events of a cycle are one if CNT_CTRL.CYCLES is set or a bus match in
+CNT_MASK is true, plus the number of core events that arrived in the cycle if
+CNT_CTRL.CORE is set. Core events can arrive at up to two per clk_bus cycle,
+and none is lost.
+
+Entering CTRL.FINAL_STATE fires the trigger once per run. TRIGGERED and
+evt_irq rise, TRIG_PTR takes WPTR, the post-trigger phase starts and, with
+HALT_EN set, a halt action is sent to the core side. The sequencer takes no
+transition out of the final state.
+
+5.4 Post-trigger phase
+----------------------
+
+After the trigger exactly POST_COUNT more records are written (bus, core and
+marker records alike), at indices TRIG_PTR to TRIG_PTR + POST_COUNT - 1. The
+trace then stops and STOPPED is set. With POST_COUNT 0 the trace stops at the
+trigger and no post-trigger record is written. With POST_LIMIT not 0 the trace
+also stops when POST_LIMIT clk_bus cycles have passed since the trigger,
+however many records were written. When the trace stops and CLK_STOP_EN is
+set, evt_clk_stop_req rises and stays high until ENABLE is written 0 or
+rst_bus_n is asserted. Requesting the clock stop earlier would fill the
+post-trigger records with a frozen sample. With POST_COUNT 2,047 the buffer
+ends with one pre-trigger record and 2,047 post-trigger records.
+
+5.5 Core comparator shadows
+---------------------------
+
+Core comparator j has three shadow registers at 0x200 + 0x10 * j, listed
+below. They are copied to the core side as one set by CORE_CMD.APPLY (section
+6).
+
+======= ======== =============================================================================
+Offset  Name     Fields
+======= ======== =============================================================================
++0x0    CCTRL    [0] EN, [1] SEL_ADDR (0 compares the PC, 1 the data address), [2] RANGE,
+                 [3] OUTSIDE, [5:4] KIND, [6] HALT, [7] EVENT, [8] TRACE
++0x4    CVALUE   [31:0] value, or the low bound with RANGE set
++0x8    CMASK    [31:0] mask (1 is compared), or the high bound with RANGE set
+======= ======== =============================================================================
+
+KIND filters the beats that can match: 0 every beat, 1 loads (mem and not
+store), 2 stores (mem and store), 3 every memory access. With SEL_ADDR set a
+beat without core_ret_mem never matches. Without RANGE a beat matches when
+((x xor CVALUE) and CMASK) is 0. With RANGE it matches when CVALUE <= x <=
+CMASK (unsigned), or with OUTSIDE when it does not.
+
+5.6 Bus comparators
+-------------------
+
+Bus comparator i has nine registers at 0x1000 + 0x40 * i, listed below.
+
+======= ========== ===========================================================
+Offset  Name       Fields
+======= ========== ===========================================================
++0x00   CMP_CTRL   [0] EN, [1] EQ, [2] RANGE, [3] OUTSIDE, [11:8] GROUP
++0x08   VALUE_LO   [31:0] value bits 31:0
++0x0C   VALUE_HI   [31:0] value bits 63:32
++0x10   MASK_LO    [31:0] mask bits 31:0 (1 is compared)
++0x14   MASK_HI    [31:0] mask bits 63:32
++0x18   LOW_LO     [31:0] low bound bits 31:0
++0x1C   LOW_HI     [31:0] low bound bits 63:32
++0x20   HIGH_LO    [31:0] high bound bits 31:0
++0x24   HIGH_HI    [31:0] high bound bits 63:32
+======= ========== ===========================================================
+
+A comparator matches a sample when EN is set, wb_valid of its GROUP was 1 in
+the sample, and every enabled test passes. The equality test (EQ) passes when
+((x xor VALUE) and MASK) is 0. The range test (RANGE) passes when LOW <= x <=
+HIGH (unsigned, 64 bits), or with OUTSIDE when that does not hold. With LOW
+greater than HIGH no value is inside. With neither test enabled the comparator
+matches every valid sample of its group. The match vector is registered, and
+reaches the sequencer three clk_bus cycles after the sample was captured.
+
+5.7 Trace buffer window
+-----------------------
+
+Record r is read at 0x8000 + 16 * r. Word w of the record (offset 4 * w) holds
+record bits 32w+31 to 32w. A read returns the record stored at the time of the
+read. Writes to the window are answered with ERROR.
+
+6 Core side
+===========
+
+A retire beat (core_ret_valid high) presented at the port in clk_core cycle n
+is compared in cycle n+1. Each enabled core comparator with its matching
+condition met gives a match. A match of a comparator with HALT set raises
+core_halt_req at the port in cycle n+3. core_halt_req stays high until
+CORE_CMD.HALT_CLEAR is written or rst_core_n is asserted. A halt action from
+the sequencer (trigger with CTRL.HALT_EN) also raises core_halt_req, a few
+cycles of both clocks later. STATUS.HALT_PENDING is 1 while that action is in
+flight.
+
+A beat with at least one match of a comparator with EVENT set is one core
+event. Core events are counted on the core side and reach the sequencer
+within four clk_bus cycles, with none lost or duplicated.
+
+A beat with at least one match of a comparator with TRACE set produces a core
+record, which enters the FIFO in the cycle after the compare. The FIFO holds
+256 records. When it is full the record is dropped and a 16-bit drop count
+increments. When the FIFO has room again and the drop count is not 0, a marker
+carrying the count is written into the FIFO in place of a record, and the
+count restarts from 0. A core record that arrives in the same cycle as the
+marker is dropped and counted for the next marker.
+
+Writing CORE_CMD.APPLY copies all 24 shadow registers to the core side. The
+copy takes effect between two retire beats, so every beat is compared either
+with the complete old or the complete new configuration. CORE_BUSY is 1 from
+the write until the core side has acknowledged. CORE_CMD.HALT_CLEAR clears
+core_halt_req by the same handshake. After rst_core_n the core side is
+disabled until the next APPLY.
+
+7 AHB-Lite slave
+================
+
+The slave accepts NONSEQ and SEQ transfers of 32 bits. IDLE and BUSY transfers
+get a zero-wait OKAY. HBURST and HPROT are ignored, so a burst is a series of
+single transfers. The following transfers are answered with the two-cycle
+ERROR response and have no effect: HSIZE not 010, HADDR[1:0] not 00, an
+unmapped offset, a write to a read-only register or to the trace buffer
+window.
+
+Writes complete without wait states unless the written register is a core
+shadow or CORE_CMD while CORE_BUSY is 1. Those wait until CORE_BUSY is 0 and
+are then taken. Register reads complete with two wait states. Trace buffer
+reads complete with three wait states, and with one more when the bank that
+the read needs is written in that cycle. A read always returns the value
+after every earlier write of the same master.
+
+8 TAP and dump port
+===================
+
+8.1 Controller
+--------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Its
+instructions are listed below. Capture-IR loads 0001.
+
+============ ====== ======== =================================================================
+Instruction  Code   DR bits  Data register
+============ ====== ======== =================================================================
+IDCODE       0001   32       0x1D7A0001, selected after reset
+STATUS       0010   8        [2:0] sequencer state, [3] TRIGGERED, [4] STOPPED, [5] CLK_STOP
+DUMP_SEL     0011   2        stopped chain c for DUMP, taken at Update-DR
+DUMP         0100   chain    the selected stopped chain (section 8.2)
+BYPASS       1111   1        every other code too
+============ ====== ======== =================================================================
+
+Every tck input is captured and every tck output is launched by a rising-edge
+flop, tap_tdo included. This departs from IEEE 1149.1, where TDO changes on
+the falling edge, because the dump port's 25 ns budget outside the unit leaves
+no time for a half-period path. A host that changes TMS and TDI on the falling
+edge and samples TDO on the rising edge sees the bit sequence of the standard.
+tap_tdo is 0 outside Shift-IR and Shift-DR.
+
+STATUS[2:0] is a snapshot that the bus side loads and hands to the tck side
+with a request and acknowledge, and reloads whenever the state has changed
+since. It always shows a state that the sequencer held. TRIGGERED, STOPPED and
+CLK_STOP are synchronized levels, so they stay valid when clk_bus stops.
+
+8.2 Dump
+--------
+
+Under DUMP, while the TAP is in Shift-DR, dump_shift[c] is high for the chain
+c selected by DUMP_SEL and the other bits are low. dump_shift changes on the
+rising tck edges that enter and leave Shift-DR. The SoC shifts chain c on each
+rising tck edge at which dump_shift[c] is high. dump_out is tap_tdi registered
+on the rising edge. tap_tdo is dump_in[c] registered on the rising edge. The
+host therefore reads the chain's output bit before the first shift at the
+first rising edge in Shift-DR, and each bit it writes reaches the chain one
+edge later. Chains that are not selected do not shift and keep their state.
+
+9 Requests that meet
+====================
+
+The outcome of each pair of requests that can meet on one resource is given
+below.
+
+========================================== ==================================================================
+Case                                       Outcome
+========================================== ==================================================================
+AHB read of a trace bank being written     The read waits one cycle, the write proceeds, and the read
+                                           returns the record as written.
+AHB write to a comparator while it         Each word takes effect for samples compared after the write.
+compares                                   Samples in flight may see the old or the new word, and a 64-bit
+                                           field written as two words is half old and half new in between.
+                                           Clear EN first to avoid that mix.
+Core configuration update during matches   Every beat uses the complete old or the complete new set.
+Shadow or CORE_CMD write while CORE_BUSY   The write waits with hreadyout low, then is taken.
+FIFO full                                  The record is dropped and counted, and a marker follows (section 6).
+Bus and core record in one cycle           The bus record is written and the core record stays in the FIFO.
+Trace wrap                                 WPTR goes from 2,047 to 0 and WRAPPED is set, the oldest records
+                                           are overwritten.
+POST_COUNT 0                               The trace stops at the trigger with no post-trigger record.
+POST_COUNT 2,047                           One pre-trigger record survives.
+Trigger during an AHB read                 A register read returns the value either before or after the
+                                           trigger (the order is free). A trace read behaves as above.
+HALT_CLEAR and a halt match together       The halt stays set.
+rst_bus_n alone                            Section 3.2. The core side keeps running and core_halt_req
+                                           holds. The FIFO empties.
+rst_core_n alone                           Section 3.2. The sequencer, its counter and every register hold.
+                                           No core event, halt or FIFO record results.
+tap_trst_n alone                           Only the TAP and the tck side of the status crossing reset.
+AHB transfer during or just after a reset  Held with hreadyout low, then performed (section 3.2).
+========================================== ==================================================================

@@ -1,0 +1,237 @@
+.. ============================================================================
+.. plan.rst    Chiavari-DTU block specification and implementation plan
+.. ============================================================================
+
+==================================
+Chiavari-DTU block specification
+==================================
+
+1 Design
+========
+
+The DTU is the debug trigger and trace unit of an automotive gateway SoC. It
+is one flat block, ``dtu``, on IHP SG13G2, with twelve SRAM macros and about
+110,000 synthesized cells. It compares the fabric's 1,024-bit watch bus and
+the CPU's retire port against programmed conditions, runs an eight-state
+trigger sequencer, and writes one 128-bit trace record per bus cycle into a
+2,048-record trace buffer. On its final state it can halt the CPU and ask the
+SoC clock controller to stop the functional clocks, after which the stopped
+chains are shifted out through the TAP and the dump port.
+
+The ports, registers, record formats and the behaviour seen at the ports are
+specified in the interface specification (Chiavari-DTU interface
+specification). This document gives the structure behind them: units and
+pipelines, memories, clocking, test modes, resets, floorplan and the derived
+sizes and margins. The customer's statement of work and the Chiavari-DTU
+implementation plan are its sources.
+
+2 Units and pipelines
+=====================
+
+2.1 Bus side
+------------
+
+The bus side runs on clk_bus at 7.5 ns. Its pipeline stages are listed below.
+
+====== ================ ========================================================= ==========================
+Stage  Unit             Work                                                      Registered output
+====== ================ ========================================================= ==========================
+B0     dtu_wb_in        capture at the south edge, no logic ahead of the flop     1,024 data + 16 valid
+B1     dtu_bus_cmp      16:1 group select for each comparator                     64-bit selected value
+B2     dtu_bus_cmp      per byte: masked equality, greater and equal against      5 flags per byte
+                        the low and the high bound
+B3     dtu_bus_cmp      byte flags combined from the top byte down, with the      match[N_BUS_CMP-1:0],
+                        group's valid; traced group and value selected            traced value
+B4     dtu_seq          next state from the registered matches in one cycle       state, counter, trace enable
+B5     dtu_packer       record assembly, post-trigger count                       record, write pointer
+B6     dtu_trace_buf    bank write                                                SRAM write
+====== ================ ========================================================= ==========================
+
+A 64-bit unsigned magnitude test cannot be decided from one "above" flag per
+byte, because a borrow from a lower byte changes the result. B2 therefore
+registers greater and equal flags for each bound, and B3 combines them from
+the most significant byte down.
+
+The AHB-Lite slave (dtu_ahb_slave) and the register file (dtu_regs) drive a
+pipelined configuration bus. Each unit decodes its own registers from it and
+returns read data through a registered read tree.
+
+2.2 Core side
+-------------
+
+The core side runs on clk_core at 6.0 ns. Its stages are listed below.
+
+====== ================ ========================================================= ==========================
+Stage  Unit             Work                                                      Registered output
+====== ================ ========================================================= ==========================
+C0     dtu_core_in      capture at the west edge, no logic ahead of the flop      retire beat, 68 bits
+C1     dtu_core_cmp x8  PC or data address: masked equality or range, filter      8 match bits
+C2     dtu_halt         OR of halt-enabled matches and the halt action            core_halt_req at the edge
+C2     dtu_core_rec     core record, drop count, marker                           FIFO write
+====== ================ ========================================================= ==========================
+
+A beat at the port in cycle n gives core_halt_req at the port in cycle n+3,
+against the limit of 5 cycles.
+
+2.3 Crossings
+-------------
+
+Every signal between clock domains passes one of the crossings in section 3.3
+of the interface specification. Core events use a 3-bit Gray count because
+two core cycles fit into one bus cycle (7.5 / 6.0 = 1.25), so a toggle would
+lose events. The difference of two consecutive synchronized counts is 0, 1 or
+2 in every bus cycle.
+
+3 Memories
+==========
+
+The twelve macros are listed below with their area.
+
+=================== ================================== ====== ================= ============
+Use                 Macro                              Count  Size (um)         Area (mm2)
+=================== ================================== ====== ================= ============
+Trace buffer        RM_IHPSG13_1P_512x64_c2_bm_bist    8      784.48 x 191.34   1.201
+Core FIFO           RM_IHPSG13_2P_256x32_c2_bm_bist    4      702.83 x 136.97   0.385
+Total                                                  12                       1.586
+=================== ================================== ====== ================= ============
+
+The trace buffer holds 2,048 x 128 bits in four banks of two macros (record
+bits 127:64 and 63:0). Record address bits 1:0 select the bank, so
+consecutive records rotate through the banks and an AHB read waits at most one
+cycle for a write. The FIFO holds 256 x 128 bits in four 32-bit slices. Its
+port A only writes on clk_core, because a read there would take about 6.3 ns
+of the 6.0 ns period.
+
+The trace SRAMs' read access is 6.42 to 6.73 ns at the slow corner, and 6.86
+ns with the 5% derate. With 0.31 ns of register setup and 0.225 ns of
+uncertainty the read stage needs 7.41 ns of the 7.5 ns period with equal
+clocks. The read registers are therefore placed within 50 um of the DOUT pins,
+and the SRAM clock pins are clocked 0.4 to 0.5 ns ahead of them, inside the
+0.6 ns skew limit. The write side has about 5 ns to spare.
+
+4 Throughput and latency
+========================
+
+One 128-bit record per 7.5 ns bus cycle gives 128 / 7.5 = 17.07 Gb/s, against
+the required 17 Gb/s. Core records take the cycles without a bus record. The
+FIFO absorbs bursts of up to 256 core records at one per 6.0 ns.
+
+5 Clocks and test modes
+=======================
+
+5.1 Clock controllers
+---------------------
+
+Clock controller A (u_occ_bus) and clock controller B (u_occ_core) are the
+same module, dtu_occ. Each has a glitch-free clock gate (dtu_icg) and a clock
+mux (dtu_clk_mux) between its functional clock pin and the root of its
+domain's tree. The TAP has a clock mux of its own (u_tck_mux). The mux
+selects are listed below for the three modes.
+
+======== ========= ======= =================================== =========================
+Mode     scan_mode scan_en Bus and core roots                  tck root
+======== ========= ======= =================================== =========================
+func     0         0       functional clock, gate forced on    tck
+shift    1         1       scan_clk                            scan_clk
+capture  1         0       gated functional clock, 1 to 4      tck, pulsed by the tester
+                           programmed pulses
+======== ========= ======= =================================== =========================
+
+The gate's enable comes only from the controller's pulse generator, never
+from scan_en, so the gate output is low whenever the mux switches. The
+controller's control bits are a 3-bit shift register on scan_clk, clocked
+through a gate that only scan_en opens, so they hold through capture. The
+pulse generator synchronizes the fall of scan_en with two flops on the
+free-running functional clock and then opens the gate for exactly the
+programmed number of cycles. Its flops are held in reset while scan_en is 1,
+and they are the only flops that are not on scan_clk in shift.
+
+The tester holds scan_clk and tck low while scan_en changes. In capture it
+pulses tck, so the TAP and dump logic are captured like the rest of the block.
+
+5.2 Scan
+--------
+
+Every other flop is a scan flop on one of 16 chains, stitched by location
+after the first global placement. A chain that passes from one clock tree to
+another has a lockup latch there, and no chain ends on a synchronizer's first
+stage. The controllers' control bits head chain 15. Register banks that hold
+their value sit behind clock gates with their test enable on scan_en. In shift
+the SRAM enables are held off.
+
+5.3 Timing modes
+----------------
+
+Each mode has its own constraints. Setup uncertainty is 3% of each period
+(clk_bus 225 ps, clk_core 180 ps, tck 1.5 ns, scan_clk 1.2 ns) and hold
+uncertainty is 50 ps. Derates are 5% early and late on cells and nets. Every
+crossing has a maximum delay of 6.0 ns without clock latency and no hold
+check. Clock groups are not used.
+
+6 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop reset synchronizer. Each reset also reaches the far ends of its
+domain's crossings through a reset synchronizer, so both ends of every
+crossing are reset together. Flops that drive SRAM pins, and the far ends of
+crossings that feed logic out of reset, take a synchronously asserted reset.
+The minimum reset length of 120 ns covers the slowest chain of these
+synchronizers with margin. The reset of each domain is specified in section
+3.2 of the interface specification.
+
+7 Port budgets
+==============
+
+The time left inside the block at each interface, after the outside delay and
+the setup uncertainty, is listed below.
+
+============== ========= ========= ========== ===========================================
+Interface      Period    Outside   Inside     What must fit
+============== ========= ========= ========== ===========================================
+West input     6.0 ns    3.9 ns    1.92 ns    input buffer, wire, capture flop setup
+West output    6.0 ns    3.9 ns    1.92 ns    halt flop clock-to-output, buffer, wire
+South input    7.5 ns    3.4 ns    3.88 ns    wire to the capture flop
+North AHB      7.5 ns    3.0 ns    4.28 ns    wire and address-phase capture, outputs
+tck ports      50 ns     25 ns     23.5 ns    TAP logic
+============== ========= ========= ========== ===========================================
+
+8 Floorplan
+===========
+
+The outline is a rectangle sized at the first synthesis for 55% starting
+utilization, counted as standard-cell area with scan flops plus macro area
+over core area, and it must stay under 7 mm2. The macros take 1.586 mm2, so
+at 55% the standard cells may take about 2.0 mm2 in a die of about 2,600 um
+square.
+
+The floorplan follows the data flow:
+
+* South band, full width, about 1,000 um high: the watch-bus capture flops
+  along the edge and the comparator array above them. The wb_data pins are
+  bit-interleaved (bit b of groups 0 to 15 side by side), so each of the 64
+  bit slices, about 40 um wide, holds its 16 capture flops, every
+  comparator's 16:1 select for that bit and that bit's compare cells. The
+  1,040 south pins lie at a pitch of about 2.5 um.
+* North-east: the trace buffer, two columns of four SRAMs, one bank to a row,
+  with paired rows whose pin edges face a shared channel.
+* North-west: the FIFO, four two-port SRAMs in one column, pin edges towards
+  the core logic.
+* West, between the FIFO and the south band: the core side, with the core_
+  pins at its edge.
+* Centre: sequencer, packer, timestamp, AHB slave and registers. The north
+  ports enter between the FIFO and the trace buffer.
+
+Macros keep a 40 um halo. Signals route on Metal1 to Metal5. The grid uses
+Metal1 rails and straps on TopMetal1 (vertical) and TopMetal2 (horizontal),
+with Metal5 straps over each SRAM to reach its Metal4 supply pins. TopMetal2
+lines over 5 um wide keep 5 um spacing where they run side by side for more
+than 50 um. The static IR drop must be at most 2% on each rail.
+
+9 Sizing
+========
+
+N_BUS_CMP sets the number of bus comparators, 24 planned and 10 to 32
+accepted. At the first synthesis with scan it is set to come nearest to
+110,000 cells while the standard cells with scan stay under about 2.0 mm2, so
+that the 55% outline stays under 7 mm2. The area limit binds first.
