@@ -108,11 +108,11 @@ rst_bus_n   every register of section 5, the sequencer,   core_halt_req, the cor
             evt_clk_stop_req, the FIFO (both sides),      the trace buffer contents
             the core event count (both sides), a core
             command or halt action in flight
-rst_core_n  the core comparators' working configuration   the sequencer, its state and counter, every
-            (all disabled), core_halt_req, the core       register of section 5, the trace buffer,
-            timestamp, the drop count, the FIFO (both     evt_irq, evt_clk_stop_req
-            sides), a core command or halt action in
-            flight (CORE_BUSY and HALT_PENDING clear)
+rst_core_n  the core comparators' working configuration   the sequencer, its state and counter, the
+            (all disabled), core_halt_req, the core       core event count, every register of
+            timestamp, the drop count, the FIFO (both     section 5, the trace buffer, evt_irq,
+            sides), a core command or halt action in      evt_clk_stop_req
+            flight
 tap_trst_n  the TAP controller (Test-Logic-Reset, IR =    everything else
             IDCODE, DUMP_SEL = 0), dump_shift, the tck
             side of the status crossing
@@ -130,8 +130,12 @@ ports accept nothing:
   once the bus side leaves reset. The address-phase register, ``ahb_hreadyout``
   and ``ahb_hresp`` have no reset of their own for this reason. They are
   rewritten from the bus in every cycle, and settle at the first clk_bus edge
-  of a reset because HTRANS is IDLE then. A transfer is therefore never
+  of a reset, at which HTRANS is IDLE and HREADY is high. A transfer is therefore never
   completed with OKAY and lost.
+* CORE_BUSY is 1 while the core side is in reset (from the second clk_bus edge
+  after rst_core_n falls to the second after it rises). Shadow and CORE_CMD
+  writes wait in that time, so an APPLY written just after a core reset is
+  never lost.
 * evt_irq and evt_clk_stop_req go low as soon as rst_bus_n is asserted, also
   with clk_bus stopped. core_halt_req goes low as soon as rst_core_n is
   asserted.
@@ -193,11 +197,17 @@ marker        15:0       number of core records dropped since the last marker, s
 4.2 Timestamps
 --------------
 
-The bus timestamp is a 26-bit count of clk_bus cycles. It is cleared when
-CTRL.ENABLE is set, counts every clk_bus cycle while ENABLE is 1, and wraps.
-The timestamps of two bus records differ by exactly the number of clk_bus
-cycles between their samples. The core timestamp is a 26-bit count of clk_core
-cycles since rst_core_n was released, and wraps.
+The bus timestamp is a 26-bit count of clk_bus cycles. It is 0 in the second
+clk_bus cycle after the data phase of the CTRL write that sets ENABLE, counts
+every clk_bus cycle while ENABLE is 1, and wraps. A sample taken at the rising
+edge that ends the cycle with count k carries timestamp k, so the first sample
+of a run carries 0. The timestamps of two bus records differ by exactly the
+number of clk_bus cycles between their samples. The core timestamp of a beat is the number of
+clk_core cycles from the third cycle after rst_core_n rises (timestamp 0, the
+first cycle whose beat is taken) to the cycle in which the beat is at the
+port. It is 26 bits wide and wraps. A marker carries the core timestamp of the
+cycle in which it is written, which is one more than that of a record written
+into the FIFO in the same cycle.
 
 4.3 Which records are written
 -----------------------------
@@ -319,7 +329,8 @@ CNT_MASK is true, plus the number of core events that arrived in the cycle if
 CNT_CTRL.CORE is set. Core events can arrive at up to two per clk_bus cycle,
 and none is lost.
 
-Entering CTRL.FINAL_STATE fires the trigger once per run. TRIGGERED and
+Entering CTRL.FINAL_STATE fires the trigger once per run. With FINAL_STATE 0
+the trigger fires in the first cycle of the run. TRIGGERED and
 evt_irq rise, TRIG_PTR takes WPTR, the post-trigger phase starts and, with
 HALT_EN set, a halt action is sent to the core side. The sequencer takes no
 transition out of the final state.
@@ -329,11 +340,14 @@ transition out of the final state.
 
 After the trigger exactly POST_COUNT more records are written (bus, core and
 marker records alike), at indices TRIG_PTR to TRIG_PTR + POST_COUNT - 1. The
+record of the sample whose match vector took the sequencer into the final
+state is the last pre-trigger record. The
 trace then stops and STOPPED is set. With POST_COUNT 0 the trace stops at the
 trigger and no post-trigger record is written. With POST_LIMIT not 0 the trace
 also stops when POST_LIMIT clk_bus cycles have passed since the trigger,
 however many records were written. When the trace stops and CLK_STOP_EN is
-set, evt_clk_stop_req rises and stays high until ENABLE is written 0 or
+set, evt_clk_stop_req rises two clk_bus cycles after STOPPED, when the last
+record has reached its SRAM, and stays high until ENABLE is written 0 or
 rst_bus_n is asserted. Requesting the clock stop earlier would fill the
 post-trigger records with a frozen sample. With POST_COUNT 2,047 the buffer
 ends with one pre-trigger record and 2,047 post-trigger records.
@@ -416,7 +430,10 @@ record, which enters the FIFO in the cycle after the compare. The FIFO holds
 increments. When the FIFO has room again and the drop count is not 0, a marker
 carrying the count is written into the FIFO in place of a record, and the
 count restarts from 0. A core record that arrives in the same cycle as the
-marker is dropped and counted for the next marker.
+marker is dropped and counted for the next marker. The core side sees a record
+leave the FIFO two or three clk_core edges late, so a record that arrives just
+after the FIFO has become not full may be stored or dropped, depending on the
+phase of the clocks. Every dropped record is counted in a marker.
 
 Writing CORE_CMD.APPLY copies all 24 shadow registers to the core side. The
 copy takes effect between two retire beats, so every beat is compared either
@@ -435,9 +452,12 @@ ERROR response and have no effect: HSIZE not 010, HADDR[1:0] not 00, an
 unmapped offset, a write to a read-only register or to the trace buffer
 window.
 
-Writes complete without wait states unless the written register is a core
+Writes complete without wait states, and every register takes the written
+value at the second clk_bus edge after the data phase ends, unless the written register is a core
 shadow or CORE_CMD while CORE_BUSY is 1. Those wait until CORE_BUSY is 0 and
-are then taken. Register reads complete with two wait states. Trace buffer
+are then taken. CORE_BUSY reads 1 from the cycle after the data phase of a
+CORE_CMD write with APPLY or HALT_CLEAR. Register reads complete with two wait
+states. Trace buffer
 reads complete with three wait states, and with one more when the bank that
 the read needs is written in that cycle. A read always returns the value
 after every earlier write of the same master.
@@ -470,7 +490,8 @@ tap_tdo is 0 outside Shift-IR and Shift-DR.
 
 STATUS[2:0] is a snapshot that the bus side loads and hands to the tck side
 with a request and acknowledge, and reloads whenever the state has changed
-since. It always shows a state that the sequencer held. TRIGGERED, STOPPED and
+since. It always shows a state that the sequencer held, and a state held for
+at least 14 tck cycles is always seen. TRIGGERED, STOPPED and
 CLK_STOP are synchronized levels, so they stay valid when clk_bus stops.
 
 8.2 Dump
@@ -481,9 +502,13 @@ c selected by DUMP_SEL and the other bits are low. dump_shift changes on the
 rising tck edges that enter and leave Shift-DR. The SoC shifts chain c on each
 rising tck edge at which dump_shift[c] is high. dump_out is tap_tdi registered
 on the rising edge. tap_tdo is dump_in[c] registered on the rising edge. The
-host therefore reads the chain's output bit before the first shift at the
-first rising edge in Shift-DR, and each bit it writes reaches the chain one
-edge later. Chains that are not selected do not shift and keep their state.
+path from TDI to TDO therefore holds one register in each direction besides
+the chain. With k rising edges in Shift-DR the chain shifts k times. The host
+reads the chain's first output bit at both the first and the second edge, and
+bit i at edge i+2. The chain takes at each edge the TDI bit of the edge
+before. To read and restore an N-bit chain the host shifts N+1 edges and
+writes its N bits at the edges 1 to N. Chains that are not selected do not
+shift and keep their state.
 
 9 Requests that meet
 ====================
@@ -498,8 +523,9 @@ AHB read of a trace bank being written     The read waits one cycle, the write p
                                            returns the record as written.
 AHB write to a comparator while it         Each word takes effect for samples compared after the write.
 compares                                   Samples in flight may see the old or the new word, and a 64-bit
-                                           field written as two words is half old and half new in between.
-                                           Clear EN first to avoid that mix.
+                                           field written as two words is half old and half new in between,
+                                           and the group and value of a traced sample may come from different
+                                           words. Clear EN first to avoid that mix.
 Core configuration update during matches   Every beat uses the complete old or the complete new set.
 Shadow or CORE_CMD write while CORE_BUSY   The write waits with hreadyout low, then is taken.
 FIFO full                                  The record is dropped and counted, and a marker follows (section 6).
@@ -511,6 +537,7 @@ POST_COUNT 2,047                           One pre-trigger record survives.
 Trigger during an AHB read                 A register read returns the value either before or after the
                                            trigger (the order is free). A trace read behaves as above.
 HALT_CLEAR and a halt match together       The halt stays set.
+IRQ_CLEAR and a trigger together           evt_irq stays set.
 rst_bus_n alone                            Section 3.2. The core side keeps running and core_halt_req
                                            holds. The FIFO empties.
 rst_core_n alone                           Section 3.2. The sequencer, its counter and every register hold.
