@@ -1,0 +1,42 @@
+# ==============================================================================
+# capture.sdc    At-speed capture mode
+# ==============================================================================
+
+set dtu_mode capture
+
+source constraints/clocks.sdc
+
+# ==============================================================================
+# Mode select
+# ==============================================================================
+
+# In capture the clock muxes pass the controllers' gated clocks and tck, the
+# gates open only for the programmed pulses, and scan_mode bypasses the reset
+# synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The PDK's scan flops put no 'when SCE' condition on their scan data checks,
+# so with scan_en held at 0 the chains would still be timed, as crossings
+# between domains. Those checks are disabled in this mode.
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
+
+# ==============================================================================
+# Ports
+# ==============================================================================
+
+source constraints/common.sdc
+source /opt/signoff/sdc.tcl
+
+source constraints/watch_bus.sdc
+source constraints/retire_port.sdc
+source constraints/ahb_events.sdc
+source constraints/jtag_dump.sdc
+source constraints/scan_ports.sdc
+
+# ==============================================================================
+# Crossings and resets
+# ==============================================================================
+
+source constraints/crossings.sdc
+source constraints/resets.sdc

@@ -1,0 +1,21 @@
+# ==============================================================================
+# common.sdc    Drivers, loads and derates of every mode
+# ==============================================================================
+
+# ==============================================================================
+# Drivers and loads
+# ==============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# 15 fF (library unit pF)
+set_load 0.015 [all_outputs]
+
+# ==============================================================================
+# On-chip variation
+# ==============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
