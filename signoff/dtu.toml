@@ -1,0 +1,113 @@
+# ==============================================================================
+# dtu.toml    Sign-off configuration of the flat block dtu
+# ==============================================================================
+
+include = "signoff/dtu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/dtu/synth.v"
+def   = "build/dtu/final.def"
+gds   = "build/dtu/final.gds"
+
+# The flow's power grid uses the via rules viaTop1Array and viaTop2Array of the
+# PDK's technology LEF, so the layout is read with the PDK's own views.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_fifo.wr_gray", "u_cdc_fifo.free_gray"]
+reason = "FIFO write and free pointers, 9-bit Gray counts into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.evt_gray"]
+reason = "core event count, a 3-bit Gray count into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_link.cmd_req", "u_core.cmd_ack", "u_core_link.halt_act_req", "u_core.u_halt.act_ack"]
+reason = "request and acknowledge levels of the four-phase core command and halt action handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_link.cmd_code", "u_core_link.g_shadow*"]
+reason = "command code and configuration shadows, held while cmd_req is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_seq.triggered", "u_seq.stopped", "u_seq.clk_stop", "u_tap.u_status.req", "u_tap.u_status.ack"]
+reason = "trigger, stop and clock-stop levels into tck, and the status snapshot request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.u_status.snapshot"]
+reason = "sequencer state snapshot, held from its request until the acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_bus_n", "rst_core_n", "tap_trst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in every domain that they clear"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_bus_n", "rst_core_n", "tap_trst_n"]
+modes  = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds the resets steady while the clocks pulse"
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan and after the first placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "HBURST and HPROT are ignored, and NONSEQ and SEQ are taken alike, so only HTRANS[1] is read"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+[power]
+mode   = "func"
+corner = "typ_1p20V_25C"
