@@ -149,6 +149,38 @@ and they are the only flops that are not on scan_clk in shift.
 The tester holds scan_clk and tck low while scan_en changes. In capture it
 pulses tck, so the TAP and dump logic are captured like the rest of the block.
 
+The three control bits of each controller are listed below. Data enters at
+ctl_si into ctl_q[2] and leaves from ctl_q[0], so the first of three bits
+shifted in ends in ctl_q[0]. The bits have no reset and are valid after a scan
+load.
+
+==========  ==============  =============================================
+Bit         Name            Meaning
+==========  ==============  =============================================
+ctl_q[0]    capture enable  1 gives pulses in capture, 0 gives none
+ctl_q[2:1]  pulse count     number of pulses minus one (1 to 4 pulses)
+==========  ==============  =============================================
+
+The pulse generator's registers are listed below. They are reset while
+scan_en is 1.
+
+=================  =================  ===============================================
+Register           Clock edge         Function
+=================  =================  ===============================================
+u_pgen_sync        clk_func, rising   two flops that synchronize the fall of scan_en
+pgen_open          clk_func, falling  gate enable
+pgen_count[1:0]    clk_func, falling  pulses left after the current one
+pgen_done          clk_func, falling  burst finished
+=================  =================  ===============================================
+
+The enable changes on the falling edge, while the gate's latch is transparent
+and its output is low, so every pulse is a full high phase of the functional
+clock. The enable path to the gate therefore has half a period. The first
+pulse rises on the third rising edge after the fall of scan_en, or on the
+fourth when the fall lies close to an edge, and the last pulse ends at most
+7.5 cycles after the fall (56 ns for clk_bus, 45 ns for clk_core). scan_en
+must therefore stay low for at least 75 ns in capture.
+
 5.2 Scan
 --------
 
@@ -162,11 +194,24 @@ the SRAM enables are held off.
 5.3 Timing modes
 ----------------
 
-Each mode has its own constraints. Setup uncertainty is 3% of each period
-(clk_bus 225 ps, clk_core 180 ps, tck 1.5 ns, scan_clk 1.2 ns) and hold
-uncertainty is 50 ps. Derates are 5% early and late on cells and nets. Every
-crossing has a maximum delay of 6.0 ns without clock latency and no hold
-check. Clock groups are not used.
+Each mode has its own constraints in constraints/, with shared files by clock
+and interface. Each clock is defined on its own port in every mode, and the
+mode's case analysis on scan_mode and scan_en sets the clock muxes, so it
+decides which registers each clock reaches. No generated clock is defined.
+Setup uncertainty is 3% of each period (clk_bus 225 ps, clk_core 180 ps, tck
+1.5 ns, scan_clk 1.2 ns) and hold uncertainty is 50 ps. Derates are 5% early
+and late on cells and nets. Every crossing and reset input has a maximum delay
+of 6.0 ns without clock latency and no hold check. Clock groups and false paths
+between clocks are not used, so a crossing without a bound stays timed between
+unrelated clocks and fails.
+
+In shift the pulse generators stay clocked by their functional clocks,
+because they are held in reset while scan_en is 1 and their paths into the
+controllers' gates must still be timed. The kit's scan flops put no condition
+on scan_en on their data checks, so the scan data checks are disabled in func
+and capture and the functional data checks in shift. Hold on the chains is
+therefore timed in shift only. Each scan_out port is bounded to 6.0 ns from
+the last register of its chain in func and capture.
 
 6 Resets
 ========

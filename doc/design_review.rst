@@ -1,0 +1,204 @@
+.. ============================================================================
+.. design_review.rst    Review findings and the tests that cover them
+.. ============================================================================
+
+=============================
+Chiavari-DTU design review
+=============================
+
+1 Findings on the implementation plan
+=====================================
+
+The plan was reviewed against the statement of work before design work began.
+Each finding below gives the failing case, its severity, the fix now in the
+design, and the test or run that covers it. Test names are runs of the
+top-level testbench (``test=NAME``) or make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With low = 0x...01FF and high all ones, the samples 0x...0200 (inside) and
+       0x...01FE (outside) give the same per-byte "above low" flags, so a range
+       test built from three flags per byte is wrong.
+     - high
+     - Greater and equal flags per byte for each bound, with masked equality,
+       combined from the top byte down.
+     - ``test=bus_cmp``: directed values at low-1 to high+1 with bounds that carry
+       across byte edges, and random bounds, against the reference model.
+   * - R2
+     - TDO launched on the falling edge leaves -1.5 ns against the 25 ns outside
+       budget, and a combinational TDI to dump_out path uses 50 ns of a 50 ns
+       period.
+     - high
+     - Every tck input captured and every tck output launched on the rising
+       edge, TDO included. One register in each dump direction. The departure
+       from IEEE 1149.1 is in the interface specification.
+     - ``test=tap``: host drives TDI and TMS on falling edges and samples TDO on
+       rising edges, through models of all four chains. Timing of every tap_
+       and dump_ path in func at slow and fast (placed and signed-off runs).
+   * - R3
+     - Core matches in two consecutive 6.0 ns cycles toggle twice within one
+       7.5 ns bus cycle and both vanish in a toggle synchronizer.
+     - high
+     - A 3-bit Gray count of core events, synchronized by two flops. The
+       sequencer adds the difference of 0 to 2 each bus cycle.
+     - ``test=core_events``: runs of 1 to 16 consecutive core matches at swept clock
+       phases, checked through the counter and state against the model.
+   * - R4
+     - A reset of one domain alone clears one end of a crossing and shows the
+       other side a halt, an event or a count that never happened.
+     - high
+     - Both ends of every crossing are reset together through reset
+       synchronizers. The event count is cleared only by the bus reset, at both
+       ends. A core reset holds CORE_BUSY so that no command is lost.
+     - ``test=reset_bus``, ``test=reset_core`` and ``test=reset_cdc``: each reset alone in
+       mid-traffic at its minimum length, from a random start state, in each
+       cycle of a transfer between clocks.
+   * - R5
+     - With the controller gate's test enable on scan_en, the fall of scan_en
+       while clk_bus is high gives one extra edge at the root.
+     - high
+     - The gate's enable comes only from the pulse generator, which is forced
+       on while scan_mode is 0.
+     - ``make occ-check``: scan_en falls and rises at 16 offsets across one
+       period, for 1 to 4 pulses and none, on both controllers' netlists.
+   * - R6
+     - The pulse generator runs on the free-running clock, so on a chain it
+       would shift at functional speed, and off the chains it is unclocked in
+       shift.
+     - high
+     - Control bits are a shift register on scan_clk behind a gate that only
+       scan_en opens. The pulse generator flops are non-scan flops held in reset
+       while scan_en is 1, clocked in the shift constraints with a reason.
+     - ``make occ-check`` loads all five settings by shift. Shift-mode timing
+       with no unclocked register (``signoff --early``). Scan shift simulation
+       through every chain once the chains are in the routed netlist.
+   * - R7
+     - With the clock stop raised at trigger entry, the fabric freezes and the
+       post-trigger records are copies of one sample.
+     - medium
+     - evt_clk_stop_req rises when the trace stops after the post-trigger count
+       (two cycles after STOPPED, at once for a count of 0).
+     - ``test=post_trigger``: a fabric model freezes wb_data on evt_clk_stop_req, and
+       the buffer must hold exactly POST_COUNT distinct post-trigger samples,
+       for counts of 0 and 2,047 and with wrap.
+   * - R8
+     - A move from state 3 to state 4 crosses three bits on separate
+       synchronizers, and Capture-DR can read 7 or 0.
+     - medium
+     - STATUS crosses as a qualified snapshot with a request and acknowledge.
+     - ``test=status_sync``: state pairs stepped while Capture-DR runs at swept tck
+       phases. Every captured value must be a state that was held.
+   * - R9
+     - The trace SRAM read stage needs 7.41 ns of 7.5 ns, so an SRAM clocked
+       0.2 ns after its read register fails by 0.1 to 0.3 ns.
+     - high
+     - Read registers within 50 um of the DOUT pins, SRAM clock pins 0.4 to
+       0.5 ns ahead of them.
+     - The clock tree stage's report of every SRAM clock to read register path
+       at the slow corner, then the sign-off timing run. Not reached yet: the
+       flow ends at placement.
+   * - R10
+     - Raising N_BUS_CMP towards 110,000 cells pushes the 55% outline over
+       7 mm2.
+     - high
+     - N_BUS_CMP comes nearest to 110,000 cells only while the standard cells
+       with scan stay under about 2.0 mm2.
+     - The first synthesis with scan (``runs/``), and the floorplan check in CI,
+       which recomputes utilization and die area.
+
+2 Cases found by a second reading of the plan
+=============================================
+
+A second reading of the plan found the cases below. Each was checked on the
+design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - One shared dump_shift shifts all four stopped chains during the first
+       dump, so three quarters of the stopped state is replaced.
+     - high
+     - dump_shift[3:0], one enable per chain. Only the selected chain shifts.
+     - ``test=tap``: chain models that shift only on their own enable. A later
+       dump of another chain must read its original contents.
+   * - R12
+     - An asynchronous reset near a clk_bus edge changes SRAM address and
+       enable pins inside their setup and hold window, and clears the bus-side
+       copies of the event count at different times.
+     - high
+     - Flops that drive SRAM pins, and the stage ahead of them, take a
+       synchronously asserted reset. Far-end crossing flops that feed logic out
+       of reset clear on one edge.
+     - Structure in the RTL (dtu_rst_sync with synchronous assertion), and
+       ``test=reset_cdc``. Zero-delay simulation cannot show the window
+       itself.
+   * - R13
+     - After the trigger the watch bus goes quiet, no record qualifies, and the
+       post-trigger count never ends, so the clocks never stop.
+     - high
+     - POST_LIMIT ends the post-trigger phase after a programmed number of
+       clk_bus cycles.
+     - ``test=post_trigger``: a quiet bus after the trigger with POST_LIMIT set.
+   * - R14
+     - An AHB write in the first cycle after the bus reset, or during it,
+       completes with OKAY but is lost.
+     - high
+     - The slave's address-phase capture has no reset and holds such a
+       transfer with hreadyout low until the bus side leaves reset.
+     - ``test=reset_bus``: a write in the first cycle after the reset and
+       one during it, read back afterwards.
+   * - R15
+     - Two state changes within 15 ns load two snapshots, the tck side misses
+       both, and STATUS keeps an old state for good.
+     - medium
+     - The snapshot has an acknowledge and is reloaded when the state has
+       changed since. TRIGGERED crosses as a synchronized level.
+     - ``test=status_sync``: two changes within 15 ns, and a state held for 14 tck
+       cycles must be seen.
+   * - R16
+     - With scan_mode 1 the TAP mux always passed scan_clk, so the TAP and dump
+       logic were never captured and their faults passed every pattern.
+     - medium
+     - The TAP mux passes scan_clk only while scan_en is 1, and tck in capture.
+       The capture constraints time this domain on tck.
+     - Capture-mode timing with tck defined (``signoff --early``). A capture
+       simulation of the TAP is not written yet.
+
+3 Changes after the review
+==========================
+
+Two changes to the plan's structure were made while the RTL was written. They
+are listed below with their reason and the run that judges them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Judged by
+   * - B2 registers the combined match of each comparator instead of 40 byte
+       flags. The flags are still built and combined from the top byte down.
+     - The plan's B3 would combine the flags, find the lowest match and select
+       its value across the die in one cycle, about 8 to 10 ns. Moving the
+       combine ahead also saves 936 flops.
+     - Placed timing at the slow corner (``runs/``).
+   * - One clock gate per configuration word instead of one per comparator.
+     - One gate per comparator needs a load multiplexer on every bit, about
+       0.115 mm2 at 24 comparators, against 0.007 mm2 for nine gates.
+     - First synthesis area (``runs/``).
