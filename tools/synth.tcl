@@ -52,7 +52,8 @@ if {[llength $placed_cells] > 0} {
 }
 puts "synth: [llength $placed_cells] clock gates and clock muxes kept"
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out/stages
 
 # ----------------------------------------------------------------------------
 # Results

@@ -20,3 +20,16 @@ PNR_HOOKS      := $(CURDIR)/tools/hooks
 TOOL_VERSIONS   = $(SYNTH) --version; $(PNR) --version
 
 export PNR_HOOKS
+
+# ----------------------------------------------------------------------------
+# Installed programs
+# ----------------------------------------------------------------------------
+REQUIRED_PROGRAMS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator signoff
+
+.PHONY: check-tools
+check-tools:
+	@for program in $(REQUIRED_PROGRAMS); do \
+	  command -v $$program > /dev/null || { echo "check-tools: $$program is not installed"; exit 1; }; \
+	done
+	@test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "check-tools: the IHP SG13G2 kit is missing"; exit 1; }
+	@echo "check-tools: all programs and the kit are present"
