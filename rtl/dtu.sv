@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dtu #(
-  parameter int N_BUS_CMP = 24
+  parameter int N_BUS_CMP = 32
 ) (
   input  logic          clk_bus,
   input  logic          rst_bus_n,
