@@ -82,24 +82,33 @@ module dtu_bus_cmp #(
   assign low_bound  = {word_q[5], word_q[4]};
   assign high_bound = {word_q[7], word_q[6]};
 
-  // Read-back, combined with the other comparators and registered outside
+  // Read-back, combined with the other comparators and registered outside.
+  // The low and high words are gathered apart and joined last. In the layout
+  // the low words lie under bits 31:0 and the high words under bits 63:32,
+  // so a gate that took one of each would need a wire across the band.
+  logic [31:0] read_low;
+  logic [31:0] read_high;
+
   always_comb begin
-    cfg_rd_data = 32'd0;
+    read_low  = 32'd0;
+    read_high = 32'd0;
     if (read_select) begin
       case (cfg_rd_addr[5:2])
-        4'd0:    cfg_rd_data = {20'd0, group, 4'd0, ctrl_outside, ctrl_range, ctrl_eq, ctrl_en};
-        4'd2:    cfg_rd_data = word_q[0];
-        4'd3:    cfg_rd_data = word_q[1];
-        4'd4:    cfg_rd_data = word_q[2];
-        4'd5:    cfg_rd_data = word_q[3];
-        4'd6:    cfg_rd_data = word_q[4];
-        4'd7:    cfg_rd_data = word_q[5];
-        4'd8:    cfg_rd_data = word_q[6];
-        4'd9:    cfg_rd_data = word_q[7];
-        default: cfg_rd_data = 32'd0;
+        4'd0:    read_low  = {20'd0, group, 4'd0, ctrl_outside, ctrl_range, ctrl_eq, ctrl_en};
+        4'd2:    read_low  = word_q[0];
+        4'd3:    read_high = word_q[1];
+        4'd4:    read_low  = word_q[2];
+        4'd5:    read_high = word_q[3];
+        4'd6:    read_low  = word_q[4];
+        4'd7:    read_high = word_q[5];
+        4'd8:    read_low  = word_q[6];
+        4'd9:    read_high = word_q[7];
+        default: ;
       endcase
     end
   end
+
+  assign cfg_rd_data = read_low | read_high;
 
   // ==========================================================================
   // B1 group select
