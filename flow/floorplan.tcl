@@ -109,7 +109,7 @@ set site_w  [um [$site getWidth]]
 set row_h   [um [$site getHeight]]
 
 set core_area_target [expr {($sizing_area + $macro_area) / $floorplan(utilization)}]
-set width_min [expr {$fifo_w + $halo + $floorplan(north_channel) + $halo + 2 * $trace_w + $halo}]
+set width_min [expr {$fifo_w + $halo + $floorplan(north_channel) + $halo + 2 * $trace_w + $floorplan(trace_column_gap)}]
 set core_w [snap_up [expr {max(sqrt($core_area_target), $width_min)}] $site_w]
 set core_h [expr {round($core_area_target / $core_w / $row_h) * $row_h}]
 
@@ -171,6 +171,8 @@ set cy1  [um [$core yMax]]
 # Trace buffer in the north-east corner: bank b sits in row b from the bottom,
 # with the high half in the west column. Rows 0 and 1, and rows 2 and 3, face
 # their pin edges across one channel (MX below, R0 above).
+# The columns stand wider apart than the halo, because the write data and
+# addresses of the upper channel pass between them.
 proc place_sram {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
@@ -179,7 +181,7 @@ proc place_sram {inst x y orient} {
 }
 
 set col_lo [snap_down [expr {$cx1 - $trace_w}] $cx0 $site_w]
-set col_hi [snap_down [expr {$col_lo - $halo - $trace_w}] $cx0 $site_w]
+set col_hi [snap_down [expr {$col_lo - $floorplan(trace_column_gap) - $trace_w}] $cx0 $site_w]
 
 set row_y(3) [snap_down [expr {$cy1 - $trace_h}] $cy0 $row_h]
 set row_y(2) [snap_down [expr {$row_y(3) - $floorplan(trace_channel) - $trace_h}] $cy0 $row_h]

@@ -94,16 +94,87 @@ foreach item [lsort -integer -index 0 $west] {
 puts "place: [llength $west] west port flops fixed at their pins"
 
 # ----------------------------------------------------------------------------
+# Comparator array
+# ----------------------------------------------------------------------------
+# Comparator c takes a strip of rows above the capture rows. Its registers
+# of bit b (select, value, mask, low, high and traced value, one a row) are
+# fixed in slice b, under the 16 pins of that bit, and the select and compare
+# gates are left free. Placed freely, each comparator gathers in one spot and
+# the whole watch bus crosses the band to it. The array keeps a gap from
+# the west edge, clear of the retire-port flops fixed there.
+set site_w  [[[lindex [$block getRows] 0] getSite] getWidth]
+set dbu     [$block getDbUnitsPerMicron]
+set array_x [expr {[$core xMin] + round($place(array_west_gap) * $dbu / $site_w) * $site_w}]
+set array_y [expr {[$core yMin] + $place(array_capture_rows) * $row_h}]
+set slice_w [expr {([$core xMax] - $array_x) / 64.0}]
+set strip_h [expr {$place(array_strip_rows) * $row_h}]
+
+set slot {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set name [plain_name [$inst getName]]
+    if {![regexp {^g_cmp\[(\d+)\]\.u_cmp\.(.*)$} $name -> comparator local]} {
+        continue
+    }
+    if {[regexp {^stage1_value\[(\d+)\]} $local -> bit]} {
+        set row 0
+    } elseif {[regexp {^g_word\[(\d+)\]\.u_word\.q\[(\d+)\]} $local -> word index]} {
+        set bit [expr {($word % 2) * 32 + $index}]
+        set row [expr {1 + $word / 2}]
+    } elseif {[regexp {^stage2_value\[(\d+)\]} $local -> bit]} {
+        set row 5
+    } else {
+        continue
+    }
+    dict set slot $comparator $bit $row $inst
+}
+
+set comparators [dict size $slot]
+if {$array_y + $comparators * $strip_h > [$core yMax]} {
+    error "place: $comparators comparator strips of $place(array_strip_rows) rows do not fit in the core"
+}
+
+set fixed 0
+dict for {comparator bits} $slot {
+    set strip_y [expr {$array_y + $comparator * $strip_h}]
+    dict for {bit registers} $bits {
+        dict for {row inst} $registers {
+            set width [[$inst getMaster] getWidth]
+            set x [expr {$bit * $slice_w + ($row % 2 ? $slice_w - $width : 0)}]
+            set x [expr {$array_x + int(round($x / $site_w)) * $site_w}]
+            fix_at $inst $x [expr {int($strip_y + $row * $row_h)}]
+            incr fixed
+        }
+    }
+}
+puts [format "place: %d registers of %d comparators fixed in 64 slices, array from %.1f to %.1f um" \
+    $fixed $comparators [expr {$array_y / double($dbu)}] [expr {($array_y + $comparators * $strip_h) / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-set options [list -density $place(density) -skip_io]
+# The ports are placed already. Placement with -skip_io would run without
+# its timing and routability modes.
+set options [list -density $place(density)]
 if {$place(timing_driven)} {
     lappend options -timing_driven
 }
 if {$place(routability)} {
-    lappend options -routability_driven
+    lappend options -routability_driven -routability_target_rc_metric $place(routability_target)
 }
 global_placement {*}$options
+
+# Array registers are released after global placement, so that
+# legalization and later repairs can size and shift them.
+dict for {comparator bits} $slot {
+    dict for {bit registers} $bits {
+        dict for {row inst} $registers {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # SRAM read registers
@@ -112,7 +183,8 @@ global_placement {*}$options
 # register behind a data output is moved to the row just outside the halo,
 # in line with its pin. Legalization then packs them along the pin edge.
 
-# Loads of a net, also those behind buffers.
+# Loads of a net, also those behind buffers and inverters. Timing-driven
+# global placement can leave an inverter pair on a read data net.
 proc loads_through_buffers {net} {
     set loads {}
     set queue [list $net]
@@ -123,9 +195,10 @@ proc loads_through_buffers {net} {
             if {[$iterm isOutputSignal]} {
                 continue
             }
-            set inst [$iterm getInst]
-            if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-                set out [[$inst findITerm X] getNet]
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+                set out [[$inst findITerm [expr {[string match {sg13g2_buf_*} $master] ? "X" : "Y"}]] getNet]
                 if {$out ne "NULL"} {
                     lappend queue $out
                 }

@@ -6,7 +6,7 @@
 # Common
 # ----------------------------------------------------------------------------
 set common(top)              dtu
-set common(threads)          8
+set common(threads)          6
 set common(pdk)              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set common(rc_file)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set common(corner)           slow_1p08V_125C
@@ -23,9 +23,13 @@ set common(dont_use)         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2
 set floorplan(cell_area)         {}
 set floorplan(utilization)       0.55
 set floorplan(max_die_area)      7.0e6
-set floorplan(core_margin)       10.0
+
+# The FIFO and the low trace column stand on the core edge, so wires into the
+# gaps beside them run in the core margin.
+set floorplan(core_margin)       20.0
 set floorplan(halo)              40.0
 set floorplan(trace_channel)     120.0
+set floorplan(trace_column_gap)  80.0
 set floorplan(fifo_gap)          120.0
 set floorplan(north_channel)     240.0
 set floorplan(south_band)        1000.0
@@ -92,11 +96,79 @@ set pdn(tm2_wide_limit)      5.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place(density)           0.50
-set place(timing_driven)     1
-set place(routability)       1
-set place(repair_timing)     1
-set place(setup_margin)      0.0
-set place(layer_adjustment)  {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
-set place(wns_target)        {clk_bus -0.375 clk_core -0.300}
-set place(route_estimate)    1
+set place(density)             0.50
+set place(timing_driven)       1
+set place(routability)         1
+
+# Routability aims under the full routing capacity, so that the route
+# estimate keeps some room at the channel mouths.
+set place(routability_target)  0.9
+set place(repair_timing)       1
+set place(setup_margin)        0.0
+set place(layer_adjustment)    {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+set place(wns_target)          {clk_bus -0.375 clk_core -0.300}
+set place(route_estimate)      1
+
+# Comparator array
+set place(array_capture_rows)  12
+set place(array_strip_rows)    9
+set place(array_west_gap)      20.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Corner, standard-cell library and SRAM library. The first corner is the
+# one that the insertion targets and the SRAM lead are set at.
+set cts(corners) {
+    slow                     {slow_1p08V_125C slow_1p08V_125C}
+    fast                     {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set cts(controllers)         {clk_bus u_occ_bus clk_core u_occ_core}
+set cts(tck_port)            tck
+set cts(scan_port)           scan_clk
+set cts(buffers)             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(cluster_size)        8
+set cts(fanout_limit)        8
+set cts(max_skew)            0.15
+set cts(insertion)           {clk_bus 3.0 clk_core 2.7}
+set cts(insertion_window)    0.15
+set cts(skew_limit)          0.6
+set cts(slew_limit)          0.150
+set cts(slow_slew)           0.175
+set cts(trunk_cells)         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set cts(early_macros)        {u_trace_buf.g_bank*.u_hi.u_macro u_trace_buf.g_bank*.u_lo.u_macro}
+set cts(macro_lead)          {0.40 0.50}
+set cts(macro_taps)          3
+set cts(macro_buffer)        sg13g2_buf_4
+set cts(macro_sizes)         {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(setup_margin)        0.0
+set cts(hold_margin)         0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global-route capacity cut on each signal layer. Metal2 is kept the least
+# crowded, since the detailed router spends most of its time there.
+set route(layer_adjustment)  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(repair_timing)     1
+set route(setup_margin)      0.0
+set route(hold_margin)       0.1
+set route(antenna_cell)      sg13g2_antennanp
+set route(antenna_margin)    10
+set route(fill_cells)        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route(bottom_layer)      Metal1
+set route(top_layer)         Metal5
+set route(end_iteration)     64
+set route(rc_rules)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Finishing and views
+# ----------------------------------------------------------------------------
+# Corner, standard-cell library and SRAM library of each timing view
+set finish(view_corners) {
+    slow                     {slow_1p08V_125C slow_1p08V_125C}
+    typ                      {typ_1p20V_25C   typ_1p20V_25C}
+    fast                     {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set finish(modes)            {func shift capture}
+set finish(view_mode)        func

@@ -20,27 +20,43 @@ clocks, before any hold repair, and is given where it was taken.
 
 The table lists the runs in the order in which they were made.
 
-=== ========== ========= ======= ======== ======= ====== ========= ========== ============ ==============
-Run N_BUS_CMP  Stage     WNS bus WNS core TNS bus Hold   Overflow  DRC        Die (mm2)    Record
-=== ========== ========= ======= ======== ======= ====== ========= ========== ============ ==============
-r01 24, 28, 32 synthesis n/a     n/a      n/a     n/a    n/a       n/a        5.77 to 6.48 r01_sizing
-r02 32         placement -0.435  +0.149   -3.279  n/a    not taken not routed 6.48         r02_sram_read
-r03 32         placement -1.206  -0.013   -64.558 n/a    not taken not routed 6.48         r02_sram_read
-r04 32         placement +0.153  +0.504   0.000   n/a    not taken not routed 6.48         r02_sram_read
-r05 32         placement +0.153  +0.552   0.000   n/a    96,646    not routed 6.48         r03_port_flops
-r06 32         placement +0.151  +0.917   0.000   n/a    82,049    not routed 6.48         r03_port_flops
-r07 32         placement 0.000   +0.759   0.000   n/a    86,296    not routed 6.48         r03_port_flops
-r08 24         placement +0.159  +0.619   0.000   -0.603 21,385    not routed 5.77         r01_sizing, r08_power_grid
-r09 28         placement +0.153  +0.740   0.000   n/a    46,205    not routed 6.11         r01_sizing
-r10 32         placement +0.155  +0.803   0.000   n/a    44,082    not routed 6.48         r01_sizing
-=== ========== ========= ======= ======== ======= ====== ========= ========== ============ ==============
+=== ========== ========= ======= ======== ======== ====== ========= ========== ============ ==============
+Run N_BUS_CMP  Stage     WNS bus WNS core TNS bus  Hold   Overflow  DRC        Die (mm2)    Record
+=== ========== ========= ======= ======== ======== ====== ========= ========== ============ ==============
+r01 24, 28, 32 synthesis n/a     n/a      n/a      n/a    n/a       n/a        5.77 to 6.48 r01_sizing
+r02 32         placement -0.435  +0.149   -3.279   n/a    not taken not routed 6.48         r02_sram_read
+r03 32         placement -1.206  -0.013   -64.558  n/a    not taken not routed 6.48         r02_sram_read
+r04 32         placement +0.153  +0.504   0.000    n/a    not taken not routed 6.48         r02_sram_read
+r05 32         placement +0.153  +0.552   0.000    n/a    96,646    not routed 6.48         r03_port_flops
+r06 32         placement +0.151  +0.917   0.000    n/a    82,049    not routed 6.48         r03_port_flops
+r07 32         placement 0.000   +0.759   0.000    n/a    86,296    not routed 6.48         r03_port_flops
+r08 24         placement +0.159  +0.619   0.000    -0.603 21,385    not routed 5.77         r01_sizing, r08_power_grid
+r09 28         placement +0.153  +0.740   0.000    n/a    46,205    not routed 6.11         r01_sizing
+r10 32         placement +0.155  +0.803   0.000    n/a    44,082    not routed 6.48         r01_sizing
+r11 32         placement -0.110  +0.747   -0.289   -0.524 22,374    not routed 6.64         r11_comparator_array
+r12 32         placement +0.160  +0.534   0.000    -0.523 593,305   not routed 6.64         r11_comparator_array
+r13 32         placement -1.538  +0.249   -138.118 -0.526 62,551    not routed 6.64         r11_comparator_array
+r14 32         placement +0.156  +0.561   0.000    -0.580 50,229    not routed 6.65         r11_comparator_array
+r15 32         placement +0.164  +1.111   0.000    -0.466 1,405     not routed 6.48         r11_comparator_array
+r16 32         placement -0.078  +0.594   -0.270   -0.622 1,197     not routed 6.64         r11_comparator_array
+r17 32         placement +0.150  +0.474   0.000    -0.483 200,428   not routed 6.48         r11_comparator_array
+r18 32         placement +0.164  +0.746   0.000    -0.477 91        not routed 6.49         r11_comparator_array
+r19 32         placement -0.636  +0.387   -0.950   -0.293 4         not routed 6.48         r11_comparator_array
+r20 32         placement +0.157  +0.766   0.000    -0.365 13        not routed 6.48         r11_comparator_array
+r21 32         placement +0.160  +0.861   0.000    -0.364 3         not routed 6.48         r11_comparator_array
+r22 32         placement +0.153  +0.844   0.000    -0.455 0         not routed 6.59         r11_comparator_array
+r23 32         placement +0.161  +0.880   0.000    -0.437 0         not routed 6.59         r11_comparator_array
+r24 32         placement +0.159  +0.742   0.000    -0.437 0         not routed 6.59         r11_comparator_array
+=== ========== ========= ======= ======== ======== ====== ========= ========== ============ ==============
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
 set_max_delay of 6.0 ns between each pair of functional clocks in their
-place. Runs r08 to r10 use ``constraints/func.sdc`` as it stands.
+place. Runs r08 to r24 use ``constraints/func.sdc`` as it stands.
 
 The placement target is a WNS of -0.375 ns or better on clk_bus and
--0.300 ns or better on clk_core. Every run from r04 on meets it.
+-0.300 ns or better on clk_core. Every run from r04 on meets it but r13 and
+r19, two trials of ``r11_comparator_array.rst``. Run r24 is the present flow,
+built in ``build/dtu``, and the first at 32 comparators without overflow.
 The worst hold slack of r08 (-0.603 ns) is at the data inputs of the trace
 SRAMs, whose hold time at the slow corner is about 0.94 ns. Hold is
 repaired after the clock tree, which is not built yet.

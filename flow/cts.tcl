@@ -1,0 +1,598 @@
+# ============================================================================
+# cts.tcl    Clock trees, trunks and post-tree repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+set cells $common(pdk)/sg13g2_stdcell
+set srams $common(pdk)/sg13g2_sram
+
+define_corners {*}[dict keys $cts(corners)]
+read_lef $cells/lef/sg13g2_tech.lef
+read_lef $cells/lef/sg13g2_stdcell.lef
+foreach master $common(sram_masters) {
+    read_lef $srams/lef/$master.lef
+}
+dict for {corner names} $cts(corners) {
+    lassign $names cell_corner sram_corner
+    read_liberty -corner $corner $cells/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $common(sram_masters) {
+        read_liberty -corner $corner $srams/lib/${master}_$sram_corner.lib
+    }
+}
+
+read_db $build_dir/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $common(rc_file)
+set_dont_use $common(dont_use)
+set_routing_layers -signal $common(signal_layers)
+
+set block [ord::get_db_block]
+set slow  [lindex [dict keys $cts(corners)] 0]
+
+# ----------------------------------------------------------------------------
+# Clock network queries
+# ----------------------------------------------------------------------------
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc master_of {iterm} {
+    return [[[$iterm getInst] getMaster] getName]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_clock_gate {inst} {
+    return [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]
+}
+
+# Cells that pass a clock from their one clock input to their output.
+proc passes_clock {iterm} {
+    if {![$iterm isInputSignal]} {
+        return 0
+    }
+    set master [master_of $iterm]
+    set pin    [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        return 1
+    }
+    return [expr {[string match {sg13g2_*lgcp*} $master] && $pin eq "CLK"}]
+}
+
+# Register and macro clock pins below a net, through buffers and gates.
+proc tree_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [loads_of $net] {
+            if {[passes_clock $iterm]} {
+                set next [output_of [$iterm getInst]]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Arrival of the rising clock edge at a pin, midway between early and late,
+# which leaves the derates out.
+proc arrival {iterm {corner ""}} {
+    global slow
+    if {$corner eq ""} {
+        set corner $slow
+    }
+    set pin [get_pins [plain_name [pin_name $iterm]]]
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clock arrival at [pin_name $iterm]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+proc remove_cell {inst} {
+    set name [$inst getName]
+    if {$name eq ""} {
+        error "cts: refusing to remove buffers without a name"
+    }
+    remove_buffers [list $name]
+}
+
+# Adds cells after driver until the rising arrival at probe, a load of the
+# driver's net, reaches goal. Cells go in from the longest delay down, and
+# one that passes the goal is taken out again. With nearest, a cell of the
+# shortest kind stays if it lands nearer to the goal than the chain without
+# it. Returns the new instances, driver side first.
+proc grow_chain {driver probe goal cell_list prefix location {nearest 1}} {
+    global block
+    set chain   {}
+    set reached [arrival $probe]
+    set last    [lindex $cell_list end]
+    foreach cell $cell_list {
+        while {$reached < $goal} {
+            set end  [expr {[llength $chain] ? [lindex $chain end] : $driver}]
+            set name [get_full_name [insert_buffer -net [[output_of $end] getName] -buffer_cell $cell \
+                          -buffer_name ${prefix}_[llength $chain] \
+                          -net_name ${prefix}_net_[llength $chain] \
+                          -location $location]]
+            set inst [$block findInst $name]
+            estimate_parasitics -placement
+            set after [arrival $probe]
+            set keep  [expr {$nearest && $cell eq $last && abs($after - $goal) < abs($reached - $goal)}]
+            if {$after > $goal && !$keep} {
+                remove_cell $inst
+                estimate_parasitics -placement
+                break
+            }
+            lappend chain $inst
+            set reached $after
+        }
+    }
+    return $chain
+}
+
+# Just outside the halo of a macro, in line with one of its pins
+proc beside_pin {iterm} {
+    global block floorplan
+    set dbu  [$block getDbUnitsPerMicron]
+    set box  [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - ($floorplan(halo) + 2.0) * $dbu}]
+    } else {
+        set y [expr {[$box yMax] + ($floorplan(halo) + 2.0) * $dbu}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc location_of {inst} {
+    global block
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Roots and controller loads
+# ----------------------------------------------------------------------------
+# The pulse generators sit on the functional clock ahead of each controller's
+# gate, and scan_clk reaches the trees through the muxes. These loads are
+# taken off their nets while the trees are built, since the tree builder
+# would otherwise delay them to the latency of the trees behind the gates.
+set roots {}
+set gates {}
+set held  {}
+
+foreach {port controller} $cts(controllers) {
+    set port_net [[$block findBTerm $port] getNet]
+    set gate NULL
+    foreach iterm [loads_of $port_net] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst] && [string match "$controller.*" [plain_name [$inst getName]]]} {
+            set gate $inst
+        } else {
+            lappend held [list $port [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {$gate eq "NULL"} {
+        error "cts: no clock gate of $controller on $port"
+    }
+    set mux [[lindex [loads_of [output_of $gate]] 0] getInst]
+    dict set gates $port $gate
+    dict set roots $port $mux
+}
+
+set tck_loads [loads_of [[$block findBTerm $cts(tck_port)] getNet]]
+if {[llength $tck_loads] != 1} {
+    error "cts: $cts(tck_port) should drive only its clock mux"
+}
+dict set roots $cts(tck_port) [[lindex $tck_loads 0] getInst]
+
+set scan_net [[$block findBTerm $cts(scan_port)] getNet]
+foreach iterm [loads_of $scan_net] {
+    if {[$iterm getInst] in [dict values $roots]} {
+        lappend held [list $cts(scan_port) [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+}
+
+# SRAMs that are clocked ahead of their read registers
+set bus_root [output_of [dict get $roots [lindex $cts(controllers) 0]]]
+set early {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![matches_any [$inst getName] $cts(early_macros)]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $bus_root} {
+            lappend early $iterm
+        }
+    }
+}
+if {[llength $early] == 0} {
+    error "cts: no SRAM matches $cts(early_macros) on the bus clock"
+}
+
+# The tree builder would move the controllers' gates and muxes to the
+# middle of their trees, away from the clock pins and from the pulse
+# generators. They keep their places while the trees are built.
+set controller_cells [concat [dict values $gates] [dict values $roots]]
+foreach iterm [loads_of $scan_net] {
+    if {[is_clock_gate [$iterm getInst]]} {
+        lappend controller_cells [$iterm getInst]
+    }
+}
+foreach inst $controller_cells {
+    $inst setPlacementStatus FIRM
+}
+
+foreach item $held {
+    lassign $item port name pin
+    [[$block findInst $name] findITerm $pin] disconnect
+}
+foreach iterm $early {
+    $iterm disconnect
+}
+puts "cts: [llength $held] controller loads and [llength $early] SRAM clock pins held off the trees"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# The clock slew limit holds at the typical corner. The builder works at the
+# slow corner, so it gets the limit scaled by the slow-to-typical ratio.
+set_max_transition $cts(slow_slew) -clock_path [all_clocks]
+
+set tree_args [list -buf_list $cts(buffers) -sink_clustering_size $cts(cluster_size)]
+run_hook cts_tree
+clock_tree_synthesis {*}$tree_args
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $build_dir/reports/cts_builder.rpt
+
+# Controller loads go back next to their own gate, or onto scan_clk.
+foreach item $held {
+    lassign $item port name pin
+    if {[dict exists $gates $port]} {
+        set net [[[dict get $gates $port] findITerm CLK] getNet]
+    } else {
+        set net $scan_net
+    }
+    [[$block findInst $name] findITerm $pin] connect $net
+}
+foreach inst $controller_cells {
+    $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+
+# A controller far from its clock pin can be left at the end of a long
+# wire. Repeaters go in halfway to the gate until its slew is in hand.
+dict for {port gate} $gates {
+    set sink [$gate findITerm CLK]
+    for {set count 0} {$count < 4} {incr count} {
+        set slew [get_property [get_pins [plain_name [pin_name $sink]]] slew_max]
+        if {$slew <= $cts(slow_slew)} {
+            break
+        }
+        set net   [$sink getNet]
+        set from  [location_of [[driver_of $net] getInst]]
+        set to    [location_of $gate]
+        set where [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] \
+                        [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
+        set name  [get_full_name [insert_buffer -net [$net getName] -buffer_cell [lindex $cts(buffers) end] \
+                       -buffer_name repeat_$port -net_name repeat_${port}_net -location $where]]
+        estimate_parasitics -placement
+        puts [format "cts: %s slew %.3f at the controller gate, repeater %s" $port $slew $name]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------------
+# Each functional tree is too short for its insertion target. The missing
+# delay goes into a chain of delay cells between the controller's mux and
+# the top of the tree, placed at the mux.
+set own_cells {}
+set report [open $build_dir/reports/cts_trunks.rpt w]
+foreach {port target} $cts(insertion) {
+    set mux   [dict get $roots $port]
+    set net   [output_of $mux]
+    set sinks [tree_sinks $net]
+    set probe [lindex [loads_of $net] 0]
+    set mean  [mean_arrival $sinks]
+    set below [expr {$mean - [arrival $probe]}]
+    set goal  [expr {$target - $below}]
+    set chain [grow_chain $mux $probe $goal $cts(trunk_cells) trunk_$port [location_of $mux]]
+    lappend own_cells {*}$chain
+    set final [mean_arrival $sinks]
+    set line  [format "%-10s sinks %6d  tree %.3f  before %.3f  after %.3f  target %.3f  cells %d" \
+                   $port [llength $sinks] $below $mean $final $target [llength $chain]]
+    puts "cts: $line"
+    puts $report $line
+    foreach inst $chain {
+        puts $report "  [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# SRAM clock branches
+# ----------------------------------------------------------------------------
+# Each trace SRAM is clocked ahead of the registers that take its data. Its
+# clock pin gets a buffer of its own from a net above the read registers'
+# clock gate, with the tap and the size that put the lead nearest to the
+# middle of the window.
+proc read_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {![string match {*_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set queue [list [$iterm getNet]]
+        while {[llength $queue] > 0} {
+            set net   [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach load [loads_of $net] {
+                set inst [$load getInst]
+                if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+                    lappend queue [output_of $inst]
+                } elseif {[[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                    lappend found [$inst findITerm CLK]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Nets from the clock pin of a register up to the root, nearest first.
+proc nets_above {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set input NULL
+        foreach candidate [[$driver getInst] getITerms] {
+            if {[passes_clock $candidate]} {
+                set input $candidate
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $nets
+}
+
+lassign $cts(macro_lead) lead_min lead_max
+set lead_mid [expr {($lead_min + $lead_max) / 2.0}]
+set report   [open $build_dir/reports/cts_srams.rpt w]
+
+foreach pin $early {
+    set macro     [$pin getInst]
+    set registers [read_registers $macro]
+    if {[llength $registers] == 0} {
+        error "cts: [$macro getName] has no read registers"
+    }
+
+    # Taps are the nets above the read registers' clock gate with room for
+    # one more load.
+    set taps {}
+    set gate_seen 0
+    foreach net [nets_above [lindex $registers 0]] {
+        set driver [driver_of $net]
+        if {$gate_seen && [llength [loads_of $net]] < $cts(fanout_limit)} {
+            lappend taps $net
+        }
+        if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+            set gate_seen 1
+        }
+        if {[llength $taps] >= $cts(macro_taps)} {
+            break
+        }
+    }
+    if {[llength $taps] == 0} {
+        error "cts: no tap for [$macro getName]"
+    }
+
+    # The tap and buffer with the smallest lead above the middle of the
+    # window, then delay cells down to the middle, then the size of the
+    # buffer that lands nearest to it.
+    set best {}
+    foreach tap $taps {
+        $pin connect $tap
+        set name [get_full_name [insert_buffer -load_pins [list [get_pins [plain_name [pin_name $pin]]]] \
+                      -buffer_cell $cts(macro_buffer) -buffer_name sram_clk -net_name sram_clk_net \
+                      -location [beside_pin $pin]]]
+        estimate_parasitics -placement
+        set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
+        remove_cell [$block findInst $name]
+        $pin disconnect
+        set above [expr {$lead >= $lead_mid}]
+        if {$best eq {} || ($above && (![lindex $best 2] || $lead < [lindex $best 1]))
+            || (!$above && ![lindex $best 2] && $lead > [lindex $best 1])} {
+            set best [list $tap $lead $above]
+        }
+    }
+
+    lassign $best tap
+    $pin connect $tap
+    set name   [get_full_name [insert_buffer -load_pins [list [get_pins [plain_name [pin_name $pin]]]] \
+                    -buffer_cell $cts(macro_buffer) -buffer_name sram_clk -net_name sram_clk_net \
+                    -location [beside_pin $pin]]]
+    set branch [$block findInst $name]
+    estimate_parasitics -placement
+    set goal  [expr {[mean_arrival $registers] - $lead_mid}]
+    set chain [grow_chain $branch $pin $goal $cts(trunk_cells) sram_delay [beside_pin $pin]]
+
+    set fits {}
+    foreach cell $cts(macro_sizes) {
+        replace_cell $name $cell
+        estimate_parasitics -placement
+        set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
+        set slew [get_property [get_pins [plain_name [pin_name $pin]]] slew_max]
+        if {$slew <= $cts(slow_slew)} {
+            lappend fits [list [expr {abs($lead - $lead_mid)}] $cell $lead]
+        }
+    }
+    if {[llength $fits] == 0} {
+        set fits [list [list 0 [lindex $cts(macro_sizes) end] 0]]
+    }
+    lassign [lindex [lsort -real -index 0 $fits] 0] miss cell
+    replace_cell $name $cell
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
+    estimate_parasitics -placement
+    lappend own_cells $branch {*}$chain
+
+    set line [format "%-45s tap %-28s %-14s delay cells %d  lead %.3f" \
+                  [plain_name [$macro getName]] [$tap getName] $cell [llength $chain] $lead]
+    puts "cts: $line"
+    puts $report $line
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Scan clock branches
+# ----------------------------------------------------------------------------
+# In shift every tree hangs on scan_clk. Each mux input from scan_clk gets
+# a delay chain that brings its tree's mean up to, and not past, the latest
+# tree's, so the trees stay within the skew limit of the one shift clock.
+set branches {}
+foreach {port mux} $roots {
+    set input [$mux findITerm A1]
+    set name  [get_full_name [insert_buffer -load_pins [list [get_pins [plain_name [pin_name $input]]]] \
+                   -buffer_cell [lindex $cts(buffers) 0] -buffer_name scan_$port -net_name scan_${port}_net \
+                   -location [location_of $mux]]]
+    dict set branches $port [$block findInst $name]
+    lappend own_cells [$block findInst $name]
+}
+estimate_parasitics -placement
+
+set shift  {}
+set latest 0.0
+foreach {port mux} $roots {
+    set input [$mux findITerm A1]
+    set below [expr {[mean_arrival [tree_sinks [output_of $mux]]] - [arrival [$mux findITerm X]]}]
+    set ahead [arrival $input]
+    dict set shift $port [list $below $ahead]
+    set latest [expr {max($latest, $below + $ahead)}]
+}
+
+set report [open $build_dir/reports/cts_scan.rpt w]
+foreach {port mux} $roots {
+    set input [$mux findITerm A1]
+    lassign [dict get $shift $port] below ahead
+    set goal  [expr {$latest - $below}]
+    set chain [grow_chain [dict get $branches $port] $input $goal $cts(trunk_cells) scan_$port [location_of $mux] 0]
+    lappend own_cells {*}$chain
+    set line [format "%-10s tree %.3f  scan_clk at the mux %.3f -> %.3f  goal %.3f  cells %d" \
+                  $port $below $ahead [arrival $input] $goal [expr {[llength $chain] + 1}]]
+    puts "cts: $line"
+    puts $report $line
+}
+close $report
+
+foreach inst $own_cells {
+    set_dont_touch [$inst getName]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the trees
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement -spef_file $build_dir/4_cts.spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set timing [open $build_dir/reports/cts_timing.rpt w]
+foreach corner [dict keys $cts(corners)] {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set late  [find_timing_paths -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 \
+                       -slack_max 0.0 -corner $corner]
+        set tns 0.0
+        foreach path $late {
+            set tns [expr {$tns + min(0.0, [get_property $path slack])}]
+        }
+        set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack -corner $corner]
+        set early [find_timing_paths -path_delay min -path_group $clock -group_path_count 1 -sort_by_slack -corner $corner]
+        set wns  none
+        set hold none
+        if {[llength $worst]} {
+            set wns [format %.3f [get_property [lindex $worst 0] slack]]
+        }
+        if {[llength $early]} {
+            set hold [format %.3f [get_property [lindex $early 0] slack]]
+        }
+        set line [format "%-6s %-10s wns %8s  tns %9.3f  failing %5d  hold %8s" \
+                      $corner $clock $wns $tns [llength $late] $hold]
+        puts "cts: $line"
+        puts $timing $line
+    }
+}
+close $timing
+
+report_clock_latency > $build_dir/reports/cts_latency.rpt
+report_design_area
+
+save_stage 4_cts
