@@ -3,6 +3,8 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/equiv.mk
 -include tools/occ_check.mk
 
 SHELL          := /bin/bash
@@ -21,10 +23,15 @@ STAMP_DIR      := $(BUILD_DIR)/stamps
 LOG_DIR        := $(BUILD_DIR)/logs
 NETLIST        := $(BUILD_DIR)/synth/$(TOP).v
 
+# Layout stage that the checks read, the last one that the flow builds
+LAST_DEF       ?= $(BUILD_DIR)/3_place.def
+CHECK_DIR      := $(BUILD_DIR)/checks
+
 export TOP BUILD_DIR SDC_FILE NETLIST N_BUS_CMP
 export RTL_FILES := $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn place early check-floorplan clean FORCE
+.PHONY: scan-shift reset-check tm2-check equiv
 
 all: place
 
@@ -98,6 +105,68 @@ check-floorplan: $(BUILD_DIR)/3_place.def
 early: $(BUILD_DIR)/3_place.def
 	@test -f signoff/dtu.toml || { echo "early: signoff/dtu.toml is missing"; exit 1; }
 	signoff run signoff/dtu.toml --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+SCAN_DEF       ?= $(LAST_DEF)
+SCAN_REPORT    ?= $(BUILD_DIR)/reports/scan_chains.rpt
+SCAN_DIR       := $(CHECK_DIR)/scan_shift
+
+scan-shift: $(SCAN_DEF)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	SCAN_DEF=$(SCAN_DEF) SCAN_REPORT=$(SCAN_REPORT) SCAN_DIR=$(SCAN_DIR) \
+	  $(PNR_CMD) scripts/scan_shift.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/netlist.log; exit 1; }
+	@tail -n 1 $(SCAN_DIR)/netlist.log
+	$(SCAN_SHIFT_SIM) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	  tail -n 20 $(SCAN_DIR)/sim.log; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Four-state reset check, RTL and synthesized netlist
+# ----------------------------------------------------------------------------
+RESET_NETLIST  ?= $(NETLIST)
+RESET_DIR      := $(CHECK_DIR)/reset
+
+reset-check: $(RESET_NETLIST)
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	$(RESET_CHECK_SIM) $(RTL_FILES) > $(RESET_DIR)/rtl.log 2>&1; echo $$? > $(RESET_DIR)/rtl.status
+	$(RESET_CHECK_SIM) $(RESET_NETLIST) > $(RESET_DIR)/netlist.log 2>&1; echo $$? > $(RESET_DIR)/netlist.status
+	@failed=0; \
+	for run in rtl netlist; do \
+	  { grep '^ERROR' $(RESET_DIR)/$$run.log | head -n 5; grep -E '^(checks|RESET CHECK)' $(RESET_DIR)/$$run.log; } \
+	    | sed "s/^/$$run: /"; \
+	  if [ "$$(cat $(RESET_DIR)/$$run.status)" != 0 ] || ! grep -q '^RESET CHECK PASS' $(RESET_DIR)/$$run.log; then \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# TopMetal2 wide-line spacing (TM2.bR)
+# ----------------------------------------------------------------------------
+TM2_LAYOUT     ?= $(LAST_DEF)
+
+tm2-check: $(TM2_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/tm2_spacing.py $(TM2_LAYOUT) --report $(CHECK_DIR)/tm2_spacing.rpt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last layout netlist to the RTL
+# ----------------------------------------------------------------------------
+EQUIV_DEF      ?= $(LAST_DEF)
+EQUIV_DIR      := $(CHECK_DIR)/equiv
+
+equiv: $(EQUIV_DEF) $(NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	EQUIV_DEF=$(EQUIV_DEF) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	  $(PNR_CMD) scripts/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	$(EQUIV_REF) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	($(EQUIV_RUN)) > $(EQUIV_DIR)/equiv.log 2>&1; status=$$?; \
+	  tail -n 3 $(EQUIV_DIR)/equiv.log; \
+	  test $$status -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)
