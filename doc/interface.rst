@@ -329,8 +329,14 @@ CNT_MASK is true, plus the number of core events that arrived in the cycle if
 CNT_CTRL.CORE is set. Core events can arrive at up to two per clk_bus cycle,
 and none is lost.
 
+The match vector of a run's first sample reaches the sequencer in the fifth
+clk_bus cycle of the run (the cycle with timestamp count 4). In the four cycles
+before it the sequencer holds state 0 and its counter, core events that arrive
+are not counted, the trigger cannot fire and no record is written.
+
 Entering CTRL.FINAL_STATE fires the trigger once per run. With FINAL_STATE 0
-the trigger fires in the first cycle of the run. TRIGGERED and
+the trigger fires in the fifth cycle of the run, when the first sample is
+evaluated. TRIGGERED and
 evt_irq rise, TRIG_PTR takes WPTR, the post-trigger phase starts and, with
 HALT_EN set, a halt action is sent to the core side. The sequencer takes no
 transition out of the final state.

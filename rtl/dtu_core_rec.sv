@@ -78,6 +78,9 @@ module dtu_core_rec (
   logic [15:0] pending;
   logic        trace_hit;
   logic        send_marker;
+  logic        send_record;
+  logic        drop_hit;
+  logic [16:0] counted;
   logic        load_out;
 
   assign trace_hit = |trace_match;
@@ -89,16 +92,20 @@ module dtu_core_rec (
   assign total   = {1'b0, drop_count} + (refused ? refund : 17'd0);
   assign pending = total[16] ? 16'hFFFF : total[15:0];
 
-  // Marker when there is room, in place of this cycle's record
+  // While drops are outstanding no record may pass the marker, so a record
+  // then is dropped and counted, and the marker goes first once there is room.
   assign send_marker = (pending != 16'd0) & ~fifo_wr_full;
-  assign load_out    = send_marker | trace_hit;
+  assign send_record = trace_hit & (pending == 16'd0);
+  assign drop_hit    = trace_hit & (pending != 16'd0);
+  assign load_out    = send_marker | send_record;
+  assign counted     = {1'b0, pending} + {16'd0, drop_hit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= 16'd0;
       fifo_wr_en <= 1'b0;
     end else begin
-      drop_count <= send_marker ? {15'd0, trace_hit} : pending;
+      drop_count <= send_marker ? {15'd0, trace_hit} : (counted[16] ? 16'hFFFF : counted[15:0]);
       fifo_wr_en <= load_out;
     end
   end

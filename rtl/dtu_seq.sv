@@ -108,6 +108,28 @@ module dtu_seq #(
   end
 
   // ==========================================================================
+  // Run warm-up
+  // ==========================================================================
+
+  // The first sample of a run reaches the sequencer in the fifth cycle of the
+  // run. The cycles before carry no sample, so the sequencer, its counter and
+  // the trace wait for it.
+  logic [2:0] warm;
+  logic       live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      warm <= 3'd0;
+    end else if (run_start) begin
+      warm <= 3'd4;
+    end else if (warm != 3'd0) begin
+      warm <= warm - 3'd1;
+    end
+  end
+
+  assign live = run_enable & (warm == 3'd0);
+
+  // ==========================================================================
   // Transitions
   // ==========================================================================
 
@@ -162,7 +184,7 @@ module dtu_seq #(
     end else if (run_start) begin
       state   <= 3'd0;
       counter <= cnt_load[0];
-    end else if (run_enable) begin
+    end else if (live) begin
       if (entered) begin
         state <= target;
       end
@@ -186,15 +208,15 @@ module dtu_seq #(
   logic        stop_delay1;
   logic        stop_delay2;
 
-  assign trigger       = run_enable & in_final & ~triggered;
+  assign trigger       = live & in_final & ~triggered;
   assign post_phase    = triggered | trigger;
   assign remaining_now = trigger ? post_count : remaining;
   assign limit_now     = trigger ? post_limit : limit;
   assign limit_on_now  = trigger ? post_limit != 24'd0 : limit_on;
   assign post_open     = ~post_phase | remaining_now != 11'd0;
-  assign trace_enable  = run_enable & ~stopped & action[state] & post_open;
+  assign trace_enable  = live & ~stopped & action[state] & post_open;
 
-  assign stop_now = run_enable & ~stopped & post_phase
+  assign stop_now = live & ~stopped & post_phase
                   & (remaining_now == 11'd0
                      | (record_write & remaining_now == 11'd1)
                      | (limit_on_now & limit_now == 24'd1));
@@ -212,7 +234,7 @@ module dtu_seq #(
     end else begin
       triggered <= triggered | trigger;
       stopped   <= stopped | stop_now;
-      if (run_enable & post_phase & ~stopped) begin
+      if (live & post_phase & ~stopped) begin
         remaining <= remaining_now - 11'(record_write);
         limit     <= limit_now - 24'(limit_now != 24'd0);
         limit_on  <= limit_on_now;
