@@ -290,7 +290,12 @@ TRIGGERED, STOPPED, WRAPPED, WPTR, TRIG_PTR, the timestamp, evt_irq and
 evt_clk_stop_req are cleared. Writing ENABLE 0 ends the run. No record is
 written while ENABLE is 0, and the sequencer holds its state. Writing ENABLE 0
 also clears evt_clk_stop_req. Other CTRL fields may be changed while ENABLE is
-1 and take effect for the next sample.
+1.
+
+A CTRL write whose data phase ends at clk_bus edge W starts a run with the
+sample captured at edge W+2, which carries timestamp 0. Writing ENABLE 0, and
+a change of any other field, applies from the sample captured at edge W-2,
+because that sample reaches the packer four cycles later.
 
 5.3 Sequencer
 -------------
@@ -323,7 +328,8 @@ next cycle (a transition to the same state counts as an entry).
 
 The occurrence counter is 16 bits. On entry to a state whose CNT_CTRL.RELOAD
 is set it is loaded with that state's CNT_LOAD. In every other cycle it
-decreases by the number of count events of the current state, and stops at 0.
+decreases by the number of count events of the state whose transitions were
+evaluated in that cycle, and stops at 0.
 The count events of a cycle are one if CNT_CTRL.CYCLES is set or a bus match in
 CNT_MASK is true, plus the number of core events that arrived in the cycle if
 CNT_CTRL.CORE is set. Core events can arrive at up to two per clk_bus cycle,
@@ -351,7 +357,10 @@ state is the last pre-trigger record. The
 trace then stops and STOPPED is set. With POST_COUNT 0 the trace stops at the
 trigger and no post-trigger record is written. With POST_LIMIT not 0 the trace
 also stops when POST_LIMIT clk_bus cycles have passed since the trigger,
-however many records were written. When the trace stops and CLK_STOP_EN is
+however many records were written. Samples evaluated in the POST_LIMIT cycles
+after the trigger cycle can still be recorded. A core record written in the
+cycle of the trigger may fall on either side of TRIG_PTR (the order is free),
+but a bus record never does. When the trace stops and CLK_STOP_EN is
 set, evt_clk_stop_req rises two clk_bus cycles after STOPPED, when the last
 record has reached its SRAM, and stays high until ENABLE is written 0 or
 rst_bus_n is asserted. Requesting the clock stop earlier would fill the
@@ -465,7 +474,10 @@ are then taken. CORE_BUSY reads 1 from the cycle after the data phase of a
 CORE_CMD write with APPLY or HALT_CLEAR. Register reads complete with two wait
 states. Trace buffer
 reads complete with three wait states, and with one more when the bank that
-the read needs is written in that cycle. A read always returns the value
+the read needs takes a write at the clk_bus edge that ends the address phase.
+A trace read that meets a write of the same record returns the record as
+written. Reads of STATUS, WPTR and TSTAMP sample the register in the last wait
+cycle. A read always returns the value
 after every earlier write of the same master.
 
 8 TAP and dump port
@@ -481,8 +493,9 @@ instructions are listed below. Capture-IR loads 0001.
 Instruction  Code   DR bits  Data register
 ============ ====== ======== =================================================================
 IDCODE       0001   32       0x1D7A0001, selected after reset
-STATUS       0010   8        [2:0] sequencer state, [3] TRIGGERED, [4] STOPPED, [5] CLK_STOP
-DUMP_SEL     0011   2        stopped chain c for DUMP, taken at Update-DR
+STATUS       0010   8        [2:0] sequencer state, [3] TRIGGERED, [4] STOPPED, [5] CLK_STOP,
+                             [7:6] 0
+DUMP_SEL     0011   2        stopped chain c for DUMP, taken at Update-DR and captured as is
 DUMP         0100   chain    the selected stopped chain (section 8.2)
 BYPASS       1111   1        every other code too
 ============ ====== ======== =================================================================

@@ -329,7 +329,7 @@ package dtu_model_pkg;
 
     function core_result_t compare(beat_t b);
       core_result_t r;
-      r.hits = '0;
+      r.hits    = '0;
       r.halt    = 1'b0;
       r.event_  = 1'b0;
       r.trace   = 1'b0;
@@ -385,6 +385,7 @@ package dtu_model_pkg;
     logic [25:0] stamp;
     logic [25:0] first_stamp;
     int          records_written;
+    int          lead_in;
 
     // Trace buffer as written
     record_t     trace [TRACE_DEPTH];
@@ -419,6 +420,7 @@ package dtu_model_pkg;
       post_cycles     = 0;
       stamp           = '0;
       records_written = 0;
+      lead_in         = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -528,6 +530,12 @@ package dtu_model_pkg;
       records_written = 0;
     endfunction
 
+    // The packer may start a few cycles ahead of the first sample of a run.
+    // Those cycles carry no bus record, but a core record can fill them.
+    function void start_lead_in(int cycles);
+      lead_in = cycles;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Comparators and sequencer
     // ------------------------------------------------------------------------
@@ -607,7 +615,7 @@ package dtu_model_pkg;
       int          group;
       c               = ctrl();
       st.enabled      = running;
-      st.hits      = match_vector(data, valid);
+      st.hits         = match_vector(data, valid);
       st.state        = state;
       st.next_state   = state;
       st.counter      = counter;
@@ -619,6 +627,10 @@ package dtu_model_pkg;
         return st;
       action   = seq_reg(state, S_ACTION);
       trace_on = !stopped && action[0];
+      if (lead_in > 0) begin
+        st.core_allowed = trace_on && c[CTRL_CORE_TRACE];
+        return st;
+      end
       group    = traced_group(st.hits);
       case (c[5:4])
         2'd0:    qualified = 1'b1;
@@ -647,6 +659,12 @@ package dtu_model_pkg;
       if (!running)
         return;
       c = ctrl();
+      if (lead_in > 0) begin
+        if (core_record_written && st.core_allowed)
+          write_record(core_rec);
+        lead_in--;
+        return;
+      end
 
       // Post-trigger cycle count
       if (triggered && !stopped)
@@ -691,6 +709,16 @@ package dtu_model_pkg;
       end
 
       stamp = stamp + 26'd1;
+    endfunction
+
+    // A record that the packer wrote ahead of the trigger after all
+    function void trace_written(record_t r);
+      write_record(r);
+      trig_ptr = wptr;
+    endfunction
+
+    function int post_count();
+      return int'(reg_value(A_POST_COUNT) & 32'h7FF);
     endfunction
 
     function void write_record(record_t r);

@@ -1,0 +1,1722 @@
+// ============================================================================
+// dtu_tb_tests.svh    Test sequences
+// ============================================================================
+
+  // ==========================================================================
+  // Common pieces
+  // ==========================================================================
+
+  function automatic logic [31:0] ctrl_word(bit core_trace, bit halt_en, bit clk_stop_en,
+                                            int qual, bit group_auto, int group, int final_state);
+    return {13'h0, 3'(final_state), 4'h0, 4'(group), 1'b0, group_auto, 2'(qual),
+            clk_stop_en, halt_en, core_trace, 1'b0};
+  endfunction
+
+  // Sample of a bus record, from its stamp
+  function automatic int sample_of(record_t r);
+    return run_first_sample + int'(26'(bus_stamp(r) - model.first_stamp));
+  endfunction
+
+  // Keeps the halt request cleared while a workload runs
+  task automatic clear_halts_for(int cycles);
+    int left;
+    left = cycles;
+    while (left > 0) begin
+      bus_cycles(64);
+      left -= 64;
+      if (core_halt_req === 1'b1) begin
+        halt_clear();
+        left -= 30;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic workload_core_config();
+    logic [31:0] pc_halt;
+    pc_halt = u_ret.pc_base + 32'(4 * 37);
+    set_shadow(0, cctrl(1, 0, 1, 0, 0, 0, 0, 1), u_ret.pc_base, u_ret.pc_base + 32'h7F);
+    set_shadow(1, cctrl(1, 0, 0, 0, 2, 0, 1, 1), 32'h0, 32'h0);
+    set_shadow(2, cctrl(1, 0, 0, 0, 0, 1, 0, 0), pc_halt, 32'hFFFF_FFFF);
+    set_shadow(3, cctrl(1, 1, 1, 0, 1, 0, 1, 0), u_ret.addr_base, u_ret.addr_base + 32'h3_FFFF);
+    set_shadow(4, cctrl(1, 1, 1, 1, 3, 0, 0, 0), u_ret.addr_base, u_ret.addr_base + 32'h1_FFFF);
+    set_shadow(5, cctrl(1, 0, 0, 0, 0, 0, 0, 0), u_ret.pc_base, 32'hFFFF_FF0F);
+    set_shadow(6, cctrl(1, 0, 1, 1, 0, 0, 0, 0), u_ret.pc_base + 32'h40, u_ret.pc_base + 32'hBF);
+    set_shadow(7, cctrl(0, 0, 0, 0, 0, 1, 1, 1), 32'h0, 32'h0);
+    core_apply();
+  endtask
+
+  task automatic test_workload();
+    int          first_bus;
+    int          last_bus;
+    realtime     window_ns;
+    real         gbps;
+    int          records;
+    int          group;
+
+    random_bus_cmps(4);
+    set_state(0, 32'h0000_000F, tctrl(1, 0, 0, 0, 1), 0, 0, 32'h0000_00F0, 32'h2, 32'd100, 1);
+    // Core events only count down in state 1: their arrival cycle at the
+    // sequencer is free within four bus cycles.
+    set_state(1, 32'h0000_00F0, tctrl(1, 0, 0, 0, 0), 32'h0000_0300, tctrl(1, 0, 0, 1, 2),
+              32'h0000_000F, 32'h1, 32'd50, 1);
+    set_state(2, 32'h0000_0F00, tctrl(1, 0, 0, 0, 0), 0, 0, 0, 32'h4, 32'd20, 1);
+    workload_core_config();
+    u_ret.random_beats  = 1'b1;
+    u_ret.valid_percent = 70;
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 70;
+
+    // Continuous trace
+    run_start(ctrl_word(1, 0, 0, 0, 1, 0, 7));
+    clear_halts_for(1600);
+    run_stop();
+    episode_check(640);
+
+    // Throughput over the window the buffer holds
+    first_bus = -1;
+    last_bus  = -1;
+    foreach (dut_recs[i]) begin
+      if (record_type(dut_recs[i]) == REC_BUS) begin
+        if (first_bus < 0)
+          first_bus = i;
+        last_bus = i;
+      end
+    end
+    `CHECK(first_bus >= 0 && last_bus - first_bus >= 600,
+           ("workload: only %0d bus records in the window", last_bus - first_bus))
+    if (first_bus >= 0 && last_bus > first_bus) begin
+      window_ns = u_fab.edge_time[sample_of(dut_recs[last_bus]) % u_fab.HISTORY] -
+                  u_fab.edge_time[sample_of(dut_recs[first_bus]) % u_fab.HISTORY];
+      records   = last_bus - first_bus;
+      gbps      = real'(records) * 128.0 / window_ns;
+      $display("FIGURE trace_gbps %0.2f", gbps);
+      `CHECK(gbps >= 17.0, ("workload: %0.2f Gb/s of continuous trace", gbps))
+    end
+
+    // Halt latency, port to port, from the halts of the continuous trace
+    $display("FIGURE halt_latency_cycles %0d", halt_latency_max);
+    `CHECK(halt_seen >= 8 && halt_latency_max >= 0 && halt_latency_max <= 5,
+           ("workload: %0d halts seen, largest latency %0d core cycles", halt_seen, halt_latency_max))
+
+    // Core records in the cycles without a bus record
+    group = rng.range(0, 15);
+    u_fab.valid_percent = 80;
+    run_start(ctrl_word(1, 0, 0, 2, 0, group, 7));
+    clear_halts_for(2400);
+    run_stop();
+    episode_check(1100);
+    `CHECK(core_records_seen > 100, ("workload: only %0d core records merged", core_records_seen))
+
+    u_ret.random_beats = 1'b0;
+    core_cycles(20);
+    if (core_halt_req === 1'b1)
+      halt_clear();
+    `CHECK(halt_latency_max <= 5, ("workload: largest halt latency %0d core cycles", halt_latency_max))
+    finish_bench(8000);
+  endtask
+
+  // ==========================================================================
+  // Bus comparators at their bounds
+  // ==========================================================================
+
+  function automatic logic [63:0] edge_value(int n);
+    case (n)
+      0:       return 64'h0000_0000_0000_00FF;
+      1:       return 64'h0000_0000_0000_0100;
+      2:       return 64'h0000_0000_0000_01FF;
+      3:       return 64'hFFFF_FFFF_FFFF_FFFF;
+      4:       return 64'h0000_0000_0000_0000;
+      5:       return 64'h0000_0000_00FF_FFFF;
+      6:       return 64'h0000_0000_0100_0000;
+      7:       return 64'h0000_00FF_FFFF_FFFF;
+      8:       return 64'h0000_0100_0000_0000;
+      9:       return 64'h7FFF_FFFF_FFFF_FFFF;
+      10:      return 64'h8000_0000_0000_0000;
+      11:      return {rng.next32(), 32'h00FF_FFFF};
+      12:      return {rng.next32(), 16'h01FF, 16'hFFFF};
+      default: return rng.next64();
+    endcase
+  endfunction
+
+  task automatic test_bus_cmp();
+    logic [63:0]   low  [32];
+    logic [63:0]   high [32];
+    logic [63:0]   value[32];
+    logic [63:0]   mask [32];
+    logic [31:0]   ctrl [32];
+    logic [63:0]   probes[$];
+    logic [1023:0] data;
+    logic [15:0]   valid;
+    int            group;
+    int            mode;
+
+    u_fab.random_mode   = 1'b0;
+    clear_states(1'b1);
+    for (int round = 0; round < 5; round++) begin
+      for (int i = 0; i < n_bus_cmp; i++) begin
+        group = rng.range(0, 15);
+        if (round == 0 && i == 0) begin
+          low[i]  = 64'h01FF;
+          high[i] = '1;
+          mode    = 0;
+        end else begin
+          low[i]  = edge_value(round < 4 ? rng.range(0, 12) : 13);
+          high[i] = edge_value(round < 4 ? rng.range(0, 12) : 13);
+          if (rng.chance(75) && low[i] > high[i]) begin
+            value[i] = low[i];
+            low[i]   = high[i];
+            high[i]  = value[i];
+          end
+          mode = rng.range(0, 5);
+        end
+        value[i] = rng.next64();
+        mask[i]  = rng.chance(50) ? rng.next64() : (rng.chance(50) ? 64'hFFFF_FFFF_0000_00FF : '1);
+        case (mode)
+          0, 1:    ctrl[i] = {20'h0, 4'(group), 4'h0, 4'b0101};
+          2:       ctrl[i] = {20'h0, 4'(group), 4'h0, 4'b1101};
+          3:       ctrl[i] = {20'h0, 4'(group), 4'h0, 4'b0011};
+          4:       ctrl[i] = {20'h0, 4'(group), 4'h0, 4'b0111};
+          default: ctrl[i] = {20'h0, 4'(group), 4'h0, 3'b000, rng.chance(80)};
+        endcase
+        if (mode == 4)
+          value[i] = low[i] + 64'(rng.range(0, 3));
+        set_bus_cmp(i, ctrl[i], value[i], mask[i], low[i], high[i]);
+      end
+
+      // Each comparator gets its bounds and masked probes in its own group.
+      // Only samples with a match are traced, so the model also checks that
+      // the others had none.
+      run_start(ctrl_word(0, 0, 0, 1, 1, 0, 7));
+      for (int i = 0; i < n_bus_cmp; i++) begin
+        probes = '{low[i] - 1, low[i], low[i] + 1, high[i] - 1, high[i], high[i] + 1,
+                   value[i], value[i] ^ (~mask[i] & rng.next64()),
+                   value[i] ^ (64'h1 << rng.range(0, 63))};
+        foreach (probes[p]) begin
+          data  = u_fab.random_data();
+          valid = u_fab.random_valid();
+          group = int'(ctrl[i][11:8]);
+          data[64*group +: 64] = probes[p];
+          valid[group] = !(p == 8 && rng.chance(50));
+          u_fab.push(data, valid);
+        end
+      end
+      while (u_fab.queue_data.size() > 0)
+        bus_cycles(16);
+      bus_cycles(8);
+      run_stop();
+      episode_check();
+    end
+    finish_bench(n_bus_cmp * 5 * 4);
+  endtask
+
+
+  // ==========================================================================
+  // TAP, status register and dump port
+  // ==========================================================================
+
+  localparam logic [3:0] IR_IDCODE   = 4'b0001;
+  localparam logic [3:0] IR_STATUS   = 4'b0010;
+  localparam logic [3:0] IR_DUMP_SEL = 4'b0011;
+  localparam logic [3:0] IR_DUMP     = 4'b0100;
+  localparam logic [3:0] IR_BYPASS   = 4'b1111;
+
+  task automatic tap_ir(logic [3:0] code);
+    logic [3:0] captured;
+    u_jtag.shift_ir(code, captured);
+    `CHECK(captured === 4'b0001, ("TAP: Capture-IR shifted out %b, expected 0001", captured))
+  endtask
+
+  task automatic tap_expect_idcode(string when);
+    logic [63:0] out;
+    u_jtag.shift_dr_value(32, {32'h0, rng.next32()}, out);
+    `CHECK(out[31:0] === IDCODE, ("TAP: IDCODE %08h %s", out[31:0], when))
+  endtask
+
+  task automatic tap_status(output logic [7:0] value);
+    logic [63:0] out;
+    u_jtag.shift_dr_value(8, 64'(rng.next32()), out);
+    value = out[7:0];
+  endtask
+
+  task automatic tap_bypass(logic [3:0] code);
+    bit in_bits[$];
+    bit out_bits[$];
+    int length;
+    length = rng.range(12, 30);
+    tap_ir(code);
+    for (int i = 0; i < length; i++)
+      in_bits.push_back(rng.chance(50));
+    u_jtag.shift_dr(length, in_bits, out_bits);
+    `CHECK(out_bits[0] === 1'b0, ("TAP: BYPASS under code %b captured %b", code, out_bits[0]))
+    for (int i = 1; i < length; i++)
+      `CHECK(out_bits[i] === in_bits[i - 1], ("TAP: BYPASS under code %b, bit %0d is %b, expected %b",
+                                              code, i, out_bits[i], in_bits[i - 1]))
+  endtask
+
+  // One DUMP scan of chain c: reads its content and writes a new one
+  task automatic tap_dump(int c, ref bit content[4][$]);
+    bit         in_bits[$];
+    bit         out_bits[$];
+    bit         now_bits[$];
+    bit         other[$];
+    int         n;
+    int         shifts[4];
+    logic [3:0] onehot;
+    logic [63:0] out;
+
+    tap_ir(IR_DUMP_SEL);
+    u_jtag.shift_dr_value(2, 64'(c), out);
+    tap_ir(IR_DUMP);
+    n = int'(u_chains.length[c]) + 1;
+    for (int i = 0; i < n; i++)
+      in_bits.push_back(rng.chance(50));
+    foreach (shifts[d])
+      shifts[d] = u_chains.shifts[d];
+    u_jtag.shift_dr(n, in_bits, out_bits);
+    onehot = 4'b0001 << c;
+
+    // dump_shift is high exactly in the cycles spent in Shift-DR
+    `CHECK(u_jtag.hook_shift[0] === 4'b0000, ("DUMP: dump_shift %b in Capture-DR", u_jtag.hook_shift[0]))
+    for (int i = 1; i <= n; i++)
+      `CHECK(u_jtag.hook_shift[i] === onehot, ("DUMP chain %0d: dump_shift %b in Shift-DR cycle %0d",
+                                                c, u_jtag.hook_shift[i], i))
+    `CHECK(u_jtag.hook_shift[n + 1] === 4'b0000 && u_jtag.hook_shift[n + 2] === 4'b0000,
+           ("DUMP: dump_shift %b %b now_bits Shift-DR", u_jtag.hook_shift[n + 1], u_jtag.hook_shift[n + 2]))
+    for (int d = 0; d < 4; d++)
+      `CHECK(u_chains.shifts[d] - shifts[d] == (d == c ? n : 0),
+             ("DUMP chain %0d: chain %0d shifted %0d times", c, d, u_chains.shifts[d] - shifts[d]))
+
+    // Registered paths in both directions
+    for (int i = 0; i < n; i++) begin
+      `CHECK(out_bits[i] === u_jtag.hook_dump_in[i][c],
+             ("DUMP chain %0d: tap_tdo at shift %0d is %b, dump_in one edge earlier was %b", c, i,
+              out_bits[i], u_jtag.hook_dump_in[i][c]))
+      `CHECK(u_jtag.hook_dump_out[i + 1] === u_jtag.hook_tdi[i],
+             ("DUMP chain %0d: dump_out %b does not follow tap_tdi %b one edge later", c,
+              u_jtag.hook_dump_out[i + 1], u_jtag.hook_tdi[i]))
+    end
+
+    // Content read and content written
+    `CHECK(out_bits[0] === content[c][0], ("DUMP chain %0d: first bit %b, chain holds %b", c, out_bits[0],
+                                          content[c][0]))
+    for (int i = 1; i < n; i++)
+      `CHECK(out_bits[i] === content[c][i - 1], ("DUMP chain %0d: bit %0d reads %b, chain held %b", c, i - 1,
+                                                out_bits[i], content[c][i - 1]))
+    u_chains.contents(c, now_bits);
+    for (int i = 0; i < int'(u_chains.length[c]); i++)
+      `CHECK(now_bits[i] === in_bits[i], ("DUMP chain %0d: bit %0d written as %b holds %b", c, i, in_bits[i],
+                                       now_bits[i]))
+    for (int d = 0; d < 4; d++) begin
+      if (d == c)
+        continue;
+      u_chains.contents(d, other);
+      `CHECK(other == content[d], ("DUMP chain %0d: chain %0d changed", c, d))
+    end
+    content[c] = now_bits;
+  endtask
+
+  task automatic test_tap();
+    bit          chain[4][$];
+    logic [7:0]  status;
+    logic [31:0] reg_status;
+
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < int'(u_chains.length[c]); i++)
+        chain[c].push_back(rng.chance(50));
+      u_chains.load(c, chain[c]);
+    end
+
+    // After tap_trst_n the IR holds IDCODE
+    tap_expect_idcode("after tap_trst_n");
+    tap_bypass(IR_BYPASS);
+    tap_bypass(4'b0000);
+    tap_bypass(4'b0101);
+    tap_bypass(4'b1000);
+    tap_bypass(4'b1110);
+    tap_ir(IR_IDCODE);
+    tap_expect_idcode("under IDCODE");
+    tap_ir(IR_BYPASS);
+    u_jtag.reset_by_tms();
+    tap_expect_idcode("after Test-Logic-Reset by TMS");
+
+    // STATUS with the sequencer idle
+    tap_ir(IR_STATUS);
+    tap_status(status);
+    `CHECK(status === 8'h00, ("TAP: STATUS %02h with the unit idle", status))
+
+    // Trigger, stop and clock-stop request
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd2, 8'h03}, 64'hC0FF_EE00_1234_5678, '1, '0, '0);
+    clear_states(1'b1);
+    set_state(0, 32'h1, tctrl(1, 0, 0, 0, 3), 0, 0, 0, 0, 0, 1);
+    reg_write(A_POST_COUNT, 32'd12);
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 50;
+    run_start(ctrl_word(0, 0, 1, 0, 0, 2, 3));
+    bus_cycles(40);
+    begin
+      logic [1023:0] data;
+      logic [15:0]   valid;
+      data  = u_fab.random_data();
+      valid = '1;
+      data[64*2 +: 64] = 64'hC0FF_EE00_1234_5678;
+      u_fab.push(data, valid);
+    end
+    for (int i = 0; i < 200 && evt_clk_stop_req !== 1'b1; i++)
+      bus_cycles(1);
+    `CHECK(evt_clk_stop_req === 1'b1, ("TAP test: no clock-stop request after the trigger"))
+    bus_cycles(4);
+    `CHECK(u_fab.frozen, ("fabric did not freeze"))
+    tap_status(status);
+    `CHECK(status === 8'h3B, ("TAP: STATUS %02h after the trigger, expected 3b", status))
+
+    // The SoC stops clk_bus; the levels must stay readable
+    bus_clock_on = 1'b0;
+    #(200.0);
+    tap_status(status);
+    `CHECK(status === 8'h3B, ("TAP: STATUS %02h with clk_bus stopped, expected 3b", status))
+    for (int c = 0; c < 4; c++)
+      tap_dump(c, chain);
+    tap_dump(2, chain);
+    tap_dump(0, chain);
+
+    // tap_trst_n in the middle of a scan
+    tap_ir(IR_DUMP_SEL);
+    begin
+      logic [63:0] out;
+      u_jtag.shift_dr_value(2, 64'd3, out);
+    end
+    tap_ir(IR_DUMP);
+    fork
+      begin
+        bit in_bits[$];
+        bit out_bits[$];
+        for (int i = 0; i < 40; i++)
+          in_bits.push_back(1'b1);
+        u_jtag.shift_dr(40, in_bits, out_bits);
+      end
+      begin
+        #(400.0 + real'(rng.range(0, 50000)) / 1000.0);
+        tap_trst_n = 1'b0;
+        #(1.0);
+        `CHECK(dump_shift === 4'b0000, ("dump_shift %b at tap_trst_n", dump_shift))
+        #(110.0);
+        tap_trst_n = 1'b1;
+      end
+    join
+    u_jtag.resync();
+    u_chains.contents(0, chain[0]);
+    u_chains.contents(1, chain[1]);
+    u_chains.contents(2, chain[2]);
+    u_chains.contents(3, chain[3]);
+    tap_expect_idcode("after tap_trst_n during a DUMP scan");
+    begin
+      bit   in_bits[$];
+      bit   out_bits[$];
+      tap_ir(IR_DUMP);
+      for (int i = 0; i < 4; i++)
+        in_bits.push_back(1'b0);
+      u_jtag.shift_dr(4, in_bits, out_bits);
+      `CHECK(u_jtag.hook_shift[1] === 4'b0001, ("DUMP_SEL after tap_trst_n selects %b, expected chain 0",
+                                                u_jtag.hook_shift[1]))
+      u_chains.contents(0, chain[0]);
+    end
+
+    // Bus side did not see the TAP reset
+    bus_clock_on = 1'b1;
+    bus_cycles(4);
+    reg_read(A_STATUS, reg_status);
+    `CHECK((reg_status[9:0] & 10'h31F) === 10'h31B, ("STATUS %03h after tap_trst_n, expected 31b or 33b",
+                                                     reg_status[9:0]))
+    episode_check();
+    keep_trace();
+
+    // Event outputs drop with rst_bus_n even while clk_bus is stopped
+    bus_clock_on = 1'b0;
+    #(100.0);
+    assert_bus_reset();
+    #(0.5);
+    `CHECK(evt_irq === 1'b0 && evt_clk_stop_req === 1'b0,
+           ("evt_irq %b evt_clk_stop_req %b right after rst_bus_n with clk_bus stopped", evt_irq,
+            evt_clk_stop_req))
+    #(50.0);
+    bus_clock_on = 1'b1;
+    #(125.0);
+    rst_bus_n = 1'b1;
+    u_fab.frozen = 1'b0;
+    bus_cycles(8);
+    reg_expect(A_STATUS, 32'h0, "after rst_bus_n");
+    check_kept_trace(16, "by rst_bus_n");
+    tap_ir(IR_STATUS);
+    tap_status(status);
+    `CHECK(status === 8'h00, ("TAP: STATUS %02h after rst_bus_n", status))
+    finish_bench(1500);
+  endtask
+
+  // ==========================================================================
+  // Core events at full rate
+  // ==========================================================================
+
+  localparam logic [63:0] PROBE = 64'h0000_0000_0000_C0DE;
+
+  task automatic push_probe();
+    logic [1023:0] data;
+    logic [15:0]   valid;
+    data  = u_fab.random_data();
+    valid = '0;
+    data[63:0] = PROBE;
+    valid[0]   = 1'b1;
+    u_fab.push(data, valid);
+  endtask
+
+  // Counts the probe samples it takes to leave state `from`; each probe
+  // is one count event of the current state.
+  task automatic probe_counter(int from, int limit, output int probes);
+    logic [31:0] status;
+    probes = 0;
+    reg_read(A_STATUS, status);
+    while (int'(status[2:0]) == from && probes < limit) begin
+      push_probe();
+      probes++;
+      bus_cycles(10);
+      reg_read(A_STATUS, status);
+    end
+  endtask
+
+  task automatic push_event_beats(logic [31:0] pc, int count);
+    beat_t b;
+    b.mem   = 1'b0;
+    b.store = 1'b0;
+    b.pc    = pc;
+    u_ret.push_idle(rng.range(1, 4));
+    for (int i = 0; i < count; i++) begin
+      b.addr = rng.next32();
+      u_ret.push(1'b1, b);
+    end
+    u_ret.push_idle(2);
+  endtask
+
+  task automatic test_core_events();
+    logic [31:0] pc_event;
+    logic [31:0] status;
+    int          load;
+    int          probes;
+    int          stays;
+
+    u_fab.random_mode = 1'b0;
+    pc_event = 32'h0000_4D00;
+    set_shadow(0, cctrl(1, 0, 0, 0, 0, 0, 1, 0), pc_event, 32'hFFFF_FFFF);
+    core_apply();
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd0, 8'h03}, PROBE, '1, '0, '0);
+    clear_states();
+
+    for (int run = 1; run <= 16; run++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        load = (variant == 0) ? run : run + rng.range(1, 3);
+        set_state(0, 0, tctrl(1, 0, 1, 0, 1), 0, 0, 32'h1, 32'h1, 32'(load), 0);
+        run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+        bus_cycles(6);
+        core_stretch = real'(rng.range(0, 5900)) / 1000.0;
+        core_cycles(2);
+        push_event_beats(pc_event, run);
+        while (u_ret.pending() > 0)
+          core_cycles(4);
+        bus_cycles(12);
+        reg_read(A_STATUS, status);
+        `CHECK(int'(status[2:0]) == (run >= load ? 1 : 0),
+               ("%0d core events against a count of %0d: state %0d", run, load, status[2:0]))
+        if (run < load) begin
+          probe_counter(0, load + 2, probes);
+          `CHECK(probes == load - run, ("%0d core events against a count of %0d: %0d count events left, expected %0d",
+                                        run, load, probes, load - run))
+        end
+        run_stop();
+        episode_check();
+      end
+    end
+
+    // Counter loaded on entry, two events per bus cycle at most
+    set_state(0, 0, tctrl(1, 1, 0, 0, 2), 0, 0, 0, 0, 0, 0);
+    set_state(2, 0, tctrl(1, 0, 1, 0, 3), 0, 0, 32'h1, 32'h5, 32'd9, 0);
+    run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+    bus_cycles(4);
+    push_event_beats(pc_event, 1);
+    while (u_ret.pending() > 0)
+      core_cycles(4);
+    bus_cycles(12);
+    reg_expect(A_STATUS, 32'h2, "one core event leaves state 0");
+    push_event_beats(pc_event, 7);
+    while (u_ret.pending() > 0)
+      core_cycles(4);
+    bus_cycles(12);
+    probe_counter(2, 12, probes);
+    `CHECK(probes == 2, ("state 2: 7 core events against 9: %0d count events left, expected 2", probes))
+    run_stop();
+    episode_check();
+
+    // A run starts with the first sample after the CTRL write: the cycle
+    // count and the samples already in the comparators play no part.
+    for (int variant = 0; variant < 2; variant++) begin
+      load = rng.range(2, 9);
+      set_state(0, 32'h1, tctrl(1, 0, 1, 0, 1), 0, 0, 0, 32'h2, 32'(load), 1);
+      set_state(1, 0, 0, 0, 0, 0, 0, 0, 0);
+      set_state(2, 0, 0, 0, 0, 0, 0, 0, 0);
+      if (variant == 1) begin
+        set_state(0, 32'h1, tctrl(1, 0, 0, 0, 1), 0, 0, 0, 0, 0, 1);
+        push_probe();
+        push_quiet(2);
+      end
+      run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+      bus_cycles(30);
+      run_stop();
+      episode_check();
+    end
+    finish_bench(80);
+  endtask
+
+  // ==========================================================================
+  // Post-trigger phase and clock stop
+  // ==========================================================================
+
+  localparam logic [63:0] TRIGGER = 64'hFACE_0000_7777_0001;
+
+  task automatic push_trigger();
+    logic [1023:0] data;
+    logic [15:0]   valid;
+    data  = u_fab.random_data();
+    valid = u_fab.random_valid();
+    data[64*1 +: 64] = TRIGGER;
+    valid[1]         = 1'b1;
+    u_fab.push(data, valid);
+  endtask
+
+  task automatic wait_stopped(int limit);
+    logic [31:0] status;
+    int          n;
+    n = 0;
+    do begin
+      bus_cycles(16);
+      reg_read(A_STATUS, status);
+      n += 20;
+    end while (!status[4] && n < limit);
+    `CHECK(status[4] === 1'b1, ("trace not stopped after %0d cycles", limit))
+  endtask
+
+  // Post-trigger records of the last check: count, distinct samples, and
+  // all of them captured before the fabric froze
+  task automatic check_post_records(int post_count);
+    logic [31:0] trig_ptr;
+    int          start;
+    int          k;
+    int          last_sample;
+    logic [63:0] values[$];
+    reg_read(A_TRIG_PTR, trig_ptr);
+    start = (int'(trig_ptr) - walk_oldest + TRACE_DEPTH) % TRACE_DEPTH;
+    `CHECK(dut_recs.size() - start == post_count,
+           ("%0d post-trigger records, POST_COUNT %0d", dut_recs.size() - start, post_count))
+    last_sample = -1;
+    for (int i = start; i < dut_recs.size(); i++) begin
+      if (record_type(dut_recs[i]) != REC_BUS)
+        continue;
+      values.push_back(dut_recs[i][63:0]);
+      k = sample_of(dut_recs[i]);
+      if (k > last_sample)
+        last_sample = k;
+    end
+    values.sort();
+    for (int i = 1; i < values.size(); i++)
+      `CHECK(values[i] != values[i - 1], ("post-trigger records repeat the sample value %016h", values[i]))
+    if (u_fab.frozen_cycle >= 0)
+      `CHECK(last_sample < u_fab.frozen_cycle,
+             ("post-trigger sample %0d taken after the fabric froze at %0d", last_sample, u_fab.frozen_cycle))
+  endtask
+
+  task automatic test_post_trigger();
+    int post;
+    int limit;
+    int rise;
+
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
+    set_bus_cmp(1, {20'h0, 4'd5, 8'h01}, '0, '0, '0, '0);
+    clear_states(1'b1);
+    set_state(0, 32'h1, tctrl(1, 0, 0, 0, 5), 0, 0, 0, 0, 0, 1);
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 50;
+
+    // Programmed count after a wrap, fabric frozen by the request
+    post = rng.range(150, 400);
+    reg_write(A_POST_COUNT, 32'(post));
+    reg_write(A_POST_LIMIT, 32'h0);
+    run_start(ctrl_word(0, 0, 1, 0, 0, 1, 5));
+    bus_cycles(2080);
+    push_trigger();
+    wait_stopped(post + 200);
+    bus_cycles(8);
+    `CHECK(evt_clk_stop_req === 1'b1 && u_fab.frozen, ("no clock-stop request after POST_COUNT %0d", post))
+    episode_check(post + 24);
+    check_post_records(post);
+    reg_write(A_IRQ_CLEAR, 32'h1);
+    bus_cycles(3);
+    `CHECK(evt_irq === 1'b0, ("evt_irq %b after IRQ_CLEAR", evt_irq))
+    run_stop();
+    bus_cycles(3);
+    `CHECK(evt_clk_stop_req === 1'b0, ("evt_clk_stop_req %b after ENABLE 0", evt_clk_stop_req))
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+
+    // POST_COUNT 0
+    reg_write(A_POST_COUNT, 32'h0);
+    run_start(ctrl_word(0, 0, 1, 0, 0, 1, 5));
+    bus_cycles(rng.range(50, 300));
+    push_trigger();
+    wait_stopped(200);
+    episode_check(24);
+    check_post_records(0);
+    run_stop();
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+
+    // POST_COUNT 2,047
+    reg_write(A_POST_COUNT, 32'd2047);
+    run_start(ctrl_word(0, 0, 1, 0, 0, 1, 5));
+    bus_cycles(rng.range(20, 400));
+    push_trigger();
+    wait_stopped(2300);
+    episode_check();
+    check_post_records(2047);
+    `CHECK(model.wptr == (model.trig_ptr + TRACE_DEPTH - 1) % TRACE_DEPTH,
+           ("POST_COUNT 2047 leaves WPTR %0d against TRIG_PTR %0d", model.wptr, model.trig_ptr))
+    run_stop();
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+
+    // POST_LIMIT with records
+    limit = rng.range(30, 90);
+    reg_write(A_POST_COUNT, 32'd2000);
+    reg_write(A_POST_LIMIT, 32'(limit));
+    run_start(ctrl_word(0, 0, 1, 0, 0, 1, 5));
+    bus_cycles(rng.range(20, 100));
+    push_trigger();
+    wait_stopped(400);
+    episode_check(limit + 24);
+    check_post_records(limit);
+    run_stop();
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+
+    // POST_LIMIT expiry on a quiet bus: only matches are traced
+    limit = rng.range(40, 120);
+    reg_write(A_POST_LIMIT, 32'(limit));
+    u_fab.random_mode = 1'b0;
+    run_start(ctrl_word(0, 0, 1, 1, 0, 1, 5));
+    bus_cycles(20);
+    irq_rise_cycle  = -1;
+    stop_rise_cycle = -1;
+    push_trigger();
+    for (int i = 0; i < limit + 100 && evt_clk_stop_req !== 1'b1; i++)
+      bus_cycles(1);
+    bus_cycles(2);
+    rise = stop_rise_cycle - irq_rise_cycle;
+    `CHECK(evt_clk_stop_req === 1'b1 && irq_rise_cycle > 0 && rise >= limit - 2 && rise <= limit + 4,
+           ("POST_LIMIT %0d on a quiet bus: clock stop %0d cycles after the interrupt", limit, rise))
+    episode_check();
+    run_stop();
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+    finish_bench(6000);
+  endtask
+
+  // ==========================================================================
+  // Status crossing into tck
+  // ==========================================================================
+
+  typedef struct {
+    realtime     at;
+    logic [7:0]  value;
+  } capture_t;
+
+  task automatic push_step(logic [63:0] value);
+    logic [1023:0] data;
+    logic [15:0]   valid;
+    data  = u_fab.random_data();
+    valid = '0;
+    data[63:0] = value;
+    valid[0]   = 1'b1;
+    u_fab.push(data, valid);
+  endtask
+
+  task automatic push_quiet(int n);
+    logic [1023:0] data;
+    repeat (n) begin
+      data = u_fab.random_data();
+      u_fab.push(data, '0);
+    end
+  endtask
+
+  function automatic int cycle_at(realtime t);
+    int e;
+    e = bus_cycle;
+    while (e > 1 && u_fab.edge_time[e % u_fab.HISTORY] > t)
+      e--;
+    return e;
+  endfunction
+
+  task automatic test_status_sync();
+    localparam logic [63:0] GO_A = 64'h11;
+    localparam logic [63:0] GO_B = 64'h22;
+    localparam int          FRESH = 140;
+    capture_t   caps[$];
+    bit         stepping;
+    int         final_state;
+    int         k;
+    int         c;
+    int         held;
+    bit         seen[8];
+    bit         steady;
+    int         first_state;
+
+    u_fab.random_mode = 1'b0;
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd0, 8'h03}, GO_A, '1, '0, '0);
+    set_bus_cmp(1, {20'h0, 4'd0, 8'h03}, GO_B, '1, '0, '0);
+    clear_states();
+    tap_ir(IR_STATUS);
+
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (a == b)
+          continue;
+        final_state = 7;
+        while (final_state == a || final_state == b || final_state == 0)
+          final_state--;
+        set_state(a, 32'h2, tctrl(1, 0, 0, 0, b), 0, 0, 0, 0, 0, 0);
+        set_state(b, 32'h1, tctrl(1, 0, 0, 0, a), 0, 0, 0, 0, 0, 0);
+        if (a != 0 && b != 0)
+          set_state(0, 32'h1, tctrl(1, 0, 0, 0, a), 0, 0, 0, 0, 0, 0);
+        run_start(ctrl_word(0, 0, 0, 0, 0, 0, final_state));
+        caps.delete();
+        stepping = 1'b1;
+        fork
+          begin
+            push_quiet(4);
+            push_step(GO_A);
+            repeat (3) begin
+              push_quiet(rng.chance(50) ? FRESH + 20 : rng.range(0, 30));
+              push_step(GO_B);
+              if (rng.chance(50))
+                push_quiet(rng.range(0, 1));
+              push_step(GO_A);
+            end
+            push_quiet(FRESH + 20);
+            while (u_fab.queue_data.size() > 0)
+              bus_cycles(8);
+            stepping = 1'b0;
+          end
+          begin
+            logic [7:0] value;
+            while (stepping) begin
+              tck_stretch = real'(rng.range(0, 49000)) / 1000.0;
+              tap_status(value);
+              caps.push_back('{u_jtag.capture_time, value});
+            end
+          end
+        join
+        run_stop();
+        episode_check();
+        set_state(a, 0, 0, 0, 0, 0, 0, 0, 0);
+        set_state(b, 0, 0, 0, 0, 0, 0, 0, 0);
+        set_state(0, 0, 0, 0, 0, 0, 0, 0, 0);
+
+        // Each capture shows a state held before it, and a state held
+        // for FRESH cycles up to the capture
+        foreach (caps[i]) begin
+          c = cycle_at(caps[i].at);
+          foreach (seen[s])
+            seen[s] = 1'b0;
+          steady = 1'b1;
+          first_state = -1;
+          for (k = c - 4 - FRESH; k <= c - 2; k++) begin
+            held = state_log.exists(k) ? state_log[k] : episode_start_state;
+            seen[held] = 1'b1;
+            if (first_state < 0)
+              first_state = held;
+            else if (held != first_state)
+              steady = 1'b0;
+          end
+          `CHECK(caps[i].value[7:3] === 5'b0, ("STATUS capture %02h shows flags", caps[i].value))
+          `CHECK(seen[caps[i].value[2:0]],
+                 ("pair %0d-%0d: STATUS captured state %0d at %0t, not held in the %0d cycles before",
+                  a, b, caps[i].value[2:0], caps[i].at, FRESH))
+          if (steady)
+            `CHECK(int'(caps[i].value[2:0]) == first_state,
+                   ("pair %0d-%0d: STATUS captured state %0d at %0t, state %0d held for %0d cycles",
+                    a, b, caps[i].value[2:0], caps[i].at, first_state, FRESH))
+        end
+      end
+    end
+    finish_bench(56 * 8);
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite slave
+  // ==========================================================================
+
+  // Every register that takes writes
+  function automatic void rw_registers(ref int addrs[$]);
+    addrs = '{A_CTRL, A_POST_COUNT, A_POST_LIMIT};
+    for (int s = 0; s < STATES; s++)
+      for (int w = 0; w < 8; w++)
+        addrs.push_back(A_SEQ + 'h20 * s + 4 * w);
+    for (int j = 0; j < CORE_CMPS; j++)
+      for (int w = 0; w < 3; w++)
+        addrs.push_back(A_SHADOW + 'h10 * j + 4 * w);
+    for (int i = 0; i < n_bus_cmp; i++) begin
+      addrs.push_back(A_BUS_CMP + 'h40 * i);
+      for (int w = C_VALUE_LO; w <= C_HIGH_HI; w++)
+        addrs.push_back(A_BUS_CMP + 'h40 * i + 4 * w);
+    end
+  endfunction
+
+  // Read data of a pipelined sequence, against the writes before each read
+  function automatic void check_reads(ref xfer_t q[$], ref result_t res[$], input logic [31:0] start[int]);
+    logic [31:0] local_image [int];
+    logic [31:0] expected;
+    access_t     kind;
+    local_image = start;
+    foreach (q[i]) begin
+      if (q[i].other || res[i].cancelled)
+        continue;
+      kind = decode(q[i].addr, q[i].write, q[i].size, n_bus_cmp);
+      if (kind != ACC_REG)
+        continue;
+      if (q[i].write) begin
+        if (q[i].addr != A_CORE_CMD && q[i].addr != A_IRQ_CLEAR)
+          local_image[q[i].addr] = q[i].wdata & field_mask(q[i].addr, n_bus_cmp);
+      end else if (!is_read_only(q[i].addr) && q[i].addr != A_CORE_CMD && q[i].addr != A_IRQ_CLEAR) begin
+        expected = local_image.exists(q[i].addr) ? local_image[q[i].addr] : 32'h0;
+        `CHECK(res[i].rdata === expected, ("AHB read %04h returns %08h, expected %08h after the writes before it",
+                                           q[i].addr, res[i].rdata, expected))
+      end else if (q[i].addr == A_IRQ_CLEAR) begin
+        `CHECK(res[i].rdata === 32'h0, ("IRQ_CLEAR reads %08h", res[i].rdata))
+      end else if (q[i].addr == A_ID) begin
+        `CHECK(res[i].rdata === {ID_MAGIC, ID_VERSION, 8'(n_bus_cmp)}, ("ID reads %08h", res[i].rdata))
+      end
+    end
+  endfunction
+
+  task automatic test_ahb();
+    int          addrs[$];
+    int          bad[$];
+    xfer_t       q[$];
+    result_t     res[$];
+    xfer_t       x;
+    logic [31:0] start[int];
+    logic [31:0] data;
+    record_t     reads[$];
+    int          read_index[$];
+    int          conflicts;
+    int          read_only[$];
+    int          readable[$];
+    int          pick;
+    bit          write;
+
+    read_only = '{A_ID, A_STATUS, A_WPTR, A_TRIG_PTR, A_TSTAMP, A_TRACE, 'hFFF0, 'hA004};
+    readable  = '{A_ID, A_STATUS, A_WPTR, A_TSTAMP, A_IRQ_CLEAR, A_CORE_CMD};
+    rw_registers(addrs);
+
+    // Every field, written and read back in one pipelined sequence. CTRL
+    // keeps ENABLE 0 so that no run starts behind the bench's back.
+    q.delete();
+    foreach (addrs[i])
+      q.push_back(xfer(addrs[i], 1'b1, addrs[i] == A_CTRL ? rng.next32() & ~32'h1 : rng.next32()));
+    foreach (addrs[i])
+      q.push_back(xfer(addrs[i], 1'b0));
+    start = image;
+    transfers(q, res);
+    check_reads(q, res, start);
+
+    // Error responses, each followed at once by a good transfer
+    bad = '{'h028, 'h02C, 'h0FC, 'h20C, 'h27C, 'h280, 'hFFC, 'h1004, 'h1028, 'h103C, 'h17FC,
+            'h1800, 'h7FFC, 'h0300};
+    if (n_bus_cmp < 32)
+      bad.push_back(A_BUS_CMP + 'h40 * n_bus_cmp);
+    q.delete();
+    foreach (bad[i]) begin
+      x = xfer(bad[i], rng.chance(50), 32'hFFFF_FFFF);
+      x.cancel_on_error = rng.chance(30);
+      q.push_back(x);
+      q.push_back(xfer(A_POST_LIMIT, 1'b0));
+    end
+    foreach (read_only[i]) begin
+      q.push_back(xfer(read_only[i], 1'b1, 32'hFFFF_FFFF));
+      q.push_back(xfer(A_CTRL, 1'b0));
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      x = xfer(A_POST_COUNT, size % 2 == 0, 32'h0000_0155);
+      x.size = 3'(size);
+      q.push_back(x);
+      x = xfer(A_SEQ + 4 * rng.range(0, 63), 1'b1, 32'hFFFF_FFFF);
+      x.size = 3'(size);
+      q.push_back(x);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      q.push_back(xfer(A_CTRL + offset, 1'b1, 32'hFFFF_FFFF));
+      q.push_back(xfer(A_BUS_CMP + 8 + offset, 1'b0));
+      q.push_back(xfer(A_TRACE + 16 + offset, 1'b0));
+    end
+    start = image;
+    transfers(q, res);
+    check_reads(q, res, start);
+    foreach (addrs[i])
+      if (rng.chance(25))
+        reg_expect(addrs[i], image_value(addrs[i]), "after refused writes");
+
+    // Random pipelined traffic with gaps, BUSY cycles and a second slave
+    q.delete();
+    for (int i = 0; i < 300; i++) begin
+      pick  = rng.range(0, addrs.size() - 1);
+      write = rng.chance(50);
+      x     = xfer(addrs[pick], write, rng.next32());
+      if (x.addr == A_CTRL)
+        x.wdata[CTRL_ENABLE] = 1'b0;
+      if (rng.chance(10))
+        x = xfer(readable[rng.range(0, readable.size() - 1)], 1'b0);
+      if (rng.chance(8))
+        x = xfer(A_TRACE + 4 * rng.range(0, 8191), 1'b0);
+      if (rng.chance(5))
+        x = xfer(bad[rng.range(0, bad.size() - 1)], 1'b1, rng.next32());
+      x.idle_before = rng.chance(20) ? rng.range(1, 3) : 0;
+      x.busy_before = (rng.chance(10) && x.idle_before == 0) ? rng.range(1, 2) : 0;
+      x.seq         = x.busy_before > 0;
+      x.other       = rng.chance(10);
+      q.push_back(x);
+    end
+    start = image;
+    transfers(q, res);
+    check_reads(q, res, start);
+
+    // The random writes may have started a run: end it
+    reg_write(A_CTRL, 32'h0);
+    reg_write(A_POST_COUNT, 32'h0);
+    reg_write(A_POST_LIMIT, 32'h0);
+    reg_write(A_IRQ_CLEAR, 32'h1);
+    bus_cycles(8);
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+    if (core_halt_req === 1'b1)
+      halt_clear();
+
+    // Trace reads while the trace writes the same banks
+    random_bus_cmps();
+    clear_states(1'b1);
+    u_fab.random_mode = 1'b1;
+    run_start(ctrl_word(0, 0, 0, 0, 1, 0, 7));
+    bus_cycles(2100);
+    reads.delete();
+    read_index.delete();
+    conflicts = reads_with_conflict;
+    for (int n = 0; n < 20; n++) begin
+      reg_read(A_WPTR, data);
+      q.delete();
+      for (int w = 0; w < 8; w++) begin
+        read_index.push_back((int'(data[10:0]) + 2 + w / 4) % TRACE_DEPTH);
+        q.push_back(xfer(A_TRACE + 16 * read_index[read_index.size() - 1] + 4 * (w % 4), 1'b0));
+      end
+      transfers(q, res);
+      foreach (res[i])
+        reads.push_back({96'h0, res[i].rdata});
+    end
+    run_stop();
+    episode_check();
+    `CHECK(reads_with_conflict > conflicts, ("no trace read met a bank write (%0d reads)", reads.size()))
+
+    // A read returns the new or the old record of its index
+    foreach (reads[i]) begin
+      int      pos;
+      int      w;
+      record_t now_rec;
+      record_t old_rec;
+      pos = (read_index[i] - walk_oldest + TRACE_DEPTH) % TRACE_DEPTH;
+      w   = i % 4;
+      now_rec = dut_recs[pos];
+      old_rec = lap_before(now_rec);
+      `CHECK(reads[i][31:0] === now_rec[32*w +: 32] || reads[i][31:0] === old_rec[32*w +: 32],
+             ("trace read of record %0d word %0d returns %08h, neither %08h nor %08h", read_index[i], w,
+              reads[i][31:0], now_rec[32*w +: 32], old_rec[32*w +: 32]))
+    end
+
+    // Shadow and CORE_CMD writes wait while CORE_BUSY is set
+    set_shadow(0, cctrl(1, 0, 0, 0, 0, 1, 0, 0), 32'h0000_8000, 32'hFFFF_FFFF);
+    core_apply();
+    q.delete();
+    q.push_back(xfer(A_CORE_CMD, 1'b1, 32'h1));
+    q.push_back(xfer(A_CORE_CMD, 1'b1, 32'h1));
+    q.push_back(xfer(A_SHADOW + 4, 1'b1, 32'h0000_8100));
+    q.push_back(xfer(A_SHADOW + 4, 1'b0));
+    q.push_back(xfer(A_CORE_CMD, 1'b0));
+    start = image;
+    transfers(q, res);
+    check_reads(q, res, start);
+    `CHECK(res[1].waits > 0 && res[2].waits > 0,
+           ("writes during CORE_BUSY did not wait (%0d, %0d wait states)", res[1].waits, res[2].waits))
+    `CHECK(res[3].rdata === 32'h0000_8100, ("shadow reads %08h after a held write", res[3].rdata))
+    wait_core_idle();
+
+    // The second APPLY copied the shadow as it was before the held write
+    begin
+      beat_t b;
+      b    = '0;
+      b.pc = 32'h0000_8100;
+      u_ret.push(1'b1, b);
+      b.pc = 32'h0000_8000;
+      u_ret.push_idle(8);
+      u_ret.push(1'b1, b);
+      u_ret.push_idle(8);
+      wait_beats();
+      `CHECK(core_halt_req === 1'b1, ("APPLY during CORE_BUSY did not copy the shadows"))
+      halt_clear();
+      core_apply();
+      b.pc = 32'h0000_8100;
+      u_ret.push(1'b1, b);
+      u_ret.push_idle(8);
+      wait_beats();
+      `CHECK(core_halt_req === 1'b1, ("third APPLY did not take the held shadow write"))
+      halt_clear();
+    end
+    finish_bench(2500);
+  endtask
+
+  // Record that a continuous trace wrote 2,048 records earlier
+  function automatic record_t lap_before(record_t r);
+    int          k;
+    logic [31:0] hits;
+    k     = sample_of(r) - TRACE_DEPTH;
+    hits  = model.match_vector(u_fab.data_at(k), u_fab.valid_at(k));
+    return bus_record(4'(model.traced_group(hits)), hits, 26'(bus_stamp(r) - TRACE_DEPTH),
+                      group_value(u_fab.data_at(k), model.traced_group(hits)));
+  endfunction
+
+  // ==========================================================================
+  // FIFO, configuration updates and halt clear
+  // ==========================================================================
+
+  task automatic push_beats(int count, logic [31:0] pc_base, int pc_count, int valid_percent = 100);
+    beat_t b;
+    for (int i = 0; i < count; i++) begin
+      b.mem   = rng.chance(50);
+      b.store = b.mem && rng.chance(50);
+      b.pc    = pc_base + 32'(4 * rng.range(0, pc_count - 1));
+      b.addr  = 32'h3000_0000 + 32'(rng.next32() & 32'h00FF_FFFC);
+      u_ret.push(rng.chance(valid_percent), b);
+    end
+  endtask
+
+  task automatic wait_beats();
+    while (u_ret.pending() > 0)
+      core_cycles(8);
+    core_cycles(8);
+  endtask
+
+  task automatic test_fifo();
+    int    beats;
+    int    before_marker;
+    beat_t b;
+
+    u_fab.random_mode = 1'b1;
+    u_fab.valid_percent = 60;
+    random_bus_cmps();
+    clear_states(1'b1);
+
+    // Full FIFO: continuous bus trace leaves no slot for core records
+    set_shadow(0, cctrl(1, 0, 0, 0, 0, 0, 0, 1), 32'h0, 32'h0);
+    for (int j = 1; j < CORE_CMPS; j++)
+      set_shadow(j, 32'h0, 32'h0, 32'h0);
+    core_apply();
+    beats = FIFO_DEPTH + rng.range(20, 90);
+    run_start(ctrl_word(1, 0, 0, 0, 0, 3, 7));
+    bus_cycles(8);
+    push_beats(beats, 32'h0000_2000, 256);
+    wait_beats();
+    bus_cycles(10);
+    reg_write(A_CTRL, ctrl_word(1, 0, 0, 3, 0, 3, 7) | 32'h1);
+    bus_cycles(FIFO_DEPTH + 60);
+    run_stop();
+    markers_seen       = 0;
+    first_marker_count = -1;
+    core_records_seen  = 0;
+    episode_check();
+    `CHECK(markers_seen == 1 && first_marker_count == beats - FIFO_DEPTH,
+           ("%0d records into a full FIFO: %0d markers, first counts %0d, expected one counting %0d", beats,
+            markers_seen, first_marker_count, beats - FIFO_DEPTH))
+    `CHECK(core_records_seen == FIFO_DEPTH, ("%0d core records after a full FIFO, expected %0d",
+                                             core_records_seen, FIFO_DEPTH))
+
+    // Congested FIFO with drops, markers and core records merging
+    run_start(ctrl_word(1, 0, 0, 2, 0, 3, 7));
+    u_fab.valid_percent = 70;
+    push_beats(1600, 32'h0000_2000, 256, 80);
+    wait_beats();
+    bus_cycles(300);
+    run_stop();
+    episode_check(1200);
+    `CHECK(markers_seen > 1, ("congested FIFO gave only %0d markers", markers_seen))
+
+    // Configuration update while every beat matches
+    for (int n = 0; n < 4; n++) begin
+      for (int j = 0; j < CORE_CMPS; j++)
+        set_shadow(j, 32'h0, 32'h0, 32'h0);
+      if (n % 2 == 0) begin
+        set_shadow(0, cctrl(1, 0, 0, 0, 0, 0, 0, 1), 32'h0, 32'h0);
+        set_shadow(1, cctrl(1, 0, 1, 0, 0, 0, 0, 1), 32'h0000_2000, 32'h0000_21FF);
+        set_shadow(2, cctrl(1, 1, 0, 0, 3, 0, 0, 1), 32'h3000_0000, 32'hFF00_0000);
+      end else begin
+        set_shadow(4, cctrl(1, 0, 0, 0, 0, 0, 0, 1), 32'h0, 32'h0);
+        set_shadow(5, cctrl(1, 0, 1, 1, 0, 0, 0, 1), 32'h0000_2000, 32'h0000_20FF);
+        set_shadow(6, cctrl(1, 1, 1, 0, 2, 0, 0, 1), 32'h3000_0000, 32'h30FF_FFFF);
+        set_shadow(7, cctrl(1, 0, 0, 0, 0, 1, 0, 0), 32'h0000_23FC, 32'hFFFF_FFFF);
+      end
+      if (n == 0) begin
+        core_apply();
+        run_start(ctrl_word(1, 0, 0, 3, 0, 3, 7));
+        continue;
+      end
+      push_beats(150, 32'h0000_2000, 255);
+      core_cycles(rng.range(20, 100));
+      reg_write(A_CORE_CMD, 32'h1);
+      wait_core_idle();
+      wait_beats();
+      if (core_halt_req === 1'b1)
+        halt_clear();
+    end
+    bus_cycles(50);
+    run_stop();
+    core_new_seen = 1'b0;
+    episode_check();
+
+    // HALT_CLEAR with no halt match, then while matches continue
+    set_shadow(0, cctrl(1, 0, 0, 0, 0, 1, 0, 0), 32'h0000_6000, 32'hFFFF_FFFF);
+    for (int j = 1; j < CORE_CMPS; j++)
+      set_shadow(j, 32'h0, 32'h0, 32'h0);
+    core_apply();
+    b    = '0;
+    b.pc = 32'h0000_6000;
+    u_ret.push(1'b1, b);
+    wait_beats();
+    `CHECK(core_halt_req === 1'b1, ("halt match did not raise core_halt_req"))
+    halt_clear();
+    core_cycles(4);
+    `CHECK(core_halt_req === 1'b0, ("HALT_CLEAR left core_halt_req at %b", core_halt_req))
+    for (int i = 0; i < 120; i++)
+      u_ret.push(1'b1, b);
+    core_cycles(8);
+    halt_hold_check = 1'b1;
+    halt_clear();
+    wait_beats();
+    halt_hold_check = 1'b0;
+    `CHECK(core_halt_req === 1'b1, ("HALT_CLEAR during halt matches cleared core_halt_req"))
+    halt_clear();
+    `CHECK(core_halt_req === 1'b0, ("HALT_CLEAR left core_halt_req at %b", core_halt_req))
+
+    // Halt action of the trigger
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
+    set_state(0, 32'h1, tctrl(1, 0, 0, 0, 4), 0, 0, 0, 0, 0, 1);
+    reg_write(A_POST_COUNT, 32'd4);
+    run_start(ctrl_word(0, 1, 0, 0, 0, 1, 4));
+    bus_cycles(10);
+    push_trigger();
+    bus_cycles(40);
+    `CHECK(core_halt_req === 1'b1, ("trigger with HALT_EN did not raise core_halt_req"))
+    episode_check();
+    reg_expect(A_STATUS, model.status(1'b0, 1'b0), "after the halt action");
+    halt_clear();
+    run_stop();
+    finish_bench(3000);
+  endtask
+
+  // ==========================================================================
+  // Constrained random against the model
+  // ==========================================================================
+
+  // Draws one field per statement, so every simulator builds the same
+  // configuration from a seed.
+  function automatic logic [31:0] sparse32(int ands);
+    logic [31:0] v;
+    v = rng.next32();
+    repeat (ands)
+      v &= rng.next32();
+    return v;
+  endfunction
+
+  function automatic logic [31:0] random_tctrl(int enable_percent, int count_percent);
+    logic [31:0] t;
+    t    = '0;
+    t[0] = rng.chance(enable_percent);
+    t[2] = rng.chance(count_percent);
+    t[3] = rng.chance(20);
+    t[6:4] = 3'(rng.range(0, 7));
+    return t;
+  endfunction
+
+  task automatic random_sequencer();
+    logic [31:0] r[8];
+    for (int s = 0; s < STATES; s++) begin
+      r[0] = sparse32(1);
+      r[1] = random_tctrl(80, 30);
+      r[2] = sparse32(1);
+      r[3] = random_tctrl(60, 20);
+      r[4] = sparse32(2);
+      r[5] = '0;
+      r[5][2] = rng.chance(40);
+      r[5][1] = rng.chance(30);
+      r[6] = 32'(rng.range(0, 40));
+      r[7] = 32'(rng.chance(70));
+      set_state(s, r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[7]);
+    end
+  endtask
+
+  task automatic random_core_config();
+    logic [31:0] c;
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int j = 0; j < CORE_CMPS; j++) begin
+      c     = '0;
+      c[0]  = rng.chance(80);
+      c[1]  = rng.chance(30);
+      c[2]  = rng.chance(50);
+      c[3]  = rng.chance(30);
+      c[5:4] = 2'(rng.range(0, 3));
+      c[6]  = rng.chance(5);
+      c[7]  = rng.chance(30);
+      c[8]  = rng.chance(50);
+      low   = u_ret.pc_base + 32'(rng.range(0, 255));
+      high  = u_ret.pc_base + 32'(rng.range(0, 511));
+      set_shadow(j, c, low, high);
+    end
+    core_apply();
+  endtask
+
+  function automatic logic [31:0] random_ctrl(bit core_trace, int qual);
+    logic [31:0] c;
+    c        = '0;
+    c[1]     = core_trace;
+    c[3]     = rng.chance(50);
+    c[5:4]   = 2'(qual);
+    c[6]     = rng.chance(50);
+    c[11:8]  = 4'(rng.range(0, 15));
+    c[18:16] = 3'(rng.range(1, 7));
+    return c;
+  endfunction
+
+  task automatic test_random();
+    bit core_trace;
+    for (int run = 0; run < 4; run++) begin
+      random_bus_cmps(rng.range(2, 6));
+      random_sequencer();
+      random_core_config();
+      reg_write(A_POST_COUNT, 32'(rng.range(0, 2047)));
+      reg_write(A_POST_LIMIT, rng.chance(30) ? 32'(rng.range(1, 3000)) : 32'h0);
+      u_fab.random_mode   = 1'b1;
+      u_fab.valid_percent = rng.range(20, 90);
+      u_ret.random_beats  = 1'b1;
+      u_ret.valid_percent = rng.range(20, 90);
+      core_trace = rng.chance(60);
+      run_start(random_ctrl(core_trace, rng.range(0, 3)));
+      clear_halts_for(rng.range(600, 2000));
+      run_stop();
+      u_ret.random_beats = 1'b0;
+      wait_beats();
+      episode_check();
+      u_fab.frozen       = 1'b0;
+      u_fab.frozen_cycle = -1;
+      if (core_halt_req === 1'b1)
+        halt_clear();
+    end
+    finish_bench(2000);
+  endtask
+
+  // ==========================================================================
+  // Resets of one domain
+  // ==========================================================================
+
+  localparam realtime RESET_NS = 120.0;
+
+  // Random configuration and traffic before a reset
+  task automatic random_start(bit core_trace);
+    random_bus_cmps(rng.range(2, 5));
+    random_sequencer();
+    random_core_config();
+    reg_write(A_POST_COUNT, 32'(rng.range(100, 2047)));
+    reg_write(A_POST_LIMIT, 32'h0);
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = rng.range(30, 90);
+    u_ret.random_beats  = 1'b1;
+    u_ret.valid_percent = rng.range(30, 90);
+    run_start(random_ctrl(core_trace, core_trace ? 2 : 0) & ~32'h8);
+    bus_cycles(rng.range(100, 700));
+  endtask
+
+  // Counts core events in a fresh run: `events` events against a count of
+  // `load` must leave exactly load - events count events.
+  task automatic event_count_check(int events, int load, string when);
+    logic [31:0] pc_event;
+    int          probes;
+    pc_event = 32'h0000_4D00;
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    for (int j = 0; j < CORE_CMPS; j++)
+      set_shadow(j, 32'h0, 32'h0, 32'h0);
+    set_shadow(3, cctrl(1, 0, 0, 0, 0, 0, 1, 0), pc_event, 32'hFFFF_FFFF);
+    core_apply();
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd0, 8'h03}, PROBE, '1, '0, '0);
+    clear_states();
+    set_state(0, 0, tctrl(1, 0, 1, 0, 1), 0, 0, 32'h1, 32'h1, 32'(load), 0);
+    u_fab.random_mode = 1'b0;
+    run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+    bus_cycles(6);
+    push_event_beats(pc_event, events);
+    wait_beats();
+    bus_cycles(12);
+    probe_counter(0, load + 2, probes);
+    `CHECK(probes == load - events, ("%s: %0d core events against a count of %0d left %0d count events, expected %0d",
+                                     when, events, load, probes, load - events))
+    run_stop();
+    episode_check();
+  endtask
+
+  task automatic test_reset_bus();
+    result_t     held;
+    logic [31:0] value;
+    int          release_cycle;
+    beat_t       b;
+    int          first;
+
+    for (int round = 0; round < 3; round++) begin
+
+      // Mid-traffic, halt set in some rounds
+      random_start(1'b0);
+      if (round != 1) begin
+        b    = '0;
+        b.pc = 32'h0000_7000;
+        set_shadow(7, cctrl(1, 0, 0, 0, 0, 1, 0, 0), b.pc, 32'hFFFF_FFFF);
+        core_apply();
+        u_ret.push(1'b1, b);
+        core_cycles(10);
+      end
+      value = rng.next32() & 32'h00FF_FFFF;
+      fork
+        begin
+          #(real'(rng.range(0, 7500)) / 1000.0);
+          assert_bus_reset();
+          #(RESET_NS + real'(rng.range(0, 3000)) / 1000.0);
+          rst_bus_n     = 1'b1;
+          release_cycle = bus_cycle;
+        end
+        begin
+          // Transfer addressed to the unit while it is in reset
+          #(30.0);
+          begin
+            xfer_t   q[$];
+            result_t res[$];
+            q.push_back(xfer(A_POST_LIMIT, 1'b1, value));
+            u_ahb.run(q, res);
+            held = res[0];
+          end
+        end
+      join
+      `CHECK(!held.error && held.done_cycle > release_cycle,
+             ("AHB write during rst_bus_n completed at %0d, reset released at %0d (error %0b)",
+              held.done_cycle, release_cycle, held.error))
+      episode_abandon();
+      image[A_POST_LIMIT] = value;
+      model.reg_write(A_POST_LIMIT, value);
+      reg_expect(A_POST_LIMIT, value, "written during rst_bus_n");
+      reg_expect(A_CTRL, 32'h0, "after rst_bus_n");
+      reg_expect(A_STATUS, 32'h0, "after rst_bus_n");
+
+      // Records written before the reset are still there
+      first = wptr_before_reset > 300 ? wptr_before_reset - 300 : 0;
+      if (wptr_before_reset - 8 > first) begin
+        record_t recs[$];
+        read_records(first, wptr_before_reset - 8 - first, recs);
+        foreach (recs[i])
+          `CHECK(recs[i] === model.trace[first + i], ("record %0d after rst_bus_n:\n  seen  %s\n  model %s",
+                                                      first + i, record_text(recs[i]),
+                                                      record_text(model.trace[first + i])))
+      end
+
+      // An access in the first cycle after the reset ends is held, then done
+      bus_cycles(rng.range(5, 40));
+      assert_bus_reset();
+      #(RESET_NS + real'(rng.range(0, 7500)) / 1000.0);
+      rst_bus_n = 1'b1;
+      release_cycle = bus_cycle;
+      begin
+        xfer_t   q[$];
+        result_t res[$];
+        q.push_back(xfer(A_ID, 1'b0));
+        q.push_back(xfer(A_POST_COUNT, 1'b1, 32'h0000_0123));
+        q.push_back(xfer(A_POST_COUNT, 1'b0));
+        u_ahb.run(q, res);
+        `CHECK(res[0].rdata === {ID_MAGIC, ID_VERSION, 8'(n_bus_cmp)} && res[0].addr_cycle <= release_cycle + 3,
+               ("first access after rst_bus_n: ID %08h, address phase at %0d, release at %0d", res[0].rdata,
+                res[0].addr_cycle, release_cycle))
+        `CHECK(res[2].rdata === 32'h0000_0123, ("POST_COUNT %08h after a write right after rst_bus_n",
+                                                res[2].rdata))
+        foreach (q[i])
+          note_write(q[i], res[i]);
+      end
+      episode_abandon();
+      if (core_halt_req === 1'b1)
+        halt_clear();
+
+      // No event from the reset reaches the new run
+      event_count_check(rng.range(1, 5), 7, "after rst_bus_n");
+    end
+    finish_bench(400);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [31:0] pc_event;
+    logic [31:0] pc_halt;
+    int          load;
+    int          count_before;
+    int          count_after;
+    int          probes;
+    int          addrs[$];
+    beat_t       b;
+
+    pc_event = 32'h0000_4D00;
+    pc_halt  = 32'h0000_7000;
+    rw_registers(addrs);
+    for (int round = 0; round < 3; round++) begin
+
+      // Random state, then a count of core events and a halt
+      random_start(1'b1);
+      run_stop();
+      episode_check();
+      u_ret.random_beats = 1'b0;
+      wait_beats();
+      for (int j = 3; j < CORE_CMPS; j++)
+        set_shadow(j, 32'h0, 32'h0, 32'h0);
+      set_shadow(0, cctrl(1, 0, 0, 0, 0, 0, 1, 0), pc_event, 32'hFFFF_FFFF);
+      set_shadow(1, cctrl(1, 0, 0, 0, 0, 1, 0, 0), pc_halt, 32'hFFFF_FFFF);
+      set_shadow(2, cctrl(1, 0, 1, 0, 0, 0, 0, 1), 32'h0000_1000, 32'h0000_10FF);
+      core_apply();
+      disable_bus_cmps();
+      set_bus_cmp(0, {20'h0, 4'd0, 8'h03}, PROBE, '1, '0, '0);
+      clear_states();
+      load   = rng.range(8, 14);
+      count_before = rng.range(1, 4);
+      count_after  = rng.range(1, 3);
+      set_state(0, 0, tctrl(1, 0, 1, 0, 1), 0, 0, 32'h1, 32'h1, 32'(load), 0);
+      u_fab.random_mode = 1'b0;
+      run_start(ctrl_word(1, 0, 0, 3, 0, 0, 7));
+      bus_cycles(8);
+      push_event_beats(pc_event, count_before);
+      b    = '0;
+      b.pc = pc_halt;
+      u_ret.push(1'b1, b);
+      wait_beats();
+      bus_cycles(10);
+      `CHECK(core_halt_req === 1'b1, ("halt match did not raise core_halt_req"))
+      reg_read(A_STATUS, status_before);
+
+      // Reset in mid-traffic: beats of the traced range continue through it
+      u_ret.random_beats  = 1'b1;
+      u_ret.valid_percent = 100;
+      u_ret.pc_span       = 64;
+      core_cycles(rng.range(5, 60));
+      #(real'(rng.range(0, 6000)) / 1000.0);
+      assert_core_reset();
+      #(0.5);
+      `CHECK(core_halt_req === 1'b0, ("core_halt_req %b right after rst_core_n", core_halt_req))
+      fork
+        begin
+          #(RESET_NS + real'(rng.range(0, 3000)) / 1000.0);
+          release_core();
+        end
+        begin
+          reg_read(A_STATUS, status);
+          `CHECK(status[5:0] === status_before[5:0] && status[9:8] === status_before[9:8],
+                 ("STATUS %03h during rst_core_n, %03h before", status, status_before))
+          `CHECK(evt_irq === status_before[9] && evt_clk_stop_req === status_before[8],
+                 ("event outputs changed during rst_core_n"))
+        end
+      join
+      core_cycles(40);
+      reg_read(A_STATUS, status);
+      `CHECK(status[5:0] === status_before[5:0], ("STATUS %03h after rst_core_n, %03h before", status,
+                                                  status_before))
+      `CHECK(status[7:6] === 2'b00, ("CORE_BUSY or HALT_PENDING set after rst_core_n: %03h", status))
+      foreach (addrs[i])
+        if (rng.chance(20))
+          reg_expect(addrs[i], image_value(addrs[i]), "after rst_core_n");
+
+      // The core side comes back disabled; the count goes on from where it was
+      core_apply();
+      core_cycles(30);
+      u_ret.random_beats = 1'b0;
+      wait_beats();
+      push_event_beats(pc_event, count_after);
+      wait_beats();
+      bus_cycles(12);
+      probe_counter(0, load + 2, probes);
+      `CHECK(probes == load - count_before - count_after,
+             ("%0d core events before and %0d after rst_core_n against %0d: %0d count events left, expected %0d",
+              count_before, count_after, load, probes, load - count_before - count_after))
+      run_stop();
+      episode_check();
+      `CHECK(core_halt_req === 1'b0, ("core_halt_req %b after rst_core_n", core_halt_req))
+    end
+    u_ret.pc_span = 64;
+    finish_bench(300);
+  endtask
+
+  // ==========================================================================
+  // Resets in each cycle of a transfer between clocks
+  // ==========================================================================
+
+  task automatic pulse_reset(int which);
+    #(real'(rng.range(0, 5999)) / 1000.0);
+    if (which != 1)
+      assert_bus_reset();
+    if (which != 0)
+      assert_core_reset();
+    #(RESET_NS + real'(rng.range(0, 2000)) / 1000.0);
+    fork
+      if (which != 1)
+        rst_bus_n = 1'b1;
+      if (which != 0)
+        release_core();
+    join
+    bus_cycles(6);
+  endtask
+
+  task automatic test_reset_cdc();
+    logic [31:0] pc_a;
+    logic [31:0] pc_b;
+    logic [31:0] status;
+    beat_t       b;
+    int          which;
+
+    pc_a = 32'h0000_7A00;
+    pc_b = 32'h0000_7B00;
+    for (int k = 0; k < 8; k++) begin
+      which = k % 2;
+
+      // Configuration handshake
+      for (int j = 0; j < CORE_CMPS; j++)
+        set_shadow(j, 32'h0, 32'h0, 32'h0);
+      set_shadow(0, cctrl(1, 0, 0, 0, 0, 1, 0, 0), pc_a, 32'hFFFF_FFFF);
+      core_apply();
+      set_shadow(0, cctrl(1, 0, 0, 0, 0, 1, 0, 0), pc_b, 32'hFFFF_FFFF);
+      reg_write(A_CORE_CMD, 32'h1);
+      bus_cycles(k);
+      pulse_reset(which);
+      if (which == 0)
+        set_shadow(0, cctrl(1, 0, 0, 0, 0, 1, 0, 0), pc_b, 32'hFFFF_FFFF);
+      reg_read(A_CORE_CMD, status);
+      `CHECK(status[0] === 1'b0, ("CORE_BUSY %b after a reset in cycle %0d of APPLY", status[0], k))
+      core_command_done();
+      core_apply();
+      b    = '0;
+      b.pc = pc_b;
+      u_ret.push(1'b1, b);
+      wait_beats();
+      `CHECK(core_halt_req === 1'b1, ("APPLY after a reset in cycle %0d of an APPLY did not take", k))
+      halt_clear();
+
+      // Halt clear handshake
+      u_ret.push(1'b1, b);
+      wait_beats();
+      reg_write(A_CORE_CMD, 32'h2);
+      bus_cycles(k);
+      pulse_reset(which);
+      core_command_done();
+      if (which == 1)
+        core_apply();
+      halt_clear();
+      core_cycles(10);
+      `CHECK(core_halt_req === 1'b0, ("core_halt_req %b after a reset in cycle %0d of HALT_CLEAR", core_halt_req, k))
+
+      // Halt action of the trigger
+      disable_bus_cmps();
+      set_bus_cmp(0, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
+      clear_states();
+      set_state(0, 32'h1, tctrl(1, 0, 0, 0, 4), 0, 0, 0, 0, 0, 0);
+      reg_write(A_POST_COUNT, 32'd0);
+      u_fab.random_mode = 1'b0;
+      run_start(ctrl_word(0, 1, 0, 0, 0, 1, 4));
+      push_trigger();
+      bus_cycles(3 + k);
+      pulse_reset(which);
+      if (which == 0)
+        episode_abandon();
+      else begin
+        run_stop();
+        episode_check();
+      end
+      core_cycles(60);
+      if (core_halt_req === 1'b1)
+        halt_clear();
+      core_cycles(60);
+      `CHECK(core_halt_req === 1'b0, ("core_halt_req %b long after a reset in cycle %0d of a halt action",
+                                      core_halt_req, k))
+      reg_read(A_STATUS, status);
+      `CHECK(status[7:6] === 2'b00, ("CORE_BUSY or HALT_PENDING set after resets: %03h", status))
+
+      // FIFO with records in flight
+      for (int j = 0; j < CORE_CMPS; j++)
+        set_shadow(j, 32'h0, 32'h0, 32'h0);
+      set_shadow(2, cctrl(1, 0, 0, 0, 0, 0, 0, 1), 32'h0, 32'h0);
+      core_apply();
+      clear_states(1'b1);
+      run_start(ctrl_word(1, 0, 0, 3, 0, 0, 7));
+      push_beats(200, 32'h0000_3000, 256);
+      core_cycles(60 + k);
+      pulse_reset(which);
+      if (which == 0) begin
+        episode_abandon();
+        wait_beats();
+        run_start(ctrl_word(1, 0, 0, 3, 0, 0, 7));
+        push_beats(100, 32'h0000_3000, 256);
+      end else begin
+        core_apply();
+        push_beats(100, 32'h0000_3000, 256);
+      end
+      wait_beats();
+      bus_cycles(20);
+      run_stop();
+      episode_check();
+    end
+
+    // Both resets together from a traced run
+    random_start(1'b0);
+    run_stop();
+    episode_check();
+    keep_trace();
+    u_ret.random_beats = 1'b1;
+    pulse_reset(2);
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    reg_expect(A_CTRL, 32'h0, "after both resets");
+    reg_expect(A_STATUS, 32'h0, "after both resets");
+    reg_expect(A_WPTR, 32'h0, "after both resets");
+    `CHECK(core_halt_req === 1'b0 && evt_irq === 1'b0 && evt_clk_stop_req === 1'b0,
+           ("outputs after both resets: halt %b irq %b clock stop %b", core_halt_req, evt_irq, evt_clk_stop_req))
+    check_kept_trace(24, "by both resets");
+    event_count_check(3, 6, "after both resets");
+    finish_bench(300);
+  endtask
