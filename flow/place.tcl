@@ -12,6 +12,13 @@ foreach {layer adjustment} $place(layer_adjustment) {
 }
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so that the block's ports
+# present one known load and drive. Clock ports are left to the clock tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ include = "signoff/dtu.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/dtu/synth.v"
+synth = "build/dtu/synth/dtu.v"
 def   = "build/dtu/final.def"
 gds   = "build/dtu/final.gds"
 
