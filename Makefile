@@ -32,6 +32,8 @@ export RTL_FILES := $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn place early check-floorplan clean FORCE
 .PHONY: scan-shift reset-check tm2-check equiv
+.PHONY: cts clock-report
+.PHONY: route finish gds views picture ci-route
 
 all: place
 
@@ -39,6 +41,18 @@ synth:     $(NETLIST)
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn:       $(BUILD_DIR)/2_pdn.odb
 place:     $(BUILD_DIR)/3_place.odb
+cts:       $(BUILD_DIR)/4_cts.odb
+route:     $(BUILD_DIR)/5_route.odb
+finish:    $(BUILD_DIR)/final.odb
+gds:       $(BUILD_DIR)/final.gds
+picture:   doc/layout.png
+
+VIEW_DIR       := $(BUILD_DIR)/views
+VIEW_CORNERS   := slow typ fast
+VIEW_MODES     := func shift capture
+VIEW_SDC       := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+views:     $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Input hashes
@@ -66,6 +80,24 @@ $(STAMP_DIR)/pdn.sha: FORCE
 $(STAMP_DIR)/place.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/2_pdn.def $(SDC_FILES) flow/common.tcl flow/place.tcl; $(call settings,common floorplan scan place); $(PNR) --version)
 
+$(STAMP_DIR)/cts.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/common.tcl flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts_*.tcl); $(call settings,common floorplan cts); $(PNR) --version)
+
+$(STAMP_DIR)/route.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/common.tcl flow/route.tcl $(wildcard $(PNR_HOOKS)/route_*.tcl); $(call settings,common floorplan cts route); $(PNR) --version)
+
+$(STAMP_DIR)/finish.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
+
+$(STAMP_DIR)/views.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def $(VIEW_DIR)/$(TOP)_slow.spef $(SDC_FILES) flow/common.tcl flow/views.tcl; $(call settings,common finish); $(PNR) --version)
+
+$(STAMP_DIR)/gds.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/merge_gds.py; klayout -v)
+
+$(STAMP_DIR)/picture.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/layout_picture.tcl; openroad -version)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -88,13 +120,60 @@ $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(PNR_CMD) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || { tail -30 $(LOG_DIR)/place.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/place_timing.rpt
 
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR_CMD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -30 $(LOG_DIR)/cts.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/cts_timing.rpt
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR_CMD) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || { tail -30 $(LOG_DIR)/route.log; exit 1; }
+	@grep ' all ' $(BUILD_DIR)/reports/route_timing.rpt
+	@cat $(BUILD_DIR)/reports/route_summary.rpt
+
+$(BUILD_DIR)/final.odb: $(STAMP_DIR)/finish.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR_CMD) flow/finish.tcl > $(LOG_DIR)/finish.log 2>&1 || { tail -30 $(LOG_DIR)/finish.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each mode's constraints and each corner's timing view come from a session
+# of their own.
+$(VIEW_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views.sha
+	VIEW_MODE=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views.sha $(VIEW_SDC)
+	VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/gds.log
+
+doc/layout.png: $(STAMP_DIR)/picture.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_FILE=$@ \
+	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/picture.log
+
 # The stamps of later stages hash the DEF of the stage before.
 $(BUILD_DIR)/1_floorplan.def: $(BUILD_DIR)/1_floorplan.odb
 $(BUILD_DIR)/2_pdn.def: $(BUILD_DIR)/2_pdn.odb
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/5_route.def: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
+$(VIEW_DIR)/$(TOP)_slow.spef: $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/floorplan.sha: | $(NETLIST)
 $(STAMP_DIR)/pdn.sha: | $(BUILD_DIR)/1_floorplan.odb
 $(STAMP_DIR)/place.sha: | $(BUILD_DIR)/2_pdn.odb
+$(STAMP_DIR)/cts.sha: | $(BUILD_DIR)/3_place.odb
+$(STAMP_DIR)/route.sha: | $(BUILD_DIR)/4_cts.odb
+$(STAMP_DIR)/finish.sha: | $(BUILD_DIR)/5_route.odb
+$(STAMP_DIR)/views.sha: | $(BUILD_DIR)/final.odb
+$(STAMP_DIR)/gds.sha: | $(BUILD_DIR)/final.odb
+$(STAMP_DIR)/picture.sha: | $(BUILD_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -105,6 +184,25 @@ check-floorplan: $(BUILD_DIR)/3_place.def
 early: $(BUILD_DIR)/3_place.def
 	@test -f signoff/dtu.toml || { echo "early: signoff/dtu.toml is missing"; exit 1; }
 	signoff run signoff/dtu.toml --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+
+# ----------------------------------------------------------------------------
+# Routed layout for CI
+# ----------------------------------------------------------------------------
+# Fails on an unrouted net or a signal above Metal5, and on a router
+# violation or negative slack in any mode and corner that signoff/pending
+# does not list.
+ci-route: $(BUILD_DIR)/5_route.def
+	python3 scripts/route_check.py --def $(BUILD_DIR)/5_route.def \
+	  --drc $(BUILD_DIR)/reports/route_drc.rpt --timing $(BUILD_DIR)/reports/route_timing.rpt \
+	  --pending signoff/pending --block $(TOP)
+
+# ----------------------------------------------------------------------------
+# Clock trees against their targets
+# ----------------------------------------------------------------------------
+CLOCK_DEF      ?= $(BUILD_DIR)/4_cts.def
+
+clock-report: $(CLOCK_DEF)
+	CLOCK_DEF=$(CLOCK_DEF) openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -167,6 +265,25 @@ equiv: $(EQUIV_DEF) $(NETLIST)
 	($(EQUIV_RUN)) > $(EQUIV_DIR)/equiv.log 2>&1; status=$$?; \
 	  tail -n 3 $(EQUIV_DIR)/equiv.log; \
 	  test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The sign-off checks of the sources first, then the flow at full size and
+# the project's own checks on its last layout.
+CI_CHECKS      ?= lock,design,bench,mutants
+
+.PHONY: ci
+ci: check-tools
+	signoff run signoff/dtu.toml --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
+	$(MAKE) occ-check
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) scan-shift
+	$(MAKE) reset-check
+	$(MAKE) tm2-check
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -195,6 +195,43 @@ proc location_of {inst} {
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Nets from the clock pin of a register up to the root, nearest first.
+proc nets_above {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set input NULL
+        foreach candidate [[$driver getInst] getITerms] {
+            if {[passes_clock $candidate]} {
+                set input $candidate
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $nets
+}
+
+# Worst slew at the inputs of a branch's cells and at the pin it drives
+proc branch_slew {insts pin} {
+    set pins [list [get_pins [plain_name [pin_name $pin]]]]
+    foreach inst $insts {
+        lappend pins [get_pins [plain_name [$inst getName]]/A]
+    }
+    set worst 0.0
+    foreach item $pins {
+        set worst [expr {max($worst, [get_property $item slew_max])}]
+    }
+    return $worst
+}
+
 # ----------------------------------------------------------------------------
 # Roots and controller loads
 # ----------------------------------------------------------------------------
@@ -289,7 +326,7 @@ run_hook cts_tree
 clock_tree_synthesis {*}$tree_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_cts -out_file $build_dir/reports/cts_builder.rpt
+report_cts -out_file $build_dir/reports/cts_tree.rpt
 
 # Controller loads go back next to their own gate, or onto scan_clk.
 foreach item $held {
@@ -308,23 +345,41 @@ foreach inst $controller_cells {
 estimate_parasitics -placement
 
 # A controller far from its clock pin can be left at the end of a long
-# wire. Repeaters go in halfway to the gate until its slew is in hand.
+# wire. Repeaters go in halfway along the worst wire between the pin and
+# the gate until every slew there is in hand. These nets are long wires,
+# whose slew hardly changes between corners, so they are held to the
+# typical-corner limit at the slow corner.
 dict for {port gate} $gates {
-    set sink [$gate findITerm CLK]
-    for {set count 0} {$count < 4} {incr count} {
-        set slew [get_property [get_pins [plain_name [pin_name $sink]]] slew_max]
-        if {$slew <= $cts(slow_slew)} {
+    for {set count 0} {$count < 6} {incr count} {
+        set worst {}
+        foreach net [nets_above [$gate findITerm CLK]] {
+            foreach load [loads_of $net] {
+                set slew [get_property [get_pins [plain_name [pin_name $load]]] slew_max]
+                if {$worst eq {} || $slew > [lindex $worst 0]} {
+                    set worst [list $slew $net $load]
+                }
+            }
+        }
+        lassign $worst slew net load
+        puts [format "cts: %s worst slew %.3f at %s" $port $slew [pin_name $load]]
+        if {$slew <= $cts(slew_limit)} {
             break
         }
-        set net   [$sink getNet]
-        set from  [location_of [[driver_of $net] getInst]]
-        set to    [location_of $gate]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            set box  [[lindex [$net getBTerms] 0] getBBox]
+            set dbu  [$block getDbUnitsPerMicron]
+            set from [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        } else {
+            set from [location_of [$driver getInst]]
+        }
+        set to    [location_of [$load getInst]]
         set where [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] \
                         [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
         set name  [get_full_name [insert_buffer -net [$net getName] -buffer_cell [lindex $cts(buffers) end] \
                        -buffer_name repeat_$port -net_name repeat_${port}_net -location $where]]
         estimate_parasitics -placement
-        puts [format "cts: %s slew %.3f at the controller gate, repeater %s" $port $slew $name]
+        puts [format "cts: %s slew %.3f at %s, repeater %s" $port $slew [pin_name $load] $name]
     }
 }
 
@@ -360,10 +415,10 @@ close $report
 # ----------------------------------------------------------------------------
 # SRAM clock branches
 # ----------------------------------------------------------------------------
-# Each trace SRAM is clocked ahead of the registers that take its data. Its
-# clock pin gets a buffer of its own from a net above the read registers'
-# clock gate, with the tap and the size that put the lead nearest to the
-# middle of the window.
+# Each trace SRAM is clocked ahead of the registers that take its data, by
+# the middle of the lead window. Its clock pin gets a branch of its own from
+# a net above the read registers' clock gate. The branch buffer stands at
+# the tap's driver and its delay cells beside the pin.
 proc read_registers {macro} {
     set found {}
     foreach iterm [$macro getITerms] {
@@ -385,30 +440,6 @@ proc read_registers {macro} {
         }
     }
     return $found
-}
-
-# Nets from the clock pin of a register up to the root, nearest first.
-proc nets_above {iterm} {
-    set nets {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        lappend nets $net
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set input NULL
-        foreach candidate [[$driver getInst] getITerms] {
-            if {[passes_clock $candidate]} {
-                set input $candidate
-            }
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-    return $nets
 }
 
 lassign $cts(macro_lead) lead_min lead_max
@@ -442,54 +473,72 @@ foreach pin $early {
         error "cts: no tap for [$macro getName]"
     }
 
-    # The tap and buffer with the smallest lead above the middle of the
-    # window, then delay cells down to the middle, then the size of the
-    # buffer that lands nearest to it.
-    set best {}
+    # The tap with the smallest lead at or above the middle, else the one
+    # with the largest lead, then delay cells down towards the middle.
+    set leads {}
     foreach tap $taps {
         $pin connect $tap
         set name [get_full_name [insert_buffer -load_pins [list [get_pins [plain_name [pin_name $pin]]]] \
                       -buffer_cell $cts(macro_buffer) -buffer_name sram_clk -net_name sram_clk_net \
-                      -location [beside_pin $pin]]]
+                      -location [location_of [[driver_of $tap] getInst]]]]
         estimate_parasitics -placement
-        set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
+        lappend leads [list $tap [expr {[mean_arrival $registers] - [arrival $pin]}]]
         remove_cell [$block findInst $name]
         $pin disconnect
-        set above [expr {$lead >= $lead_mid}]
-        if {$best eq {} || ($above && (![lindex $best 2] || $lead < [lindex $best 1]))
-            || (!$above && ![lindex $best 2] && $lead > [lindex $best 1])} {
-            set best [list $tap $lead $above]
-        }
+    }
+    set above [lmap item $leads {if {[lindex $item 1] >= $lead_mid} {set item} else {continue}}]
+    if {[llength $above] > 0} {
+        set tap [lindex [lsort -real -index 1 $above] 0 0]
+    } else {
+        set tap [lindex [lsort -real -index 1 $leads] end 0]
     }
 
-    lassign $best tap
     $pin connect $tap
     set name   [get_full_name [insert_buffer -load_pins [list [get_pins [plain_name [pin_name $pin]]]] \
                     -buffer_cell $cts(macro_buffer) -buffer_name sram_clk -net_name sram_clk_net \
-                    -location [beside_pin $pin]]]
+                    -location [location_of [[driver_of $tap] getInst]]]]
     set branch [$block findInst $name]
     estimate_parasitics -placement
     set goal  [expr {[mean_arrival $registers] - $lead_mid}]
     set chain [grow_chain $branch $pin $goal $cts(trunk_cells) sram_delay [beside_pin $pin]]
 
+    # Last, one more buffer at the pin or none, and the size of the branch
+    # buffer, whichever pair lands nearest to the middle.
     set fits {}
-    foreach cell $cts(macro_sizes) {
-        replace_cell $name $cell
-        estimate_parasitics -placement
-        set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
-        set slew [get_property [get_pins [plain_name [pin_name $pin]]] slew_max]
-        if {$slew <= $cts(slow_slew)} {
-            lappend fits [list [expr {abs($lead - $lead_mid)}] $cell $lead]
+    foreach extra [concat [list {}] $cts(macro_sizes)] {
+        set added {}
+        if {$extra ne {}} {
+            set end   [expr {[llength $chain] ? [lindex $chain end] : $branch}]
+            set added [$block findInst [get_full_name [insert_buffer -net [[output_of $end] getName] \
+                           -buffer_cell $extra -buffer_name sram_trim -net_name sram_trim_net \
+                           -location [beside_pin $pin]]]]
+        }
+        foreach cell $cts(macro_sizes) {
+            replace_cell $name $cell
+            estimate_parasitics -placement
+            set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
+            set slew [branch_slew [concat [list $branch] $chain $added] $pin]
+            if {$slew <= $cts(slow_slew)} {
+                lappend fits [list [expr {abs($lead - $lead_mid)}] $cell $extra]
+            }
+        }
+        if {$added ne {}} {
+            remove_cell $added
         }
     }
     if {[llength $fits] == 0} {
-        set fits [list [list 0 [lindex $cts(macro_sizes) end] 0]]
+        set fits [list [list 0 [lindex $cts(macro_sizes) end] {}]]
     }
-    lassign [lindex [lsort -real -index 0 $fits] 0] miss cell
+    lassign [lindex [lsort -real -index 0 $fits] 0] miss cell extra
     replace_cell $name $cell
+    if {$extra ne {}} {
+        set end [expr {[llength $chain] ? [lindex $chain end] : $branch}]
+        lappend chain [$block findInst [get_full_name [insert_buffer -net [[output_of $end] getName] \
+                           -buffer_cell $extra -buffer_name sram_trim -net_name sram_trim_net \
+                           -location [beside_pin $pin]]]]
+    }
     estimate_parasitics -placement
     set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
-    estimate_parasitics -placement
     lappend own_cells $branch {*}$chain
 
     set line [format "%-45s tap %-28s %-14s delay cells %d  lead %.3f" \
@@ -540,8 +589,32 @@ foreach {port mux} $roots {
 }
 close $report
 
-foreach inst $own_cells {
-    set_dont_touch [$inst getName]
+# The trees are held as built while setup and hold are repaired, since the
+# trunks, branches and chains were tuned on them.
+set tree_cells {}
+set queue {}
+foreach port [concat [dict keys $roots] [list $cts(scan_port)]] {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set next [output_of $inst]
+        if {$next eq "NULL" || [dict exists $tree_cells [$inst getName]]} {
+            continue
+        }
+        if {[passes_clock $iterm] || ($inst in [dict values $roots] && [[$iterm getMTerm] getName] in {A0 A1})} {
+            dict set tree_cells [$inst getName] 1
+            lappend queue $next
+        }
+    }
+}
+foreach name [dict keys $tree_cells] {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[[$block findInst $name] getMaster] getName]]} {
+        set_dont_touch $name
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -35,9 +35,12 @@ write_abstract_lef -bloat_occupied_layers $view_dir/$common(top).lef
 # Parasitics
 # ----------------------------------------------------------------------------
 # The PDK has one set of extraction rules, so every corner gets the same
-# resistance and capacitance. The files are written under each corner's
-# name for the timing views and the integration.
+# resistance and capacitance. One file is written, and each corner's name
+# is a hard link to it.
 extract_parasitics -ext_model_file $route(rc_rules)
-foreach corner [dict keys $finish(view_corners)] {
-    write_spef $view_dir/$common(top)_$corner.spef
+lassign [dict keys $finish(view_corners)] first
+write_spef $view_dir/$common(top)_$first.spef
+foreach corner [lrange [dict keys $finish(view_corners)] 1 end] {
+    file delete $view_dir/$common(top)_$corner.spef
+    file link -hard $view_dir/$common(top)_$corner.spef $view_dir/$common(top)_$first.spef
 }

@@ -10,26 +10,43 @@ source [file join [file dirname [info script]] common.tcl]
 set cells $common(pdk)/sg13g2_stdcell
 set srams $common(pdk)/sg13g2_sram
 
-define_corners {*}[dict keys $cts(corners)]
 read_lef $cells/lef/sg13g2_tech.lef
 read_lef $cells/lef/sg13g2_stdcell.lef
 foreach master $common(sram_masters) {
     read_lef $srams/lef/$master.lef
 }
+set libraries {}
 dict for {corner names} $cts(corners) {
     lassign $names cell_corner sram_corner
-    read_liberty -corner $corner $cells/lib/sg13g2_stdcell_$cell_corner.lib
+    set files [list $cells/lib/sg13g2_stdcell_$cell_corner.lib]
     foreach master $common(sram_masters) {
-        read_liberty -corner $corner $srams/lib/${master}_$sram_corner.lib
+        lappend files $srams/lib/${master}_$sram_corner.lib
     }
+    foreach file $files {
+        read_liberty $file
+    }
+    dict set libraries $corner $files
 }
 
 read_db $build_dir/4_cts.odb
 
-# Port budgets count from the mean clock arrival of the built trees.
+# ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+# Every mode is timed at both corners, so repairs also see the reset and
+# scan paths that only shift and capture constrain. Port budgets count from
+# the mean clock arrival of the built trees.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set sdc_dir [file dirname $::env(SDC_FILE)]
+foreach mode $route(modes) {
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+foreach mode $route(modes) {
+    dict for {corner files} $libraries {
+        define_scene ${mode}_$corner -mode $mode -liberty $files
+    }
+}
+
 source $common(rc_file)
 set_thread_count $common(threads)
 set_dont_use $common(dont_use)
@@ -47,34 +64,45 @@ run_hook route_setup
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# One line for each corner and clock: worst setup slack, total negative
-# slack, failing endpoints and worst hold slack.
+# One line for each scene and clock, and one for all path groups together,
+# which also holds the recovery and maximum-delay checks: worst setup slack,
+# total negative slack, failing endpoints and worst hold slack.
+proc timing_line {scene label groups} {
+    set late  [find_timing_paths {*}$groups -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+                   -slack_max 0.0]
+    set worst [find_timing_paths {*}$groups -scenes $scene -group_path_count 1 -sort_by_slack]
+    set early [find_timing_paths {*}$groups -scenes $scene -group_path_count 1 -sort_by_slack -path_delay min]
+    set tns 0.0
+    foreach path $late {
+        set tns [expr {$tns + min(0.0, [get_property $path slack])}]
+    }
+    set wns  none
+    set hold none
+    if {[llength $worst]} {
+        set wns [format %.3f [tcl::mathfunc::min {*}[lmap path $worst {get_property $path slack}]]]
+    }
+    if {[llength $early]} {
+        set hold [format %.3f [tcl::mathfunc::min {*}[lmap path $early {get_property $path slack}]]]
+    }
+    return [format "%-14s %-10s wns %8s  tns %9.3f  failing %5d  hold %8s" \
+                $scene $label $wns $tns [llength $late] $hold]
+}
+
 proc report_stage_timing {stage} {
-    global cts build_dir
+    global route cts build_dir
     set report [open $build_dir/reports/${stage}_timing.rpt w]
-    foreach corner [dict keys $cts(corners)] {
-        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-            set late [find_timing_paths -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 \
-                          -slack_max 0.0 -corner $corner]
-            set tns 0.0
-            foreach path $late {
-                set tns [expr {$tns + min(0.0, [get_property $path slack])}]
+    foreach mode $route(modes) {
+        foreach corner [dict keys $cts(corners)] {
+            set scene ${mode}_$corner
+            set lines {}
+            foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+                lappend lines [timing_line $scene $clock [list -path_group $clock]]
             }
-            set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack -corner $corner]
-            set early [find_timing_paths -path_delay min -path_group $clock -group_path_count 1 -sort_by_slack \
-                           -corner $corner]
-            set wns  none
-            set hold none
-            if {[llength $worst]} {
-                set wns [format %.3f [get_property [lindex $worst 0] slack]]
+            lappend lines [timing_line $scene all {}]
+            foreach line $lines {
+                puts "$stage: $line"
+                puts $report $line
             }
-            if {[llength $early]} {
-                set hold [format %.3f [get_property [lindex $early 0] slack]]
-            }
-            set line [format "%-6s %-10s wns %8s  tns %9.3f  failing %5d  hold %8s" \
-                          $corner $clock $wns $tns [llength $late] $hold]
-            puts "$stage: $line"
-            puts $report $line
         }
     }
     close $report
@@ -119,9 +147,61 @@ proc report_overflow {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off asks for a buffer between every switching port and its logic,
+# capture and launch registers included. Clock ports, unread or constant
+# ports and ports whose net meets a single buffer or delay cell are left as
+# they are.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+set core   [$block getCoreArea]
+set dbu    [$block getDbUnitsPerMicron]
+set margin [expr {round(5.0 * $dbu)}]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [plain_name [$bterm getName]] in $clock_ports} {
+        continue
+    }
+    set masters {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master ne $route(antenna_cell)} {
+            lappend masters $master
+        }
+    }
+    if {[llength $masters] == 0 || [string match {sg13g2_tie*} [lindex $masters 0]]} {
+        continue
+    }
+    if {[llength $masters] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $masters 0]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin) / double($dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin) / double($dbu)}]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set target [list -load_pins [get_ports [plain_name [$bterm getName]]]]
+    } else {
+        set target [list -net [$net getName]]
+    }
+    insert_buffer {*}$target -buffer_cell $route(port_buffer) \
+        -buffer_name port_buffer -net_name port_net -location [list $x $y]
+    incr buffered
+}
+detailed_placement
+puts "route: $buffered port buffers"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -allow_congestion -congestion_report_file $build_dir/reports/route_congestion.rpt
+global_route -allow_congestion -critical_nets_percentage $route(critical_nets) \
+    -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing global
 
@@ -134,7 +214,7 @@ if {$route(repair_timing)} {
     repair_timing -setup -setup_margin $route(setup_margin)
     repair_timing -hold -hold_margin $route(hold_margin)
     detailed_placement
-    global_route -end_incremental -allow_congestion \
+    global_route -end_incremental -allow_congestion -critical_nets_percentage $route(critical_nets) \
         -congestion_report_file $build_dir/reports/route_congestion.rpt
     estimate_parasitics -global_routing
     report_stage_timing repaired
@@ -149,31 +229,39 @@ global_connect
 
 set overflow [report_overflow global]
 save_stage 5_1_global
-if {$overflow > 0} {
-    error "route: global route ends with an overflow of $overflow tracks"
-}
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-# Plain fill cells only, because the decap cells of the PDK break rule M1.b.
-# They go in before detailed routing, so the router sees them.
-filler_placement $route(fill_cells)
-global_connect
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route \
-    -output_drc           $build_dir/reports/route_drc.rpt \
     -bottom_routing_layer $route(bottom_layer) \
     -top_routing_layer    $route(top_layer) \
     -droute_end_iter      $route(end_iteration) \
     -verbose              1
 
-set antennas [check_antennas -report_file $build_dir/reports/route_antenna.rpt]
+extract_parasitics -for_timing -ext_model_file $route(rc_rules)
+report_stage_timing routed
+
+# Repair on extracted wires, with routing and extraction after each round
+run_hook route_repair
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill cells only, because the decap cells of the PDK break rule M1.b.
+filler_placement $route(fill_cells)
 global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
+set antennas [check_antennas -report_file $build_dir/reports/route_antenna.rpt]
+
+set drc [open $build_dir/reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
 
 # Nets with two or more pins and no wire
 set unrouted {}
@@ -187,26 +275,19 @@ foreach net [$block getNets] {
     }
 }
 
-# The router's patches go with extraction, so the database is written first.
+# Extraction drops the router's patches, so the database is written first.
 save_stage 5_route
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $route(rc_rules)
+extract_parasitics -for_timing -ext_model_file $route(rc_rules)
 report_stage_timing route
-run_hook route_post
-
-set violations 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-    set drc [open $build_dir/reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-}
+report_design_area > $build_dir/reports/route_area.rpt
 
 set summary [open $build_dir/reports/route_summary.rpt w]
 foreach {label value} [list \
-        "global route overflow" $overflow \
+        "global route overflow" [format %.0f $overflow] \
         "router violations"     $violations \
         "antenna violations"    $antennas \
         "unrouted nets"         [llength $unrouted]] {

@@ -129,10 +129,14 @@ set cts(scan_port)           scan_clk
 set cts(buffers)             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(cluster_size)        8
 set cts(fanout_limit)        8
+# Register skew that the tree builder may reach. The SRAM lead comes on top
+# of it within the skew limit.
 set cts(max_skew)            0.15
 set cts(insertion)           {clk_bus 3.0 clk_core 2.7}
 set cts(insertion_window)    0.15
 set cts(skew_limit)          0.6
+# The slew limit holds at the typical corner. Slews in the trees run about
+# 1.17 times as long at the slow corner, where the tree builder works.
 set cts(slew_limit)          0.150
 set cts(slow_slew)           0.175
 set cts(trunk_cells)         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -142,17 +146,26 @@ set cts(macro_taps)          3
 set cts(macro_buffer)        sg13g2_buf_4
 set cts(macro_sizes)         {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(setup_margin)        0.0
+# Hold margin that the SRAM data and address inputs need
 set cts(hold_margin)         0.1
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # Global-route capacity cut on each signal layer. Metal2 is kept the least
-# crowded, since the detailed router spends most of its time there.
-set route(layer_adjustment)  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# crowded, since the detailed router spends most of its time there. Global
+# routing runs without timing weights, which left the least overflow in the
+# comparator array.
+set route(layer_adjustment)  {Metal2 0.6 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route(critical_nets)     0
+set route(modes)             {func shift capture}
 set route(repair_timing)     1
-set route(setup_margin)      0.0
+# The router's extraction reads up to 0.39 ns more setup slack than
+# sign-off's on the comparator paths, and about 0.05 ns more hold slack, so
+# repairs aim beyond zero by more than that.
+set route(setup_margin)      0.5
 set route(hold_margin)       0.1
+set route(port_buffer)       sg13g2_buf_4
 set route(antenna_cell)      sg13g2_antennanp
 set route(antenna_margin)    10
 set route(fill_cells)        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -170,5 +183,4 @@ set finish(view_corners) {
     typ                      {typ_1p20V_25C   typ_1p20V_25C}
     fast                     {fast_1p32V_m40C fast_1p32V_m55C}
 }
-set finish(modes)            {func shift capture}
 set finish(view_mode)        func

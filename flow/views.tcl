@@ -39,6 +39,19 @@ if {[info exists ::env(VIEW_MODE)]} {
     set ::clock_tree_built 1
     read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
     write_sdc -digits 4 $view_dir/${top}_$mode.sdc
+
+    # Library cells are written with the name of the library loaded here.
+    # A wildcard in its place lets the file serve every corner.
+    set file [open $view_dir/${top}_$mode.sdc]
+    set text [read $file]
+    close $file
+    foreach library [get_libs *] {
+        set text [string map [list "\{[get_name $library]/" "\{*/"] $text]
+    }
+    set file [open $view_dir/${top}_$mode.sdc w]
+    puts -nonewline $file $text
+    close $file
+
     puts "views: $view_dir/${top}_$mode.sdc"
     exit
 }
@@ -46,9 +59,8 @@ if {[info exists ::env(VIEW_MODE)]} {
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
-# The view is written from the functional SDC without its driving cells.
-# A driving cell would be counted into every arc of the model, and the
-# written SDC names it in the library of the corner it came from.
+# The view is written from the functional SDC without its driving cells,
+# which would be counted into every arc of the model.
 set source [open $view_dir/${top}_$finish(view_mode).sdc]
 set kept   [open $view_dir/${top}_${corner}_model.sdc w]
 foreach line [split [read $source] \n] {

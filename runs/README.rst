@@ -2,10 +2,10 @@
 Chiavari-DTU runs
 =================
 
-Every run below is the full block on IHP SG13G2 at the slow corner
+Every run up to r24 is the full block on IHP SG13G2 at the slow corner
 (slow_1p08V_125C) with ideal clocks, scan flops, clock gates, 5% derates and
-the setup uncertainty of the specification. No run has gone past placement,
-so there is no router DRC count yet.
+the setup uncertainty of the specification. The clock tree runs r25 to r39
+and the routing runs from r40 on are described at the end of this page.
 
 1 Figures
 =========
@@ -20,34 +20,54 @@ clocks, before any hold repair, and is given where it was taken.
 
 The table lists the runs in the order in which they were made.
 
-=== ========== ========= ======= ======== ======== ====== ========= ========== ============ ==============
-Run N_BUS_CMP  Stage     WNS bus WNS core TNS bus  Hold   Overflow  DRC        Die (mm2)    Record
-=== ========== ========= ======= ======== ======== ====== ========= ========== ============ ==============
-r01 24, 28, 32 synthesis n/a     n/a      n/a      n/a    n/a       n/a        5.77 to 6.48 r01_sizing
-r02 32         placement -0.435  +0.149   -3.279   n/a    not taken not routed 6.48         r02_sram_read
-r03 32         placement -1.206  -0.013   -64.558  n/a    not taken not routed 6.48         r02_sram_read
-r04 32         placement +0.153  +0.504   0.000    n/a    not taken not routed 6.48         r02_sram_read
-r05 32         placement +0.153  +0.552   0.000    n/a    96,646    not routed 6.48         r03_port_flops
-r06 32         placement +0.151  +0.917   0.000    n/a    82,049    not routed 6.48         r03_port_flops
-r07 32         placement 0.000   +0.759   0.000    n/a    86,296    not routed 6.48         r03_port_flops
-r08 24         placement +0.159  +0.619   0.000    -0.603 21,385    not routed 5.77         r01_sizing, r08_power_grid
-r09 28         placement +0.153  +0.740   0.000    n/a    46,205    not routed 6.11         r01_sizing
-r10 32         placement +0.155  +0.803   0.000    n/a    44,082    not routed 6.48         r01_sizing
-r11 32         placement -0.110  +0.747   -0.289   -0.524 22,374    not routed 6.64         r11_comparator_array
-r12 32         placement +0.160  +0.534   0.000    -0.523 593,305   not routed 6.64         r11_comparator_array
-r13 32         placement -1.538  +0.249   -138.118 -0.526 62,551    not routed 6.64         r11_comparator_array
-r14 32         placement +0.156  +0.561   0.000    -0.580 50,229    not routed 6.65         r11_comparator_array
-r15 32         placement +0.164  +1.111   0.000    -0.466 1,405     not routed 6.48         r11_comparator_array
-r16 32         placement -0.078  +0.594   -0.270   -0.622 1,197     not routed 6.64         r11_comparator_array
-r17 32         placement +0.150  +0.474   0.000    -0.483 200,428   not routed 6.48         r11_comparator_array
-r18 32         placement +0.164  +0.746   0.000    -0.477 91        not routed 6.49         r11_comparator_array
-r19 32         placement -0.636  +0.387   -0.950   -0.293 4         not routed 6.48         r11_comparator_array
-r20 32         placement +0.157  +0.766   0.000    -0.365 13        not routed 6.48         r11_comparator_array
-r21 32         placement +0.160  +0.861   0.000    -0.364 3         not routed 6.48         r11_comparator_array
-r22 32         placement +0.153  +0.844   0.000    -0.455 0         not routed 6.59         r11_comparator_array
-r23 32         placement +0.161  +0.880   0.000    -0.437 0         not routed 6.59         r11_comparator_array
-r24 32         placement +0.159  +0.742   0.000    -0.437 0         not routed 6.59         r11_comparator_array
-=== ========== ========= ======= ======== ======== ====== ========= ========== ============ ==============
+=== ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
+Run N_BUS_CMP  Stage        WNS bus WNS core TNS bus  Hold   Overflow  DRC        Die (mm2)    Record
+=== ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
+r01 24, 28, 32 synthesis    n/a     n/a      n/a      n/a    n/a       n/a        5.77 to 6.48 r01_sizing
+r02 32         placement    -0.435  +0.149   -3.279   n/a    not taken not routed 6.48         r02_sram_read
+r03 32         placement    -1.206  -0.013   -64.558  n/a    not taken not routed 6.48         r02_sram_read
+r04 32         placement    +0.153  +0.504   0.000    n/a    not taken not routed 6.48         r02_sram_read
+r05 32         placement    +0.153  +0.552   0.000    n/a    96,646    not routed 6.48         r03_port_flops
+r06 32         placement    +0.151  +0.917   0.000    n/a    82,049    not routed 6.48         r03_port_flops
+r07 32         placement    0.000   +0.759   0.000    n/a    86,296    not routed 6.48         r03_port_flops
+r08 24         placement    +0.159  +0.619   0.000    -0.603 21,385    not routed 5.77         r01_sizing, r08_power_grid
+r09 28         placement    +0.153  +0.740   0.000    n/a    46,205    not routed 6.11         r01_sizing
+r10 32         placement    +0.155  +0.803   0.000    n/a    44,082    not routed 6.48         r01_sizing
+r11 32         placement    -0.110  +0.747   -0.289   -0.524 22,374    not routed 6.64         r11_comparator_array
+r12 32         placement    +0.160  +0.534   0.000    -0.523 593,305   not routed 6.64         r11_comparator_array
+r13 32         placement    -1.538  +0.249   -138.118 -0.526 62,551    not routed 6.64         r11_comparator_array
+r14 32         placement    +0.156  +0.561   0.000    -0.580 50,229    not routed 6.65         r11_comparator_array
+r15 32         placement    +0.164  +1.111   0.000    -0.466 1,405     not routed 6.48         r11_comparator_array
+r16 32         placement    -0.078  +0.594   -0.270   -0.622 1,197     not routed 6.64         r11_comparator_array
+r17 32         placement    +0.150  +0.474   0.000    -0.483 200,428   not routed 6.48         r11_comparator_array
+r18 32         placement    +0.164  +0.746   0.000    -0.477 91        not routed 6.49         r11_comparator_array
+r19 32         placement    -0.636  +0.387   -0.950   -0.293 4         not routed 6.48         r11_comparator_array
+r20 32         placement    +0.157  +0.766   0.000    -0.365 13        not routed 6.48         r11_comparator_array
+r21 32         placement    +0.160  +0.861   0.000    -0.364 3         not routed 6.48         r11_comparator_array
+r22 32         placement    +0.153  +0.844   0.000    -0.455 0         not routed 6.59         r11_comparator_array
+r23 32         placement    +0.161  +0.880   0.000    -0.437 0         not routed 6.59         r11_comparator_array
+r24 32         placement    +0.159  +0.742   0.000    -0.437 0         not routed 6.59         r11_comparator_array
+r25 32         clock tree   n/a     n/a      n/a      n/a    not taken not routed 6.48         r25_clock_trees
+r26 32         clock tree   +0.101  +0.731   0.000    +0.100 not taken not routed 6.48         r25_clock_trees
+r27 32         clock tree   +0.030  +0.711   0.000    +0.100 not taken not routed 6.48         r25_clock_trees
+r28 32         clock tree   +0.120  +0.826   0.000    +0.100 not taken not routed 6.48         r25_clock_trees
+r29 32         clock tree   +0.092  +0.822   0.000    +0.100 not taken not routed 6.48         r29_clock_slew
+r30 32         clock tree   +0.161  +0.781   0.000    +0.100 not taken not routed 6.48         r29_clock_slew
+r31 32         clock tree   -0.430  +0.054   -5.382   +0.101 not taken not routed 6.48         r29_clock_slew
+r32 32         clock tree   +0.178  +0.723   0.000    +0.100 not taken not routed 6.48         r29_clock_slew
+r33 32         clock tree   +0.145  +0.746   0.000    +0.100 not taken not routed 6.48         r33_sram_lead
+r34 32         clock tree   +0.183  +0.713   0.000    +0.100 not taken not routed 6.48         r33_sram_lead
+r35 32         clock tree   +0.275  +0.755   0.000    +0.100 not taken not routed 6.59         r33_sram_lead
+r36 32         clock tree   +0.290  +0.807   0.000    +0.100 not taken not routed 6.59         r33_sram_lead
+r37 32         clock tree   +0.199  +0.406   0.000    +0.101 not taken not routed 6.59         r33_sram_lead
+r38 32         clock tree   +0.267  +0.191   0.000    +0.101 not taken not routed 6.59         r33_sram_lead
+r40 32         global route +0.454  +0.568   0.000    +0.103 51        not routed 6.48         r40_global_route
+r41 32         routing      +0.005  +0.784   0.000    -0.001 3         0          6.48         r40_global_route, r42_route_modes
+r42 32         routing      +0.103  +0.400   0.000    +0.100 5         0          6.48         r42_route_modes
+r43 32         routing      +0.073  +0.298   0.000    +0.100 14        0          6.59         r42_route_modes
+r44 32         routing      +0.419  +0.412   0.000    +0.100 15        0          6.59         r42_route_modes
+r45 32         routing      +0.438  +0.554   0.000    +0.099 24        0          6.59         r42_route_modes
+=== ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
 set_max_delay of 6.0 ns between each pair of functional clocks in their
@@ -60,3 +80,23 @@ built in ``build/dtu``, and the first at 32 comparators without overflow.
 The worst hold slack of r08 (-0.603 ns) is at the data inputs of the trace
 SRAMs, whose hold time at the slow corner is about 0.94 ns. Hold is
 repaired after the clock tree, which is not built yet.
+
+Runs r25 to r39 build the clock trees (``flow/cts.tcl``) on a copy of a
+placed design. They propagate the clocks and repair setup and hold at the
+slow and fast corners in the functional mode, and their hold figure is the
+worst of both corners after that repair. r25 is the tree builder alone,
+without repair. Runs r25 to r34 use the placement of r10, r35 and r36 the
+placement flow of r24, and r37 to r39 the present RTL and placement. Their
+insertion, skew, SRAM lead and slew figures come from
+``scripts/clock_report.tcl`` and are given in the records.
+
+Runs r40 to r45 go through the routing stage. They have built clock trees
+and time the slow corner for setup and the fast corner (fast_1p32V_m40C)
+for hold, and from r41 on they use parasitics extracted from the routed
+wires. r40 and r41 time the functional mode alone, and the later runs the
+worst of the three modes. Hold is taken after the repairs that each run
+had. Overflow is counted
+against the routing stage's own capacity cuts
+(``reports/global_overflow.rpt``), and DRC is the router's count on the
+final wires. Runs r40 to r42 route the placement then in the flow, and r43
+to r45 the whole flow from the RTL.
