@@ -24,7 +24,7 @@ LOG_DIR        := $(BUILD_DIR)/logs
 NETLIST        := $(BUILD_DIR)/synth/$(TOP).v
 
 # Layout stage that the checks read, the last one that the flow builds
-LAST_DEF       ?= $(BUILD_DIR)/3_place.def
+LAST_DEF       ?= $(BUILD_DIR)/5_route.def
 CHECK_DIR      := $(BUILD_DIR)/checks
 
 export TOP BUILD_DIR SDC_FILE NETLIST N_BUS_CMP
@@ -269,9 +269,9 @@ equiv: $(EQUIV_DEF) $(NETLIST)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The sign-off checks of the sources first, then the flow at full size and
-# the project's own checks on its last layout.
-CI_CHECKS      ?= lock,design,bench,mutants
+# The sign-off checks of the sources first, then the flow at full size
+# through detailed routing and the project's own checks on its last layout.
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci
 ci: check-tools
@@ -280,10 +280,31 @@ ci: check-tools
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) ci-route
+	$(MAKE) clock-report
 	$(MAKE) scan-shift
 	$(MAKE) reset-check
 	$(MAKE) tm2-check
 	$(MAKE) equiv
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run on the final layout, then the project's own checks
+# of what the command does not measure. Takes about an hour.
+.PHONY: signoff
+signoff: check-tools
+	$(MAKE) gds views picture
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/dtu.toml --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
+	$(MAKE) check-floorplan
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) reset-check
+	$(MAKE) tm2-check TM2_LAYOUT=$(BUILD_DIR)/final.gds
+	$(MAKE) occ-check
+	$(MAKE) equiv EQUIV_DEF=$(BUILD_DIR)/final.def
+	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
 
 clean:
 	rm -rf $(BUILD_DIR)
