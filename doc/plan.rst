@@ -38,19 +38,24 @@ Stage  Unit             Work                                                    
 ====== ================ ========================================================= ==========================
 B0     dtu_wb_in        capture at the south edge, no logic ahead of the flop     1,024 data + 16 valid
 B1     dtu_bus_cmp      16:1 group select for each comparator                     64-bit selected value
-B2     dtu_bus_cmp      per byte: masked equality, greater and equal against      5 flags per byte
-                        the low and the high bound
-B3     dtu_bus_cmp      byte flags combined from the top byte down, with the      match[N_BUS_CMP-1:0],
-                        group's valid; traced group and value selected            traced value
+B2     dtu_bus_cmp      per byte: masked equality, greater and equal against      match[N_BUS_CMP-1:0],
+                        both bounds, combined from the top byte down with the     value held one stage
+                        group's valid
+B3     dtu_trace_sel    lowest matching comparator found, its value selected      match, traced group
+                                                                                  and value
 B4     dtu_seq          next state from the registered matches in one cycle       state, counter, trace enable
 B5     dtu_packer       record assembly, post-trigger count                       record, write pointer
 B6     dtu_trace_buf    bank write                                                SRAM write
 ====== ================ ========================================================= ==========================
 
 A 64-bit unsigned magnitude test cannot be decided from one "above" flag per
-byte, because a borrow from a lower byte changes the result. B2 therefore
-registers greater and equal flags for each bound, and B3 combines them from
-the most significant byte down.
+byte, because a borrow from a lower byte changes the result. Each byte
+therefore gives greater and equal flags for each bound, and they are combined
+from the most significant byte down. The combination is done in the B1 to B2
+cycle and B2 registers the match. Registering the 40 byte flags instead, as
+the implementation plan first had it, would leave B3 to combine, find the
+lowest match and select its value across the die in one cycle (about 8 to 10
+ns), and it gave no routing gain in placement trials (runs/r11).
 
 The AHB-Lite slave (dtu_ahb_slave) and the register file (dtu_regs) drive a
 pipelined configuration bus. Each unit decodes its own registers from it and
@@ -267,6 +272,20 @@ The floorplan follows the data flow:
 * Centre: sequencer, packer, timestamp, AHB slave and registers. The north
   ports enter between the FIFO and the trace buffer.
 
+The comparator array is placed in bit slices. Each comparator has a strip of
+nine rows above twelve rows of capture flops, and its registers of bit b
+(select, value, mask, low, high and traced value) start in slice b under the
+pins of that bit. The select and compare gates are left to the placer, and
+the registers are released after global placement so that later stages can
+size and move them. With this start a select gate sits a median of 42 um from
+its slice, and the horizontal wire in the band falls from 6.9 m to 4.5 m. The
+read-back of a comparator's configuration joins its low and high words last,
+because bits k and k+32 lie about 1,300 um apart in the array.
+
+The two trace columns stand 80 um apart and the core margin is 20 um, so that
+the wires into the channels beside the macros have room. At 32 comparators the
+die is 2,712.48 x 2,430.54 um (6.59 mm2) at 55% starting utilization.
+
 Macros keep a 40 um halo. Signals route on Metal1 to Metal5. The grid uses
 Metal1 rails and straps on TopMetal1 (vertical) and TopMetal2 (horizontal),
 with Metal5 straps over each SRAM to reach its Metal4 supply pins. TopMetal2
@@ -279,4 +298,18 @@ than 50 um. The static IR drop must be at most 2% on each rail.
 N_BUS_CMP sets the number of bus comparators, 24 planned and 10 to 32
 accepted. At the first synthesis with scan it is set to come nearest to
 110,000 cells while the standard cells with scan stay under about 2.0 mm2, so
-that the 55% outline stays under 7 mm2. The area limit binds first.
+that the 55% outline stays under 7 mm2. The first synthesis gave the figures
+below.
+
+========= ============ ============ ================ ==========
+N_BUS_CMP Cells        Scan flops   Cells with scan  Die at 55%
+                                    (mm2)            (mm2)
+========= ============ ============ ================ ==========
+24        73,586       14,755       1.530            5.77
+28        83,335       16,431       1.719            6.11
+32        93,721       18,107       1.915            6.48
+========= ============ ============ ================ ==========
+
+The count cannot reach 110,000 within the accepted range, so N_BUS_CMP is 32,
+the largest value, and the area limit does not bind. The die grew to 6.59 mm2
+with the channel and margin widths of section 8.
