@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile    Chiavari-DTU build from RTL to placed layout
+# Makefile    Chiavari-DTU build from RTL to GDS and sign-off
 # ============================================================================
 
 include tools/tools.mk

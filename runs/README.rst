@@ -67,6 +67,7 @@ r42 32         routing      +0.103  +0.400   0.000    +0.100 5         0        
 r43 32         routing      +0.073  +0.298   0.000    +0.100 14        0          6.59         r42_route_modes
 r44 32         routing      +0.419  +0.412   0.000    +0.100 15        0          6.59         r42_route_modes
 r45 32         routing      +0.438  +0.554   0.000    +0.099 24        0          6.59         r42_route_modes
+r46 32         routing      +0.527  +0.636   0.000    +0.100 13        0          6.59         r42_route_modes
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -90,7 +91,7 @@ placement flow of r24, and r37 to r39 the present RTL and placement. Their
 insertion, skew, SRAM lead and slew figures come from
 ``scripts/clock_report.tcl`` and are given in the records.
 
-Runs r40 to r45 go through the routing stage. They have built clock trees
+Runs r40 to r46 go through the routing stage. They have built clock trees
 and time the slow corner for setup and the fast corner (fast_1p32V_m40C)
 for hold, and from r41 on they use parasitics extracted from the routed
 wires. r40 and r41 time the functional mode alone, and the later runs the
@@ -99,4 +100,4 @@ had. Overflow is counted
 against the routing stage's own capacity cuts
 (``reports/global_overflow.rpt``), and DRC is the router's count on the
 final wires. Runs r40 to r42 route the placement then in the flow, and r43
-to r45 the whole flow from the RTL.
+to r46 the whole flow from the RTL. Run r46 is the present routing stage.

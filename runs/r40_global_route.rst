@@ -60,7 +60,7 @@ the lost weights, and the detailed router closed r41 with no violation in
 =============
 
 No setting tried reached zero overflow after the repair. The residue of
-3 to 14 tracks moves with each placement and with the number of repair
-buffers, and it is listed as open in the record of the routing runs. The
+3 to 24 tracks moves with each placement and with the number of repair
+buffers (``runs/r42_route_modes.rst``). The
 differences between neighbouring rows are of the order of a change of
 placement draw.

@@ -1,5 +1,5 @@
 =====================================================
-r41 to r45: Routing in every mode, and sign-off slack
+r41 to r46: Routing in every mode, and sign-off slack
 =====================================================
 
 1 Test modes at routing
@@ -50,11 +50,13 @@ resistance to 2 ohm where the technology LEF has 20 ohm, which accounts
 for 0.03 ns. The same layout timed in the flow with sign-off's parasitics
 read -0.42 ns. Hold read about 0.05 ns worse in sign-off than in the flow.
 
-Two changes followed. The repairs now aim 0.4 ns beyond zero for setup
-(``route(setup_margin)``) and keep 0.1 ns for hold. A buffer is put at every
+Two changes followed. The repairs aim beyond zero for setup by
+``route(setup_margin)`` and keep 0.1 ns for hold. A buffer is put at every
 switching port ahead of global routing, and the repairs keep these buffers.
 The first try (r44) left out ports whose net met registers alone, and
-sign-off still listed 68 of them, so r45 buffers those too.
+sign-off still listed 68 of them, so r45 buffers those too. With a setup
+margin of 0.4 ns, r44 and r45 left sign-off 0.12 and 0.05 ns, so r46 aims
+0.5 ns beyond zero.
 
 3 Results
 =========
@@ -70,6 +72,7 @@ r42 6.48       all   +0.103  +0.400   +0.270    +0.100    5        0   not taken
 r43 6.59       all   +0.073  +0.298   +0.223    +0.100    14       0   3.3
 r44 6.59       all   +0.419  +0.412   +0.249    +0.100    15       0   4.5
 r45 6.59       all   +0.438  +0.554   +0.244    +0.099    24       0   5.1
+r46 6.59       all   +0.527  +0.636   +0.257    +0.100    13       0   4.5
 === ========== ===== ======= ======== ========= ========= ======== === ==========
 
 Sign-off's slack and electrical checks on the final DEF of the runs from
@@ -82,30 +85,34 @@ Run Setup     Hold      Port buffers
 r43 -0.299    +0.049    101 ports without a buffer
 r44 +0.121    +0.094    68 ports without a buffer
 r45 +0.046    +0.085    all ports buffered
+r46 +0.142    +0.090    all ports buffered
 === ========= ========= ==========================
 
-In r45 every slack and electrical item of sign-off passes. The worst setup
-path is again a comparator's combining path, and the worst hold slack is
-on a scan path in shift at the fast corner:
+From r45 on every slack and electrical item of sign-off passes. In r46 the
+worst setup path runs into a comparator's clock-gate enable, and the worst
+hold slack is at a trace SRAM's data input:
 
 .. code-block:: text
 
-   setup/func/slow_1p08V_125C pass 0.046469 ns (at least 0), g_cmp[28].u_cmp.stage1_value[33]$_DFF_P_/Q to g_cmp[28].u_cmp.stage2_match$_DFF_PP0_/D
-   hold/shift/fast_1p32V_m40C pass 0.084845 ns (at least 0), u_trace_sel.fixed_value2[48]$_DFF_P_/Q to g_cmp[28].u_cmp.stage1_value[48]$_DFF_P_/SCD
+   setup/func/slow_1p08V_125C pass 0.14226 ns (at least 0), u_regs.cfg_addr[9]$_DFF_P_/Q to g_cmp[17].u_cmp.g_word[7].u_word.u_gate.u_cell/GATE
+   hold/func/fast_1p32V_m40C pass 0.090408 ns (at least 0), u_trace_buf.write_data[124]$_DFF_P_/Q to u_trace_buf.g_bank[0].u_hi.u_macro/A_DIN[60]
+   hold/shift/fast_1p32V_m40C pass 0.092495 ns (at least 0), u_trace_sel.fixed_value2[50]$_DFF_P_/Q to g_cmp[28].u_cmp.stage1_value[50]$_DFF_P_/SCD
 
-The routing stage of r45 added 172 port buffers, 3,047 buffers for slew
-and load, and about 7,000 hold buffers, most of them on scan paths, and
-ends at 61% utilization.
+The routing stage of r46 added 3,068 buffers for slew and load and about
+4,200 hold buffers, most of them on scan paths, and ends at 60%
+utilization. The placement had buffered all but 13 ports by then. The
+netlist of r46's routed layout was proved equal to the RTL by the
+project's equivalence check (``make equiv`` on ``5_route.def``).
 
 4 Not checked
 =============
 
 The router's extraction and sign-off's differ by 0.37 to 0.39 ns of setup
-on the comparator paths, so the 0.4 ns margin leaves sign-off only 0.05 ns.
-The margin rests on three comparisons on one placement. The global route
-still ends 3 to 24 tracks over the cut capacity (section 4 of
-``runs/r40_global_route.rst``), although no gcell edge is over its real
-track count and the router closes without a violation. Antenna rules were
-checked with ``check_antennas`` only. DRC and LVS of the merged GDS and the
-other sign-off checks were not run on these layouts, and sign-off ran on a
-copy of the constraints and RTL beside the build, not on ``build/dtu``.
+on the comparator paths. The 0.5 ns margin rests on four comparisons on
+three placements. The global route still ends 3 to 24 tracks over the cut
+capacity (``runs/r40_global_route.rst``), although no gcell edge is over
+its real track count and the router closes without a violation. Antenna
+rules were checked with ``check_antennas`` only. DRC and LVS of the merged
+GDS and the other sign-off checks were not run on these layouts, and
+sign-off ran on a copy of the constraints and RTL beside the build, not on
+``build/dtu``.

@@ -1,9 +1,6 @@
 # ============================================================================
 # merge_gds.py    Final DEF and kit cell layouts into one GDS
 # ============================================================================
-#
-# Run as: klayout -zz -r scripts/merge_gds.py -rd def_file=DEF -rd gds_file=GDS
-#         [-rd lef_files="A.lef B.lef"] [-rd cell_gds="A.gds B.gds"]
 
 import os
 
