@@ -102,9 +102,10 @@ top-level testbench (``test=NAME``) or make targets.
      - high
      - Read registers within 50 um of the DOUT pins, SRAM clock pins 0.4 to
        0.5 ns ahead of them.
-     - The clock tree stage's report of every SRAM clock to read register path
-       at the slow corner, then the sign-off timing run. Not reached yet: the
-       flow ends at placement.
+     - ``make clock-report``: the SRAM clock pins lead their read registers by
+       0.417 to 0.479 ns at the slow corner, and all 512 read paths meet setup
+       with derates (runs/r33, r39). The whole sign-off run times them with
+       extracted parasitics.
    * - R10
      - Raising N_BUS_CMP towards 110,000 cells pushes the 55% outline over
        7 mm2.

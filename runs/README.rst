@@ -61,6 +61,7 @@ r35 32         clock tree   +0.275  +0.755   0.000    +0.100 not taken not route
 r36 32         clock tree   +0.290  +0.807   0.000    +0.100 not taken not routed 6.59         r33_sram_lead
 r37 32         clock tree   +0.199  +0.406   0.000    +0.101 not taken not routed 6.59         r33_sram_lead
 r38 32         clock tree   +0.267  +0.191   0.000    +0.101 not taken not routed 6.59         r33_sram_lead
+r39 32         clock tree   +0.285  +0.488   0.000    +0.100 not taken not routed 6.59         r33_sram_lead
 r40 32         global route +0.454  +0.568   0.000    +0.103 51        not routed 6.48         r40_global_route
 r41 32         routing      +0.005  +0.784   0.000    -0.001 3         0          6.48         r40_global_route, r42_route_modes
 r42 32         routing      +0.103  +0.400   0.000    +0.100 5         0          6.48         r42_route_modes

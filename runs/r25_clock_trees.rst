@@ -62,6 +62,18 @@ now writes its own estimate as SPEF beside the DEF (``4_cts_slow.spef``),
 and the report reads it, so both see the same wires until there is an
 extraction.
 
+The report was seen to fail on a layout without trees. Given the placed
+design of r35 (``make clock-report CLOCK_DEF=.../3_place.def``), it listed
+86 figures out of target and exited with 1:
+
+.. code-block:: text
+
+   FAIL  capture typ: clk_bus skew 40.919 ns over 0.600
+   FAIL  capture typ: clock net _001220_ drives 1040 pins, over 8
+   clock report: 86 failures
+
+The runs r26, r27, r28, r30, r33 and r37 also failed it on real trees.
+
 4 Figures
 =========
 

@@ -70,12 +70,11 @@ long wire's slew hardly changes with the corner. Setup repair had also moved
 the buffer at the pin by 46 um. From r39 on the repeaters hold every wire
 between a clock pin and its controller gate to 0.150 ns at the slow corner,
 and all clock tree buffers are kept as built while setup and hold are
-repaired. The worst slew at the typical corner is then 0.142 ns, inside the
-bus tree.
+repaired. The worst slew at the typical corner is then 0.135 ns, inside the
+core tree (r39).
 
 4 Not checked
 =============
 
 The slews rest on estimated wires. Routing can lengthen them, and the
-margin left at the typical corner is 8 ps on the worst pin of the bus
-tree.
+margin left at the typical corner is 15 ps on the worst pin.

@@ -56,14 +56,47 @@ r35    3.000        2.744        0.538        0.538        0.425 to 0.499 0
 r36    3.000        2.744        0.484        0.484        0.425 to 0.469 0
 r37    2.961        2.727        0.578        0.578        0.413 to 0.469 3
 r38    2.958        2.727        0.543        0.543        0.434 to 0.463 0
+r39    3.004        2.674        0.583        0.583        0.417 to 0.479 0
 ====== ============ ============ ============ ============ ============== ========
 
 Runs r32 to r34 are on the placement of r10, r35 and r36 on the placement
-flow of r24, and r37 to r39 on the present RTL and placement.
+flow of r24, r37 and r38 on the RTL of the next change, and r39 on the
+present flow, where placement also buffers every switching port. r39 was
+built twice from the RTL with ``make cts``, with the same figures.
 
-4 Not checked
+4 Present flow
+==============
+
+In r39 the bus tree's earliest pin is the clock of a trace SRAM and its
+latest the clock pin of the lockup latch that joins the bus tree to chain
+15, 0.04 ns after the latest register:
+
+.. code-block:: text
+
+   func     slow  clk_bus     17088   3.004   2.533   3.117   0.583
+   func     slow  clk_core      972   2.674   2.648   2.724   0.076
+   shift    slow  scan_clk    18128   2.975   2.507   3.091   0.583
+
+The registers alone lie within 0.13 ns, so the skew is the SRAM lead and
+that spread. A trial with the tree builder's skew bound at 0.10 ns on the
+same placement gave 0.578 ns and a worst slew of 0.146 ns at the typical
+corner, against 0.135 ns, and was not kept. All 512 read paths from the trace
+SRAMs meet setup at the slow corner with the derates and propagated clocks,
+the worst by 0.526 ns.
+
+5 Not checked
 =============
 
 The figures rest on the stage's wire estimate, not on extraction. The lead
 window is 0.10 ns wide and the lead moves with every change of the tree, so
-it must be measured again after routing.
+it must be measured again after routing. The bus skew leaves 17 ps to the
+limit.
+
+The stage repairs the functional mode alone, and the other modes were timed
+on r36 and r39 without repair. In shift at the fast corner, hold fails by
+21 ps at the scan input of a trace read register (r39), and by 15 ps at the
+dump outputs (r36), whose tck tree is early there because its delay chain
+shrinks more from slow to fast than the wires of the bus tree. In shift and
+capture at the slow corner, the 6.0 ns bound from ``rst_bus_n`` fails by
+2.59 ns at a comparator's clock gate (r39), since scan_mode passes the
+reset around its synchronizer to the whole bus side.
