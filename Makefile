@@ -201,8 +201,10 @@ ci-route: $(BUILD_DIR)/5_route.def
 # ----------------------------------------------------------------------------
 CLOCK_DEF      ?= $(BUILD_DIR)/4_cts.def
 
+CLOCK_SPEF     ?= $(basename $(CLOCK_DEF))_slow.spef
+
 clock-report: $(CLOCK_DEF)
-	CLOCK_DEF=$(CLOCK_DEF) openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -298,7 +300,7 @@ signoff: check-tools
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/dtu.toml --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) check-floorplan
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) reset-check
 	$(MAKE) tm2-check TM2_LAYOUT=$(BUILD_DIR)/final.gds
