@@ -340,7 +340,9 @@ clk_bus cycle of the run (the cycle with timestamp count 4). In the four cycles
 before it the sequencer holds state 0 and its counter, core events that arrive
 are not counted, the trigger cannot fire and no record is written.
 
-Entering CTRL.FINAL_STATE fires the trigger once per run. With FINAL_STATE 0
+Entering CTRL.FINAL_STATE fires the trigger once per run. A transition into
+FINAL_STATE taken on a sample of the run fires the trigger, also when ENABLE 0
+applies from the next sample. With FINAL_STATE 0
 the trigger fires in the fifth cycle of the run, when the first sample is
 evaluated. TRIGGERED and
 evt_irq rise, TRIG_PTR takes WPTR, the post-trigger phase starts and, with
@@ -363,7 +365,9 @@ cycle of the trigger may fall on either side of TRIG_PTR (the order is free),
 but a bus record never does. When the trace stops and CLK_STOP_EN is
 set, evt_clk_stop_req rises two clk_bus cycles after STOPPED, when the last
 record has reached its SRAM, and stays high until ENABLE is written 0 or
-rst_bus_n is asserted. Requesting the clock stop earlier would fill the
+rst_bus_n is asserted. A CTRL write with ENABLE 0 also cancels a clock-stop
+request that has not yet risen. From the second clk_bus edge after the data
+phase of that write, evt_clk_stop_req is low until the next run starts. Requesting the clock stop earlier would fill the
 post-trigger records with a frozen sample. With POST_COUNT 2,047 the buffer
 ends with one pre-trigger record and 2,047 post-trigger records.
 
@@ -557,6 +561,8 @@ Trigger during an AHB read                 A register read returns the value eit
                                            trigger (the order is free). A trace read behaves as above.
 HALT_CLEAR and a halt match together       The halt stays set.
 IRQ_CLEAR and a trigger together           evt_irq stays set.
+Stop and ENABLE 0 together                 evt_clk_stop_req is low from the second clk_bus edge after the
+                                           write. It may have risen in the cycles before, or not at all.
 rst_bus_n alone                            Section 3.2. The core side keeps running and core_halt_req
                                            holds. The FIFO empties.
 rst_core_n alone                           Section 3.2. The sequencer, its counter and every register hold.

@@ -487,6 +487,21 @@
     end
   endtask
 
+  localparam logic [63:0] PARTNER = 64'h0000_0000_0000_BEEF;
+
+  // Probe in group 0, with PARTNER or its complement in group 2
+  task automatic push_pair(bit partner);
+    logic [1023:0] data;
+    logic [15:0]   valid;
+    data  = u_fab.random_data();
+    valid = '0;
+    data[63:0]       = PROBE;
+    data[64*2 +: 64] = partner ? PARTNER : ~PARTNER;
+    valid[0]         = 1'b1;
+    valid[2]         = 1'b1;
+    u_fab.push(data, valid);
+  endtask
+
   task automatic push_event_beats(logic [31:0] pc, int count);
     beat_t b;
     b.mem   = 1'b0;
@@ -576,6 +591,44 @@
       run_stop();
       episode_check();
     end
+
+    // ALL without CORE, in transition 0 and in transition 1. The other
+    // transition selects only comparator 2, which stays disabled.
+    set_bus_cmp(1, {20'h0, 4'd2, 8'h03}, PARTNER, '1, '0, '0);
+    for (int all_in = 0; all_in < 2; all_in++) begin
+      clear_states();
+      if (all_in == 0) begin
+        set_state(0, 32'h3, tctrl(1, 0, 0, 1, 1), 32'h4, tctrl(1, 0, 0, 0, 3), 0, 0, 0, 0);
+        set_state(1, 0, tctrl(1, 0, 1, 1, 2), 32'h4, tctrl(1, 0, 0, 0, 3), 0, 32'h6, 32'd60, 0);
+      end else begin
+        set_state(0, 32'h4, tctrl(1, 0, 0, 0, 3), 32'h3, tctrl(1, 0, 0, 1, 1), 0, 0, 0, 0);
+        set_state(1, 32'h4, tctrl(1, 0, 0, 0, 3), 0, tctrl(1, 0, 1, 1, 2), 0, 32'h6, 32'd60, 0);
+      end
+      run_start(ctrl_word(0, 0, 0, 3, 0, 0, 7));
+      bus_cycles(6);
+
+      // One of the two bus matches
+      push_pair(1'b0);
+      bus_cycles(12);
+      reg_read(A_STATUS, status);
+      `CHECK(status[2:0] == 3'd0, ("transition %0d with ALL over comparators 0 and 1 fired on comparator 0 alone: state %0d",
+                                   all_in, status[2:0]))
+
+      // Both bus matches and no core event
+      push_pair(1'b1);
+      bus_cycles(12);
+      reg_read(A_STATUS, status);
+      `CHECK(status[2:0] == 3'd1, ("transition %0d with ALL over comparators 0 and 1, no core event: state %0d, expected 1",
+                                   all_in, status[2:0]))
+
+      // Expiry alone, with COUNT the only selected event
+      bus_cycles(70);
+      reg_read(A_STATUS, status);
+      `CHECK(status[2:0] == 3'd2, ("transition %0d with ALL and COUNT after the expiry: state %0d, expected 2",
+                                   all_in, status[2:0]))
+      run_stop();
+      episode_check();
+    end
     finish_bench(80);
   endtask
 
@@ -637,9 +690,13 @@
   endtask
 
   task automatic test_post_trigger();
-    int post;
-    int limit;
-    int rise;
+    int          post;
+    int          limit;
+    int          rise;
+    int          rose_first;
+    int          never_rose;
+    logic [31:0] status;
+    string       when;
 
     disable_bus_cmps();
     set_bus_cmp(0, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
@@ -729,7 +786,53 @@
     run_stop();
     u_fab.frozen       = 1'b0;
     u_fab.frozen_cycle = -1;
+
+    // ENABLE 0 written in each cycle around a stop at the trigger. From the
+    // edge at which CTRL takes the write, evt_clk_stop_req stays low, also
+    // when the stop came just before it. The sweep must see both a request
+    // that rose before that edge and a stop that raised none.
+    reg_write(A_POST_COUNT, 32'h0);
+    reg_write(A_POST_LIMIT, 32'h0);
+    u_fab.random_mode = 1'b0;
+    rose_first = 0;
+    never_rose = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      run_start(ctrl_word(0, 0, 1, 3, 0, 1, 5));
+      bus_cycles(8);
+      stop_rise_cycle = -1;
+      push_trigger();
+      bus_cycles(delay);
+      run_stop();
+      when = $sformatf("ENABLE 0 at step %0d of the sweep", delay);
+      expect_clock_stop_low(u_ahb.last_done + 2, 12, when);
+      reg_read(A_STATUS, status);
+      `CHECK(status[2:0] != 3'd5 || status[3] === 1'b1,
+             ("%s: STATE is the final state 5 but TRIGGERED is 0 (STATUS %03h)", when, status[9:0]))
+      if (stop_rise_cycle >= 0)
+        rose_first++;
+      else if (status[4])
+        never_rose++;
+      episode_check();
+      u_fab.frozen       = 1'b0;
+      u_fab.frozen_cycle = -1;
+    end
+    `CHECK(rose_first > 0 && never_rose > 0,
+           ("ENABLE 0 around the stop: %0d requests rose before the write, %0d stops raised none", rose_first,
+            never_rose))
     finish_bench(6000);
+  endtask
+
+  // Samples evt_clk_stop_req after each of the bus edges first_edge to
+  // first_edge + edges - 1
+  task automatic expect_clock_stop_low(int first_edge, int edges, string when);
+    `CHECK(u_fab.cycle < first_edge, ("%s: bus edge %0d passed before its check", when, first_edge))
+    while (u_fab.cycle < first_edge + edges - 1) begin
+      @(posedge clk_bus);
+      #(1.2);
+      if (u_fab.cycle >= first_edge)
+        `CHECK(evt_clk_stop_req === 1'b0, ("%s: evt_clk_stop_req high at bus edge %0d, ENABLE 0 took effect at %0d",
+                                           when, u_fab.cycle, first_edge))
+    end
   endtask
 
   // ==========================================================================
@@ -1126,9 +1229,11 @@
   endtask
 
   task automatic test_fifo();
-    int    beats;
-    int    before_marker;
-    beat_t b;
+    int          beats;
+    int          before_marker;
+    beat_t       b;
+    logic [31:0] wptr;
+    record_t     last[$];
 
     u_fab.random_mode = 1'b1;
     u_fab.valid_percent = 60;
@@ -1158,6 +1263,25 @@
             markers_seen, first_marker_count, beats - FIFO_DEPTH))
     `CHECK(core_records_seen == FIFO_DEPTH, ("%0d core records after a full FIFO, expected %0d",
                                              core_records_seen, FIFO_DEPTH))
+
+    // Over 1,024 drops before the marker. Only the last two records are
+    // read, since the walk above already covers the records themselves.
+    beats = FIFO_DEPTH + rng.range(1030, 1200);
+    run_start(ctrl_word(1, 0, 0, 0, 0, 3, 7));
+    bus_cycles(8);
+    push_beats(beats, 32'h0000_2000, 256);
+    wait_beats();
+    bus_cycles(10);
+    reg_write(A_CTRL, ctrl_word(1, 0, 0, 3, 0, 3, 7) | 32'h1);
+    bus_cycles(FIFO_DEPTH + 60);
+    run_stop();
+    episode_abandon();
+    reg_read(A_WPTR, wptr);
+    read_records((int'(wptr[10:0]) + TRACE_DEPTH - 2) % TRACE_DEPTH, 2, last);
+    `CHECK(record_type(last[0]) == REC_CORE && record_type(last[1]) == REC_MARKER &&
+           last[1][125:122] == 4'b0001 && int'(last[1][15:0]) == beats - FIFO_DEPTH,
+           ("%0d records into a full FIFO: last records %s and %s, expected a marker counting %0d", beats,
+            record_text(last[0]), record_text(last[1]), beats - FIFO_DEPTH))
 
     // Congested FIFO with drops, markers and core records merging
     run_start(ctrl_word(1, 0, 0, 2, 0, 3, 7));
