@@ -129,6 +129,22 @@ module dtu_seq #(
 
   assign live = run_enable & (warm == 3'd0);
 
+  // A transition taken on the last sample of a run lands in the cycle after
+  // it, when the run may already be over. The trigger and the post-trigger
+  // count still act in that cycle.
+  logic live_last;
+  logic acting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_last <= 1'b0;
+    end else begin
+      live_last <= live;
+    end
+  end
+
+  assign acting = live | live_last;
+
   // ==========================================================================
   // Transitions
   // ==========================================================================
@@ -208,7 +224,7 @@ module dtu_seq #(
   logic        stop_delay1;
   logic        stop_delay2;
 
-  assign trigger       = live & in_final & ~triggered;
+  assign trigger       = acting & in_final & ~triggered;
   assign post_phase    = triggered | trigger;
   assign remaining_now = trigger ? post_count : remaining;
   assign limit_now     = trigger ? post_limit : limit;
@@ -216,7 +232,7 @@ module dtu_seq #(
   assign post_open     = ~post_phase | remaining_now != 11'd0;
   assign trace_enable  = live & ~stopped & action[state] & post_open;
 
-  assign stop_now = live & ~stopped & post_phase
+  assign stop_now = acting & ~stopped & post_phase
                   & (remaining_now == 11'd0
                      | (record_write & remaining_now == 11'd1)
                      | (limit_on_now & limit_now == 24'd1));
@@ -234,7 +250,7 @@ module dtu_seq #(
     end else begin
       triggered <= triggered | trigger;
       stopped   <= stopped | stop_now;
-      if (live & post_phase & ~stopped) begin
+      if (acting & post_phase & ~stopped) begin
         remaining <= remaining_now - 11'(record_write);
         limit     <= limit_now - 24'(limit_now != 24'd0);
         limit_on  <= limit_on_now;
@@ -264,7 +280,7 @@ module dtu_seq #(
     end else begin
       irq          <= trigger | (irq & ~irq_clear);
       halt_trigger <= trigger & halt_en;
-      stop_delay1  <= stop_now & clk_stop_en & ~run_stop;
+      stop_delay1  <= stop_now & clk_stop_en & run_enable & ~run_stop;
       stop_delay2  <= stop_delay1 & ~run_stop;
       clk_stop     <= (clk_stop | stop_delay2) & ~run_stop;
     end
