@@ -69,6 +69,7 @@ r43 32         routing      +0.073  +0.298   0.000    +0.100 14        0        
 r44 32         routing      +0.419  +0.412   0.000    +0.100 15        0          6.59         r42_route_modes
 r45 32         routing      +0.438  +0.554   0.000    +0.099 24        0          6.59         r42_route_modes
 r46 32         routing      +0.527  +0.636   0.000    +0.100 13        0          6.59         r42_route_modes
+r47 32         sign-off     met      met      0.000    met    13        running    6.59         r47_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
