@@ -58,3 +58,36 @@ occ-check-bus occ-check-core: occ-check-%: $(OCC_NETLIST) $(OCC_TB)
 	status=$$?; \
 	tail -n 8 $(OCC_DIR)/sim_$*.log; \
 	test $$status -eq 0 && grep -q '^OCC CHECK PASS' $(OCC_DIR)/sim_$*.log
+
+# ============================================================================
+# Both controllers in the layout netlist
+# ============================================================================
+
+# The Makefile includes this file ahead of its own build paths, so the
+# defaults spell them out.
+OCC_FINAL_DEF     ?= build/dtu/5_route.def
+OCC_FINAL_DIR     := build/dtu/checks/occ_final
+OCC_FINAL_THREADS := 4
+OCC_FINAL_TIMEOUT := 300
+
+.PHONY: occ-check-final
+
+occ-check-final: $(OCC_FINAL_DEF)
+	@rm -rf $(OCC_FINAL_DIR) && mkdir -p $(OCC_FINAL_DIR)
+	OCC_FINAL_DEF=$(OCC_FINAL_DEF) OCC_FINAL_DIR=$(OCC_FINAL_DIR) \
+	  laypnr -no_splash -no_init -threads $(OCC_FINAL_THREADS) -exit scripts/occ_final.tcl \
+	  > $(OCC_FINAL_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(OCC_FINAL_DIR)/netlist.log; exit 1; }
+	@grep '^occ final:' $(OCC_FINAL_DIR)/netlist.log
+	timeout $(OCC_FINAL_TIMEOUT) poppy sim --top occ_final_tb \
+	  --timescale 1ns/1ps \
+	  -nospecify \
+	  --threads $(OCC_FINAL_THREADS) \
+	  --seed 1 \
+	  +incdir+$(OCC_FINAL_DIR) -f scripts/occ_final.f $(OCC_FINAL_DIR)/dtu_layout.v \
+	  +bus_period_ps=$(OCC_PERIOD_bus) +core_period_ps=$(OCC_PERIOD_core) \
+	  > $(OCC_FINAL_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	test $$status -ne 124 || echo "occ-check-final: no result within $(OCC_FINAL_TIMEOUT) s"; \
+	tail -n 16 $(OCC_FINAL_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q '^OCC FINAL PASS' $(OCC_FINAL_DIR)/sim.log
