@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
 -include tools/occ_check.mk
+include tools/tap_capture.mk
 
 SHELL          := /bin/bash
 .SHELLFLAGS    := -o pipefail -c
@@ -31,7 +32,7 @@ export TOP BUILD_DIR SDC_FILE NETLIST N_BUS_CMP
 export RTL_FILES := $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn place early check-floorplan clean FORCE
-.PHONY: scan-shift reset-check tm2-check equiv
+.PHONY: scan-shift reset-check tm2-check equiv ir-sources
 .PHONY: cts clock-report
 .PHONY: route finish gds views picture ci-route
 
@@ -81,10 +82,10 @@ $(STAMP_DIR)/place.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/2_pdn.def $(SDC_FILES) flow/common.tcl flow/place.tcl; $(call settings,common floorplan scan place); $(PNR) --version)
 
 $(STAMP_DIR)/cts.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/common.tcl flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts_*.tcl); $(call settings,common floorplan cts); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts_*.tcl); $(call settings,common floorplan cts); $(PNR) --version)
 
 $(STAMP_DIR)/route.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/common.tcl flow/route.tcl $(wildcard $(PNR_HOOKS)/route_*.tcl); $(call settings,common floorplan cts route); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/clock_trim.tcl flow/route.tcl $(wildcard $(PNR_HOOKS)/route_*.tcl); $(call settings,common floorplan cts route); $(PNR) --version)
 
 $(STAMP_DIR)/finish.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
@@ -199,9 +200,8 @@ ci-route: $(BUILD_DIR)/5_route.def
 # ----------------------------------------------------------------------------
 # Clock trees against their targets
 # ----------------------------------------------------------------------------
-CLOCK_DEF      ?= $(BUILD_DIR)/4_cts.def
-
-CLOCK_SPEF     ?= $(basename $(CLOCK_DEF))_slow.spef
+CLOCK_DEF      ?= $(LAST_DEF)
+CLOCK_SPEF     ?= $(basename $(CLOCK_DEF)).spef
 
 clock-report: $(CLOCK_DEF)
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl
@@ -269,6 +269,17 @@ equiv: $(EQUIV_DEF) $(NETLIST)
 	  test $$status -eq 0
 
 # ----------------------------------------------------------------------------
+# Supply feed points of the IR drop check
+# ----------------------------------------------------------------------------
+# The committed list must match the grid of the layout, so the target fails
+# when writing it changes the file.
+IR_SOURCES     := signoff/$(TOP).sources.toml
+
+ir-sources: $(BUILD_DIR)/2_pdn.def
+	python3 scripts/ir_sources.py $(BUILD_DIR)/2_pdn.def --out $(IR_SOURCES) --name "the power grid stage (2_pdn.def)"
+	@git diff --quiet -- $(IR_SOURCES) || { echo "ir-sources: $(IR_SOURCES) differs from the committed list"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off checks of the sources first, then the flow at full size
@@ -283,8 +294,10 @@ ci: check-tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) ci-route
+	$(MAKE) occ-check-final
 	$(MAKE) clock-report || { grep -q '^clock_report ' signoff/pending && echo "ci: the clock-tree misses are listed in signoff/pending"; }
 	$(MAKE) scan-shift
+	$(MAKE) tap-capture
 	$(MAKE) reset-check
 	$(MAKE) tm2-check
 	$(MAKE) equiv
@@ -297,14 +310,17 @@ ci: check-tools
 .PHONY: signoff
 signoff: check-tools
 	$(MAKE) gds views picture
+	$(MAKE) ir-sources
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/dtu.toml --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) check-floorplan
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) tap-capture TAP_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) reset-check
 	$(MAKE) tm2-check TM2_LAYOUT=$(BUILD_DIR)/final.gds
 	$(MAKE) occ-check
+	$(MAKE) occ-check-final OCC_FINAL_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) equiv EQUIV_DEF=$(BUILD_DIR)/final.def
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
 

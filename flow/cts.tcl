@@ -32,205 +32,9 @@ set_routing_layers -signal $common(signal_layers)
 
 set block [ord::get_db_block]
 set slow  [lindex [dict keys $cts(corners)] 0]
+set ::clock_scene $slow
 
-# ----------------------------------------------------------------------------
-# Clock network queries
-# ----------------------------------------------------------------------------
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc master_of {iterm} {
-    return [[[$iterm getInst] getMaster] getName]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc is_clock_gate {inst} {
-    return [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]
-}
-
-# Cells that pass a clock from their one clock input to their output.
-proc passes_clock {iterm} {
-    if {![$iterm isInputSignal]} {
-        return 0
-    }
-    set master [master_of $iterm]
-    set pin    [[$iterm getMTerm] getName]
-    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-        return 1
-    }
-    return [expr {[string match {sg13g2_*lgcp*} $master] && $pin eq "CLK"}]
-}
-
-# Register and macro clock pins below a net, through buffers and gates.
-proc tree_sinks {net} {
-    set sinks {}
-    set queue [list $net]
-    while {[llength $queue] > 0} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [loads_of $net] {
-            if {[passes_clock $iterm]} {
-                set next [output_of [$iterm getInst]]
-                if {$next ne "NULL"} {
-                    lappend queue $next
-                }
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
-
-# Arrival of the rising clock edge at a pin, midway between early and late,
-# which leaves the derates out.
-proc arrival {iterm {corner ""}} {
-    global slow
-    if {$corner eq ""} {
-        set corner $slow
-    }
-    set pin [get_pins [plain_name [pin_name $iterm]]]
-    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no rising clock arrival at [pin_name $iterm]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-proc mean_arrival {iterms} {
-    set total 0.0
-    foreach iterm $iterms {
-        set total [expr {$total + [arrival $iterm]}]
-    }
-    return [expr {$total / [llength $iterms]}]
-}
-
-proc remove_cell {inst} {
-    set name [$inst getName]
-    if {$name eq ""} {
-        error "cts: refusing to remove buffers without a name"
-    }
-    remove_buffers [list $name]
-}
-
-# Adds cells after driver until the rising arrival at probe, a load of the
-# driver's net, reaches goal. Cells go in from the longest delay down, and
-# one that passes the goal is taken out again. With nearest, a cell of the
-# shortest kind stays if it lands nearer to the goal than the chain without
-# it. Returns the new instances, driver side first.
-proc grow_chain {driver probe goal cell_list prefix location {nearest 1}} {
-    global block
-    set chain   {}
-    set reached [arrival $probe]
-    set last    [lindex $cell_list end]
-    foreach cell $cell_list {
-        while {$reached < $goal} {
-            set end  [expr {[llength $chain] ? [lindex $chain end] : $driver}]
-            set name [get_full_name [insert_buffer -net [[output_of $end] getName] -buffer_cell $cell \
-                          -buffer_name ${prefix}_[llength $chain] \
-                          -net_name ${prefix}_net_[llength $chain] \
-                          -location $location]]
-            set inst [$block findInst $name]
-            estimate_parasitics -placement
-            set after [arrival $probe]
-            set keep  [expr {$nearest && $cell eq $last && abs($after - $goal) < abs($reached - $goal)}]
-            if {$after > $goal && !$keep} {
-                remove_cell $inst
-                estimate_parasitics -placement
-                break
-            }
-            lappend chain $inst
-            set reached $after
-        }
-    }
-    return $chain
-}
-
-# Just outside the halo of a macro, in line with one of its pins
-proc beside_pin {iterm} {
-    global block floorplan
-    set dbu  [$block getDbUnitsPerMicron]
-    set box  [[$iterm getInst] getBBox]
-    lassign [$iterm getAvgXY] found x y
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - ($floorplan(halo) + 2.0) * $dbu}]
-    } else {
-        set y [expr {[$box yMax] + ($floorplan(halo) + 2.0) * $dbu}]
-    }
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-proc location_of {inst} {
-    global block
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# Nets from the clock pin of a register up to the root, nearest first.
-proc nets_above {iterm} {
-    set nets {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        lappend nets $net
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set input NULL
-        foreach candidate [[$driver getInst] getITerms] {
-            if {[passes_clock $candidate]} {
-                set input $candidate
-            }
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-    return $nets
-}
-
-# Worst slew at the inputs of a branch's cells and at the pin it drives
-proc branch_slew {insts pin} {
-    set pins [list [get_pins [plain_name [pin_name $pin]]]]
-    foreach inst $insts {
-        lappend pins [get_pins [plain_name [$inst getName]]/A]
-    }
-    set worst 0.0
-    foreach item $pins {
-        set worst [expr {max($worst, [get_property $item slew_max])}]
-    }
-    return $worst
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # ----------------------------------------------------------------------------
 # Roots and controller loads
@@ -342,6 +146,21 @@ foreach inst $controller_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Pulse generator clock buffers
+dict for {port gate} $gates {
+    set pins {}
+    foreach item $held {
+        lassign $item held_port name pin
+        if {$held_port eq $port} {
+            lappend pins [plain_name $name]/$pin
+        }
+    }
+    if {[llength $pins] > 0} {
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $cts(buffers) 0] \
+            -buffer_name pgen_clk_$port -net_name pgen_clk_${port}_net -location [location_of $gate]
+    }
+}
+
 estimate_parasitics -placement
 
 # A controller far from its clock pin can be left at the end of a long
@@ -392,18 +211,10 @@ dict for {port gate} $gates {
 set own_cells {}
 set report [open $build_dir/reports/cts_trunks.rpt w]
 foreach {port target} $cts(insertion) {
-    set mux   [dict get $roots $port]
-    set net   [output_of $mux]
-    set sinks [tree_sinks $net]
-    set probe [lindex [loads_of $net] 0]
-    set mean  [mean_arrival $sinks]
-    set below [expr {$mean - [arrival $probe]}]
-    set goal  [expr {$target - $below}]
-    set chain [grow_chain $mux $probe $goal $cts(trunk_cells) trunk_$port [location_of $mux]]
+    lassign [tune_trunk [dict get $roots $port] $target trunk_$port] chain sinks below mean final
     lappend own_cells {*}$chain
-    set final [mean_arrival $sinks]
     set line  [format "%-10s sinks %6d  tree %.3f  before %.3f  after %.3f  target %.3f  cells %d" \
-                   $port [llength $sinks] $below $mean $final $target [llength $chain]]
+                   $port $sinks $below $mean $final $target [llength $chain]]
     puts "cts: $line"
     puts $report $line
     foreach inst $chain {
@@ -419,29 +230,6 @@ close $report
 # the middle of the lead window. Its clock pin gets a branch of its own from
 # a net above the read registers' clock gate. The branch buffer stands at
 # the tap's driver and its delay cells beside the pin.
-proc read_registers {macro} {
-    set found {}
-    foreach iterm [$macro getITerms] {
-        if {![string match {*_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set queue [list [$iterm getNet]]
-        while {[llength $queue] > 0} {
-            set net   [lindex $queue 0]
-            set queue [lrange $queue 1 end]
-            foreach load [loads_of $net] {
-                set inst [$load getInst]
-                if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-                    lappend queue [output_of $inst]
-                } elseif {[[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
-                    lappend found [$inst findITerm CLK]
-                }
-            }
-        }
-    }
-    return $found
-}
-
 lassign $cts(macro_lead) lead_min lead_max
 set lead_mid [expr {($lead_min + $lead_max) / 2.0}]
 set report   [open $build_dir/reports/cts_srams.rpt w]
@@ -498,51 +286,12 @@ foreach pin $early {
                     -buffer_cell $cts(macro_buffer) -buffer_name sram_clk -net_name sram_clk_net \
                     -location [location_of [[driver_of $tap] getInst]]]]
     set branch [$block findInst $name]
-    estimate_parasitics -placement
-    set goal  [expr {[mean_arrival $registers] - $lead_mid}]
-    set chain [grow_chain $branch $pin $goal $cts(trunk_cells) sram_delay [beside_pin $pin]]
-
-    # Last, one more buffer at the pin or none, and the size of the branch
-    # buffer, whichever pair lands nearest to the middle.
-    set fits {}
-    foreach extra [concat [list {}] $cts(macro_sizes)] {
-        set added {}
-        if {$extra ne {}} {
-            set end   [expr {[llength $chain] ? [lindex $chain end] : $branch}]
-            set added [$block findInst [get_full_name [insert_buffer -net [[output_of $end] getName] \
-                           -buffer_cell $extra -buffer_name sram_trim -net_name sram_trim_net \
-                           -location [beside_pin $pin]]]]
-        }
-        foreach cell $cts(macro_sizes) {
-            replace_cell $name $cell
-            estimate_parasitics -placement
-            set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
-            set slew [branch_slew [concat [list $branch] $chain $added] $pin]
-            if {$slew <= $cts(slow_slew)} {
-                lappend fits [list [expr {abs($lead - $lead_mid)}] $cell $extra]
-            }
-        }
-        if {$added ne {}} {
-            remove_cell $added
-        }
-    }
-    if {[llength $fits] == 0} {
-        set fits [list [list 0 [lindex $cts(macro_sizes) end] {}]]
-    }
-    lassign [lindex [lsort -real -index 0 $fits] 0] miss cell extra
-    replace_cell $name $cell
-    if {$extra ne {}} {
-        set end [expr {[llength $chain] ? [lindex $chain end] : $branch}]
-        lappend chain [$block findInst [get_full_name [insert_buffer -net [[output_of $end] getName] \
-                           -buffer_cell $extra -buffer_name sram_trim -net_name sram_trim_net \
-                           -location [beside_pin $pin]]]]
-    }
-    estimate_parasitics -placement
-    set lead [expr {[mean_arrival $registers] - [arrival $pin]}]
+    update_parasitics
+    lassign [tune_sram_branch $pin $registers $branch sram] chain cell leads
     lappend own_cells $branch {*}$chain
 
-    set line [format "%-45s tap %-28s %-14s delay cells %d  lead %.3f" \
-                  [plain_name [$macro getName]] [$tap getName] $cell [llength $chain] $lead]
+    set line [format "%-45s tap %-28s %-14s delay cells %d  lead %.3f to %.3f" \
+                  [plain_name [$macro getName]] [$tap getName] $cell [llength $chain] {*}$leads]
     puts "cts: $line"
     puts $report $line
 }
@@ -588,6 +337,47 @@ foreach {port mux} $roots {
     puts $report $line
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Control bit clocks
+# ----------------------------------------------------------------------------
+# Each controller's control bits take scan_clk through their own gate and
+# head chain 15, so in shift they are port registers of scan_in[15]. A
+# delay chain behind the gate brings them to the trees' shift mean. The
+# gate is enabled by scan_en, which func holds low, so that case is lifted
+# while the chain is grown.
+unset_case_analysis [get_ports $cts(scan_enable)]
+set control_gates {}
+set queue [list $scan_net]
+while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst]} {
+            lappend control_gates $inst
+        } elseif {[passes_clock $iterm] && [output_of $inst] ne "NULL"} {
+            lappend queue [output_of $inst]
+        }
+    }
+}
+set report [open $build_dir/reports/cts_control.rpt w]
+foreach gate $control_gates {
+    set bits [tree_sinks [output_of $gate]]
+    if {[llength $bits] == 0} {
+        continue
+    }
+    set before [mean_arrival $bits]
+    set prefix ctl_[string map {. _} [plain_name [$gate getName]]]
+    set chain [grow_chain $gate [lindex $bits 0] $latest $cts(trunk_cells) $prefix [location_of $gate]]
+    lappend own_cells {*}$chain
+    set line [format "%-28s bits %d  before %.3f  after %.3f  goal %.3f  cells %d" \
+                  [plain_name [$gate getName]] [llength $bits] $before [mean_arrival $bits] $latest [llength $chain]]
+    puts "cts: $line"
+    puts $report $line
+}
+close $report
+set_case_analysis 0 [get_ports $cts(scan_enable)]
 
 # The trees are held as built while setup and hold are repaired, since the
 # trunks, branches and chains were tuned on them.

@@ -242,6 +242,11 @@ detailed_route \
 extract_parasitics -for_timing -ext_model_file $route(rc_rules)
 report_stage_timing routed
 
+# ----------------------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] clock_trim.tcl]
+
 # Repair on extracted wires, with routing and extraction after each round
 run_hook route_repair
 
@@ -282,6 +287,7 @@ save_stage 5_route
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $route(rc_rules)
+write_spef $build_dir/5_route.spef
 report_stage_timing route
 report_design_area > $build_dir/reports/route_area.rpt
 

@@ -65,7 +65,8 @@ set scan(map) {
 }
 set scan(exclude)            {*pgen_* *ctl_q*}
 set scan(control_bits)       {u_occ_bus.*ctl_q* u_occ_core.*ctl_q*}
-set scan(sync_patterns)      {*u_sync*}
+# First stage of every dtu_sync instance
+set scan(sync_patterns)      {*meta_q*}
 set scan(domains) {
     bus                      u_occ_bus.u_mux*
     core                     u_occ_core.u_mux*
@@ -126,6 +127,7 @@ set cts(corners) {
 set cts(controllers)         {clk_bus u_occ_bus clk_core u_occ_core}
 set cts(tck_port)            tck
 set cts(scan_port)           scan_clk
+set cts(scan_enable)         scan_en
 set cts(buffers)             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(cluster_size)        8
 set cts(fanout_limit)        8
@@ -172,6 +174,11 @@ set route(fill_cells)        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 set route(bottom_layer)      Metal1
 set route(top_layer)         Metal5
 set route(end_iteration)     64
+# Clock trim on the routed layout: rounds, the insertion error and the
+# margin inside the SRAM lead window that start a round
+set route(trim_rounds)       2
+set route(trim_insertion)    0.05
+set route(trim_lead_margin)  0.015
 set route(rc_rules)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
