@@ -15,6 +15,12 @@ constraints of its three modes and the clock-tree report. Its supply pins
 (VDD and VSS) are on TopMetal2. Signals use Metal1 to Metal5, so the SoC may
 route over the block on TopMetal1 and TopMetal2 only.
 
+The supply pins are horizontal TopMetal2 straps, 4 um wide, that run from
+the west to the east edge of the core. Each net has a strap every 75.6 um,
+and the VDD and VSS straps alternate. The SoC must join every strap at both
+its west and its east end. The block's IR drop of at most 2% per rail was
+judged with feeds at those ends only.
+
 2 Pins
 ======
 

@@ -2,7 +2,7 @@
 # dtu.toml    Sign-off configuration of the flat block dtu
 # ==============================================================================
 
-include = "signoff/dtu.limits.toml"
+include = ["signoff/dtu.limits.toml", "signoff/dtu.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -108,6 +108,9 @@ reason = "HBURST and HPROT are ignored, and NONSEQ and SEQ are taken alike, so o
 # Power
 # ==============================================================================
 
+# The supplies are fed only at the two ends of each TopMetal2 strap, where
+# the SoC joins them. Those points are listed in dtu.sources.toml, which
+# scripts/ir_sources.py writes from the power grid.
 [power]
 mode   = "func"
 corner = "typ_1p20V_25C"
