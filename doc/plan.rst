@@ -218,6 +218,43 @@ and capture and the functional data checks in shift. Hold on the chains is
 therefore timed in shift only. Each scan_out port is bounded to 6.0 ns from
 the last register of its chain in func and capture.
 
+5.4 Clock trees
+---------------
+
+Each functional tree hangs on its controller's mux, and the controller's gate
+and mux count in the insertion delay. The targets are listed below. They are
+measured at the slow corner from the clock pin to the register and macro
+clock pins, as the mean of the domain's sinks.
+
+=========== ================ ========= ===========================================
+Clock       Insertion (ns)   Skew (ns) Other
+=========== ================ ========= ===========================================
+clk_bus     3.0 +/- 0.15     0.6       trace SRAM clock pins 0.40 to 0.50 ns early
+clk_core    2.7 +/- 0.15     0.6
+=========== ================ ========= ===========================================
+
+The tree builder is held to 0.15 ns of register skew. A delay chain between
+each mux and its tree adds what the tree lacks of its target. Each trace SRAM
+takes its clock from a branch above its read registers' clock gate, with delay
+cells beside its pin, so that every read register sees the lead inside the
+window. The lead adds to the register skew, so the skew limit leaves about
+0.1 ns for the registers.
+
+The clock stage tunes the trunks and branches on the placement estimate. That
+estimate reads the routed trees up to 0.26 ns slower than the extraction, so
+both are tuned again after detailed routing. Each trunk that misses its target
+by more than 0.05 ns, and each SRAM branch whose leads come within 0.015 ns of
+the window's edge, is tuned on the placement estimate towards a goal moved by
+the difference between the two readings, then routed as an ECO and extracted
+again, in up to two rounds.
+
+In shift every tree hangs on scan_clk, and each mux input gets a delay chain
+that brings its tree's mean up to the latest tree's. The control bits of each
+controller are clocked through their own gate outside the trees, and they are
+the first registers of chain 15, so a delay chain behind the gate brings them
+to the same mean. The pulse-generator flops of each controller take the
+functional clock ahead of its gate through a buffer of their own.
+
 6 Resets
 ========
 
@@ -292,6 +329,11 @@ with Metal5 straps over each SRAM to reach its Metal4 supply pins. TopMetal2
 lines over 5 um wide keep 5 um spacing where they run side by side for more
 than 50 um. The static IR drop must be at most 2% on each rail.
 
+The block's supply pins are the TopMetal2 straps, which run the width of the
+core. The SoC can join them only at their west and east ends, because the
+block uses both top metals, so the IR drop is judged with feeds at those two
+ends of every strap and nowhere else.
+
 9 Sizing
 ========
 
@@ -313,3 +355,21 @@ N_BUS_CMP Cells        Scan flops   Cells with scan  Die at 55%
 The count cannot reach 110,000 within the accepted range, so N_BUS_CMP is 32,
 the largest value, and the area limit does not bind. The die grew to 6.59 mm2
 with the channel and margin widths of section 8.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at 32 bus comparators, with the outline below. The
+synthesized netlist of the freeze takes 1,921,343 um2 of standard cells with
+every flop as its scan twin, and that area is fixed in the floorplan settings,
+so the outline no longer follows the netlist. A later change of the RTL needs
+a reason from a report, a review finding or a failing test.
+
+=============== ======================= ===========================
+Item            Value                   Note
+=============== ======================= ===========================
+Core            2,672.16 x 2,385.18 um  20 um inside the die
+Die             2,712.48 x 2,430.54 um  6.59 mm2
+Utilization     0.5503                  at the floorplan
+=============== ======================= ===========================
+

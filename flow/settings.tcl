@@ -18,9 +18,10 @@ set common(dont_use)         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Standard-cell area with scan flops in um2, frozen with the RTL. While it is
-# empty the outline follows the area of the current netlist.
-set floorplan(cell_area)         {}
+# Standard-cell area with scan flops in um2, frozen with the RTL: the
+# netlist of the freeze measured 1,921,343 um2. Left empty, the outline
+# would follow the area of the current netlist.
+set floorplan(cell_area)         1921343
 set floorplan(utilization)       0.55
 set floorplan(max_die_area)      7.0e6
 
