@@ -17,6 +17,7 @@
     "rtl/dtu_occ.sv",
     "rtl/dtu_packer.sv",
     "rtl/dtu_regs.sv",
+    "rtl/dtu_rst_mux.sv",
     "rtl/dtu_rst_sync.sv",
     "rtl/dtu_seq.sv",
     "rtl/dtu_sram_2p256x32.sv",

@@ -41,7 +41,14 @@ module dtu_rst_sync #(
 
   end
 
-  // Scan bypass
-  assign rst_out_n = scan_mode ? rst_in_n : sync_rst_n;
+  // Scan bypass. The cell is placed by hand, because synthesis may rebuild
+  // a plain mux with a term that joins the raw and the synchronized reset,
+  // which case analysis on scan_mode does not cut.
+  dtu_rst_mux u_bypass (
+    .rst0_n    (sync_rst_n),
+    .rst1_n    (rst_in_n),
+    .sel       (scan_mode),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule
