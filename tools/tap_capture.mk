@@ -10,7 +10,7 @@ TAP_TIMEOUT_S  ?= 300
 
 TAP_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-TAP_RTL        := rtl/dtu_tap.sv rtl/dtu_tap_status.sv rtl/dtu_rst_sync.sv rtl/dtu_sync.sv rtl/dtu_icg.sv
+TAP_RTL        := rtl/dtu_tap.sv rtl/dtu_tap_status.sv rtl/dtu_rst_mux.sv rtl/dtu_rst_sync.sv rtl/dtu_sync.sv rtl/dtu_icg.sv
 
 # Zero-delay layout netlist beside the RTL of the TAP, which the testbench
 # loads by register name as its reference
