@@ -82,10 +82,10 @@ $(STAMP_DIR)/place.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/2_pdn.def $(SDC_FILES) flow/common.tcl flow/place.tcl; $(call settings,common floorplan scan place); $(PNR) --version)
 
 $(STAMP_DIR)/cts.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts_*.tcl); $(call settings,common floorplan cts); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/cts.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/cts_*.tcl)); $(call settings,common floorplan cts); $(PNR) --version)
 
 $(STAMP_DIR)/route.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/clock_trim.tcl flow/route.tcl $(wildcard $(PNR_HOOKS)/route_*.tcl); $(call settings,common floorplan cts route); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/clock_trim.tcl flow/route.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common floorplan cts route); $(PNR) --version)
 
 $(STAMP_DIR)/finish.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
@@ -202,9 +202,10 @@ ci-route: $(BUILD_DIR)/5_route.def
 # ----------------------------------------------------------------------------
 CLOCK_DEF      ?= $(LAST_DEF)
 CLOCK_SPEF     ?= $(basename $(CLOCK_DEF)).spef
+CLOCK_REPORT_FILE ?=
 
 clock-report: $(CLOCK_DEF)
-	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_FILE=$(CLOCK_REPORT_FILE) openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -306,23 +307,30 @@ ci: check-tools
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run on the final layout, then the project's own checks
-# of what the command does not measure. Takes about an hour.
+# of what the command does not measure. Every check runs, and the target
+# fails at the end if any of them failed. Takes about an hour.
+OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
+
 .PHONY: signoff
 signoff: check-tools
 	$(MAKE) gds views picture
 	$(MAKE) ir-sources
 	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(OWN_FAILED)
 	signoff run signoff/dtu.toml --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
-	$(MAKE) check-floorplan
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef
-	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def
-	$(MAKE) tap-capture TAP_DEF=$(BUILD_DIR)/final.def
-	$(MAKE) reset-check
-	$(MAKE) tm2-check TM2_LAYOUT=$(BUILD_DIR)/final.gds
-	$(MAKE) occ-check
-	$(MAKE) occ-check-final OCC_FINAL_DEF=$(BUILD_DIR)/final.def
-	$(MAKE) equiv EQUIV_DEF=$(BUILD_DIR)/final.def
-	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
+	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
+	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
+	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def || echo scan-shift >> $(OWN_FAILED)
+	$(MAKE) tap-capture TAP_DEF=$(BUILD_DIR)/final.def || echo tap-capture >> $(OWN_FAILED)
+	$(MAKE) reset-check || echo reset-check >> $(OWN_FAILED)
+	$(MAKE) tm2-check TM2_LAYOUT=$(BUILD_DIR)/final.gds || echo tm2-check >> $(OWN_FAILED)
+	$(MAKE) occ-check || echo occ-check >> $(OWN_FAILED)
+	$(MAKE) occ-check-final OCC_FINAL_DEF=$(BUILD_DIR)/final.def || echo occ-check-final >> $(OWN_FAILED)
+	$(MAKE) equiv EQUIV_DEF=$(BUILD_DIR)/final.def || echo equiv >> $(OWN_FAILED)
+	@if [ -s $(OWN_FAILED) ]; then echo "signoff: own checks failed:" $$(cat $(OWN_FAILED)); fi
+	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || echo "signoff: the sign-off command failed"
+	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 && test ! -s $(OWN_FAILED)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -537,7 +537,10 @@ dict for {mode by_corner} $results {
 # ============================================================================
 # Report
 # ============================================================================
-set rpt [open [file join $build_dir reports clock_tree.rpt] w]
+set rpt_file [expr {[info exists ::env(CLOCK_REPORT_FILE)] && $::env(CLOCK_REPORT_FILE) ne ""
+                    ? $::env(CLOCK_REPORT_FILE) : [file join $build_dir reports clock_tree.rpt]}]
+file mkdir [file dirname $rpt_file]
+set rpt [open $rpt_file w]
 
 proc line {text} {
     puts $::rpt $text
@@ -670,7 +673,7 @@ close $rpt
 foreach message $failures {
     puts "FAIL  $message"
 }
-puts "clock report: [file join $build_dir reports clock_tree.rpt]"
+puts "clock report: $rpt_file"
 if {[llength $failures] > 0} {
     puts "clock report: [llength $failures] failures"
     exit 1
