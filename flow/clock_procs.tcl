@@ -269,13 +269,12 @@ proc sram_leads {pin registers} {
     return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
-# How far the worse end of a lead range lies outside the lead window; below
-# zero inside it.
-proc lead_miss {leads {offset 0.0}} {
-    global cts
-    lassign $cts(macro_lead) lead_min lead_max
+# How far the worse end of a lead range lies outside a window; below zero
+# inside it.
+proc lead_miss {leads window} {
+    lassign $window lead_min lead_max
     lassign $leads first last
-    return [expr {max($lead_min + $offset - $first, $last - $lead_max - $offset)}]
+    return [expr {max($lead_min - $first, $last - $lead_max)}]
 }
 
 # Takes cells of a chain out, last first, with their dont-touch lifted.
@@ -301,16 +300,14 @@ proc tune_trunk {mux target prefix} {
     return [list $chain [llength $sinks] $below $mean [mean_arrival $sinks]]
 }
 
-# Delay cells after an SRAM's branch buffer down to the middle of the lead
+# Delay cells after an SRAM's branch buffer down to the middle of a lead
 # window, then one more buffer at the pin or none and the size of the branch
 # buffer, whichever pair leaves the read registers' leads deepest inside the
-# window. The window moves by offset where the parasitics at hand read the
-# leads longer than the extracted ones. Returns the chain, the branch
-# buffer's cell and the leads.
-proc tune_sram_branch {pin registers branch prefix {offset 0.0}} {
+# window. Returns the chain, the branch buffer's cell and the leads.
+proc tune_sram_branch {pin registers branch prefix window} {
     global cts block
-    lassign $cts(macro_lead) lead_min lead_max
-    set lead_mid [expr {($lead_min + $lead_max) / 2.0 + $offset}]
+    lassign $window lead_min lead_max
+    set lead_mid [expr {($lead_min + $lead_max) / 2.0}]
     set name  [plain_name [$branch getName]]
     set goal  [expr {[mean_arrival $registers] - $lead_mid}]
     set chain [grow_chain $branch $pin $goal $cts(trunk_cells) ${prefix}_delay [beside_pin $pin]]
@@ -327,7 +324,7 @@ proc tune_sram_branch {pin registers branch prefix {offset 0.0}} {
         foreach cell $cts(macro_sizes) {
             replace_cell $name $cell
             update_parasitics
-            set miss [lead_miss [sram_leads $pin $registers] $offset]
+            set miss [lead_miss [sram_leads $pin $registers] $window]
             set slew [branch_slew [concat [list $branch] $chain $added] $pin]
             if {$slew <= $cts(slow_slew)} {
                 lappend fits [list $miss $cell $extra]

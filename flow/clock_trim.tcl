@@ -3,11 +3,12 @@
 # ============================================================================
 
 # The clock stage tunes the trunks and the SRAM branches on its placement
-# estimate, which reads the routed trees 0.16 to 0.26 ns slower than their
-# extraction, and the global routes read them slower still. Here each trunk
-# and branch that the extraction finds off target is tuned again on the
-# placement estimate, towards a goal moved by the difference between the
-# two readings, and then routed as an ECO.
+# estimate, and the trees reach the routed layout up to 0.2 ns faster. Here
+# each trunk and branch that the extraction finds off target is tuned again
+# on the placement estimate, towards a goal moved by the difference between
+# the two readings, and then routed as an ECO. Long tree wires whose slew
+# would pass the limit at the typical corner get a larger driver or a
+# repeater first.
 source [file join [file dirname [info script]] clock_procs.tcl]
 set ::clock_scene    func_[lindex [dict keys $cts(corners)] 0]
 set ::clock_estimate {estimate_parasitics -placement}
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [driver_of $net] ne "NULL"
-            && [string match {sram*} [plain_name [[[driver_of $net] getInst] getName]]]} {
+            && [matches_any [[[driver_of $net] getInst] getName] {sram* trim*_sram*}]} {
             set pin $iterm
         }
     }
@@ -69,11 +70,86 @@ foreach inst [$block getInsts] {
     lappend trim_srams [list $inst $pin [read_registers $inst]]
 }
 
+# Tree nets below the controllers' muxes
+proc tree_nets {} {
+    global trim_muxes
+    set nets  {}
+    set queue [lmap mux [dict values $trim_muxes] {output_of $mux}]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [loads_of $net] {
+            if {[passes_clock $iterm] && [output_of [$iterm getInst]] ne "NULL"} {
+                lappend queue [output_of [$iterm getInst]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Slew at the typical corner, read between the slow and the fast corner's.
+# Cell slews scale about 1.17 : 1 : 0.70 between the corners and wire slews
+# hardly at all, so the estimate lies at or above the typical slew.
+proc scene_slew {pin scene} {
+    with_output_to_variable text {report_slews -scene $scene -digits 5 $pin}
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "trim: no slew at [get_full_name $pin] in $scene"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+proc typical_slew {pin} {
+    set slow [scene_slew $pin func_slow]
+    set fast [scene_slew $pin func_fast]
+    return [expr {$fast + 0.64 * ($slow - $fast)}]
+}
+
+# Tree nets whose worst load would pass the slew limit at the typical corner
+proc slew_misses {} {
+    global cts route
+    set limit  [expr {$cts(slew_limit) - $route(trim_slew_margin)}]
+    set misses {}
+    foreach net [tree_nets] {
+        set worst {}
+        foreach load [loads_of $net] {
+            set pin [get_pins [plain_name [pin_name $load]]]
+            if {[get_property $pin slew_max] <= $limit} {
+                continue
+            }
+            set slew [typical_slew $pin]
+            if {$slew > $limit && ($worst eq {} || $slew > [lindex $worst 1])} {
+                set worst [list $load $slew]
+            }
+        }
+        if {$worst ne {}} {
+            lappend misses [list $net {*}$worst]
+        }
+    }
+    return $misses
+}
+
+proc route_eco {} {
+    global route build_dir
+    detailed_placement
+    global_route -end_incremental -allow_congestion -critical_nets_percentage $route(critical_nets) \
+        -congestion_report_file $build_dir/reports/route_congestion.rpt
+    detailed_route \
+        -bottom_routing_layer $route(bottom_layer) \
+        -top_routing_layer    $route(top_layer) \
+        -droute_end_iter      $route(end_iteration) \
+        -verbose              1
+}
+
 proc clock_figures {} {
-    global trim_muxes trim_srams
+    global trim_muxes trim_srams cts
     set figures {}
     dict for {port mux} $trim_muxes {
-        dict set figures $port [mean_arrival [tree_sinks [output_of $mux]]]
+        set sinks [tree_sinks [output_of $mux]]
+        dict set figures $port [mean_arrival $sinks]
+        if {$port eq [lindex $cts(controllers) 0]} {
+            dict set figures latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
+        }
     }
     foreach item $trim_srams {
         lassign $item inst pin registers
@@ -87,10 +163,47 @@ proc extract_routed {} {
     extract_parasitics -for_timing -ext_model_file $route(rc_rules)
 }
 
+lassign $cts(macro_lead) lead_min lead_max
+set report [open $build_dir/reports/route_clock_trim.rpt w]
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# A buffer below the largest size is sized up one step. A repeater would
+# delay the registers below it past the skew limit, so a miss at a driver
+# of the largest size stays, and the final report lists it.
+extract_routed
+set resized {}
+foreach item [slew_misses] {
+    lassign $item net load slew
+    set driver [[driver_of $net] getInst]
+    set master [[$driver getMaster] getName]
+    set sizes  [lsearch -all -inline -glob $cts(macro_sizes) sg13g2_buf_*]
+    set index  [lsearch -exact $sizes $master]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+        set next [lindex $sizes [expr {$index + 1}]]
+        if {[llength $resized] == 0} {
+            global_route -start_incremental
+        }
+        unset_dont_touch [plain_name [$driver getName]]
+        replace_cell [plain_name [$driver getName]] $next
+        set_dont_touch [plain_name [$driver getName]]
+        lappend resized $driver
+        set action "$master -> $next"
+    } else {
+        set action "not repaired"
+    }
+    set line [format "slew  %-40s %.3f at %s, %s" [plain_name [$net getName]] $slew [pin_name $load] $action]
+    puts "trim: $line"
+    puts $report $line
+}
+if {[llength $resized] > 0} {
+    route_eco
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-set report [open $build_dir/reports/route_clock_trim.rpt w]
 for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
     extract_routed
     set routed [clock_figures]
@@ -109,15 +222,24 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
             lappend trunks $port
         }
     }
+    # An SRAM's lead also counts in the bus domain's skew, so its window
+    # ends where its clock pin would come more than the skew limit ahead of
+    # the domain's latest sink.
     set branches {}
+    set windows  {}
+    set latest   [dict get $routed latest]
     foreach item $trim_srams {
         lassign $item inst pin registers
-        set name [$inst getName]
-        set line [format "round %d  %-45s routed lead %.3f to %.3f  estimated %.3f to %.3f" \
-                      $round [plain_name $name] {*}[dict get $routed $name] {*}[dict get $estimated $name]]
+        set name   [$inst getName]
+        set last   [tcl::mathfunc::max {*}[lmap register $registers {arrival $register}]]
+        set upper  [expr {min($lead_max, $cts(skew_limit) - $route(trim_skew_margin) - ($latest - $last))}]
+        set window [list $lead_min $upper]
+        dict set windows $name $window
+        set line [format "round %d  %-45s routed lead %.3f to %.3f  estimated %.3f to %.3f  window %.3f to %.3f" \
+                      $round [plain_name $name] {*}[dict get $routed $name] {*}[dict get $estimated $name] {*}$window]
         puts "trim: $line"
         puts $report $line
-        if {[lead_miss [dict get $routed $name]] > -$route(trim_lead_margin)} {
+        if {[lead_miss [dict get $routed $name] $window] > -$route(trim_lead_margin)} {
             lappend branches $item
         }
     }
@@ -145,6 +267,7 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
         lassign [dict get $routed $name] routed_first routed_last
         lassign [dict get $estimated $name] estimated_first estimated_last
         set offset [expr {($estimated_first + $estimated_last - $routed_first - $routed_last) / 2.0}]
+        set window [lmap edge [dict get $windows $name] {expr {$edge + $offset}}]
         lassign [chain_above $pin {sram_delay* sram_trim* trim*_sram*}] chain branch
         if {$branch eq "NULL" || ![string match {sram_clk*} [plain_name [$branch getName]]]} {
             error "trim: no branch buffer above [pin_name $pin]"
@@ -152,7 +275,7 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
         unset_dont_touch [plain_name [$branch getName]]
         remove_chain $chain
         update_parasitics
-        lassign [tune_sram_branch $pin $registers $branch trim${round}_sram $offset] chain cell leads
+        lassign [tune_sram_branch $pin $registers $branch trim${round}_sram $window] chain cell leads
         lappend trimmed $branch {*}$chain
         set line [format "round %d  %-45s %-14s delay cells %d  estimated lead %.3f to %.3f, offset %.3f" \
                       $round [plain_name $name] $cell [llength $chain] {*}$leads $offset]
@@ -163,20 +286,19 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
         set_dont_touch [plain_name [$inst getName]]
     }
 
-    detailed_placement
-    global_route -end_incremental -allow_congestion -critical_nets_percentage $route(critical_nets) \
-        -congestion_report_file $build_dir/reports/route_congestion.rpt
-    detailed_route \
-        -bottom_routing_layer $route(bottom_layer) \
-        -top_routing_layer    $route(top_layer) \
-        -droute_end_iter      $route(end_iteration) \
-        -verbose              1
+    route_eco
 }
 
 extract_routed
 set final [clock_figures]
 dict for {key value} $final {
     set line [format "final  %-45s %s" [plain_name $key] [join [lmap item $value {format %.3f $item}] " to "]]
+    puts "trim: $line"
+    puts $report $line
+}
+foreach item [slew_misses] {
+    lassign $item net load slew
+    set line [format "final  slew %.3f at %s" $slew [pin_name $load]]
     puts "trim: $line"
     puts $report $line
 }

@@ -287,7 +287,7 @@ foreach pin $early {
                     -location [location_of [[driver_of $tap] getInst]]]]
     set branch [$block findInst $name]
     update_parasitics
-    lassign [tune_sram_branch $pin $registers $branch sram] chain cell leads
+    lassign [tune_sram_branch $pin $registers $branch sram $cts(macro_lead)] chain cell leads
     lappend own_cells $branch {*}$chain
 
     set line [format "%-45s tap %-28s %-14s delay cells %d  lead %.3f to %.3f" \

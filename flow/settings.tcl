@@ -176,10 +176,13 @@ set route(bottom_layer)      Metal1
 set route(top_layer)         Metal5
 set route(end_iteration)     64
 # Clock trim on the routed layout: rounds, the insertion error and the
-# margin inside the SRAM lead window that start a round
+# margin inside the SRAM lead window that start a round, and the margins
+# kept under the skew and slew limits
 set route(trim_rounds)       2
 set route(trim_insertion)    0.05
 set route(trim_lead_margin)  0.015
+set route(trim_skew_margin)  0.015
+set route(trim_slew_margin)  0.005
 set route(rc_rules)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
