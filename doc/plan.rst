@@ -233,12 +233,11 @@ clk_bus     3.0 +/- 0.15     0.6       trace SRAM clock pins 0.40 to 0.50 ns ear
 clk_core    2.7 +/- 0.15     0.6
 =========== ================ ========= ===========================================
 
-The tree builder is held to 0.15 ns of register skew. A delay chain between
-each mux and its tree adds what the tree lacks of its target. Each trace SRAM
-takes its clock from a branch above its read registers' clock gate, with delay
-cells beside its pin, so that every read register sees the lead inside the
-window. The lead adds to the register skew, so the skew limit leaves about
-0.1 ns for the registers.
+The lead adds to the register skew, so the tree builder is held to 0.10 ns
+of register skew. A delay chain between each mux and its tree adds what the
+tree lacks of its target. Each trace SRAM takes its clock from a branch above
+its read registers' clock gate, with delay cells beside its pin, so that every
+read register sees the lead inside the window.
 
 The clock stage tunes the trunks and branches on the placement estimate. That
 estimate reads the routed trees up to 0.26 ns slower than the extraction, so
@@ -246,7 +245,12 @@ both are tuned again after detailed routing. Each trunk that misses its target
 by more than 0.05 ns, and each SRAM branch whose leads come within 0.015 ns of
 the window's edge, is tuned on the placement estimate towards a goal moved by
 the difference between the two readings, then routed as an ECO and extracted
-again, in up to two rounds.
+again, in up to three rounds. An SRAM's window also ends where its clock pin
+would come more than the skew limit, less 15 ps, ahead of the domain's
+latest sink. Where that leaves too little room for the spread of its read
+registers, their clock gate takes a delay chain first, so that the registers
+and then the SRAM come later. Before the rounds, the drivers of tree wires
+whose slew at the typical corner would pass 0.15 ns are sized up.
 
 In shift every tree hangs on scan_clk, and each mux input gets a delay chain
 that brings its tree's mean up to the latest tree's. The control bits of each

@@ -346,5 +346,24 @@ proc tune_sram_branch {pin registers branch prefix window} {
                            -location [beside_pin $pin]]]]
     }
     update_parasitics
+
+    # The steps above can be coarser than the window. The last delay cell
+    # then takes whichever delay or buffer cell leaves the leads deepest
+    # inside it.
+    if {[llength $chain] > 0} {
+        set last  [plain_name [[lindex $chain end] getName]]
+        set best  [list [lead_miss [sram_leads $pin $registers] $window] [[[lindex $chain end] getMaster] getName]]
+        foreach master $cts(last_cells) {
+            replace_cell $last $master
+            update_parasitics
+            set miss [lead_miss [sram_leads $pin $registers] $window]
+            set slew [branch_slew [concat [list $branch] $chain] $pin]
+            if {$slew <= $cts(slow_slew) && $miss < [lindex $best 0]} {
+                set best [list $miss $master]
+            }
+        }
+        replace_cell $last [lindex $best 1]
+        update_parasitics
+    }
     return [list $chain $cell [sram_leads $pin $registers]]
 }

@@ -129,6 +129,43 @@ proc slew_misses {} {
     return $misses
 }
 
+# First clock gate above a set of registers, if all of them hang below it
+proc read_gate {registers} {
+    foreach net [nets_above [lindex $registers 0]] {
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+            set gate [$driver getInst]
+            set below [tree_sinks [output_of $gate]]
+            foreach register $registers {
+                if {[lsearch -exact $below $register] < 0} {
+                    return NULL
+                }
+            }
+            return $gate
+        }
+    }
+    return NULL
+}
+
+# A buffer in front of a clock gate and delay cells after it, until the
+# gate's clock comes later by shift
+proc shift_gate {gate shift prefix} {
+    global cts block
+    set clk    [$gate findITerm CLK]
+    set goal   [expr {[arrival $clk] + $shift}]
+    set driver [[driver_of [$clk getNet]] getInst]
+    set held   [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set name   [get_full_name [insert_buffer -load_pins [list [get_pins [plain_name [pin_name $clk]]]] \
+                   -buffer_cell [lindex $cts(trunk_cells) end] -buffer_name $prefix \
+                   -net_name ${prefix}_net -location [location_of $gate]]]
+    $driver setDoNotTouch $held
+    set first  [$block findInst $name]
+    update_parasitics
+    set chain  [grow_chain $first $clk $goal $cts(trunk_cells) ${prefix}_delay [location_of $gate]]
+    return [concat [list $first] $chain]
+}
+
 proc route_eco {} {
     global route build_dir
     detailed_placement
@@ -154,6 +191,7 @@ proc clock_figures {} {
     foreach item $trim_srams {
         lassign $item inst pin registers
         dict set figures [$inst getName] [sram_leads $pin $registers]
+        dict set figures "[$inst getName] last" [tcl::mathfunc::max {*}[lmap register $registers {arrival $register}]]
     }
     return $figures
 }
@@ -225,25 +263,38 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
     # An SRAM's lead also counts in the bus domain's skew, so its window
     # ends where its clock pin would come more than the skew limit ahead of
     # the domain's latest sink.
+    # Where that window is too narrow for the spread of the read registers,
+    # their clock gate takes a delay chain, so that the registers and then
+    # the SRAM come later and nearer to the latest sink. The SRAM is tuned
+    # again in the next round.
     set branches {}
     set windows  {}
+    set shifts   {}
     set latest   [dict get $routed latest]
     foreach item $trim_srams {
         lassign $item inst pin registers
         set name   [$inst getName]
-        set last   [tcl::mathfunc::max {*}[lmap register $registers {arrival $register}]]
+        set last   [dict get $routed "$name last"]
         set upper  [expr {min($lead_max, $cts(skew_limit) - $route(trim_skew_margin) - ($latest - $last))}]
         set window [list $lead_min $upper]
         dict set windows $name $window
+        lassign [dict get $routed $name] first_lead last_lead
+        set room   [expr {$upper - $lead_min - ($last_lead - $first_lead) - 2.0 * $route(trim_lead_margin)}]
         set line [format "round %d  %-45s routed lead %.3f to %.3f  estimated %.3f to %.3f  window %.3f to %.3f" \
                       $round [plain_name $name] {*}[dict get $routed $name] {*}[dict get $estimated $name] {*}$window]
         puts "trim: $line"
         puts $report $line
-        if {[lead_miss [dict get $routed $name] $window] > -$route(trim_lead_margin)} {
+        set gate [read_gate $registers]
+        if {$room < 0.0 && $gate ne "NULL" && $round < $route(trim_rounds)} {
+            set shift [expr {-$room}]
+            if {![dict exists $shifts $gate] || [dict get $shifts $gate] < $shift} {
+                dict set shifts $gate $shift
+            }
+        } elseif {[lead_miss [dict get $routed $name] $window] > -$route(trim_lead_margin)} {
             lappend branches $item
         }
     }
-    if {[llength $trunks] == 0 && [llength $branches] == 0} {
+    if {[llength $trunks] == 0 && [llength $branches] == 0 && [dict size $shifts] == 0} {
         break
     }
 
@@ -279,6 +330,14 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
         lappend trimmed $branch {*}$chain
         set line [format "round %d  %-45s %-14s delay cells %d  estimated lead %.3f to %.3f, offset %.3f" \
                       $round [plain_name $name] $cell [llength $chain] {*}$leads $offset]
+        puts "trim: $line"
+        puts $report $line
+    }
+    dict for {gate shift} $shifts {
+        set chain [shift_gate $gate $shift trim${round}_gate]
+        lappend trimmed {*}$chain
+        set line [format "round %d  %-45s read registers later by %.3f, cells %d" \
+                      $round [plain_name [$gate getName]] $shift [llength $chain]]
         puts "trim: $line"
         puts $report $line
     }

@@ -132,9 +132,9 @@ set cts(scan_enable)         scan_en
 set cts(buffers)             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(cluster_size)        8
 set cts(fanout_limit)        8
-# Register skew that the tree builder may reach. The SRAM lead comes on top
-# of it within the skew limit.
-set cts(max_skew)            0.15
+# Register skew that the tree builder may reach. The SRAM lead of up to
+# 0.5 ns comes on top of it within the 0.6 ns skew limit.
+set cts(max_skew)            0.10
 set cts(insertion)           {clk_bus 3.0 clk_core 2.7}
 set cts(insertion_window)    0.15
 set cts(skew_limit)          0.6
@@ -148,6 +148,8 @@ set cts(macro_lead)          {0.40 0.50}
 set cts(macro_taps)          3
 set cts(macro_buffer)        sg13g2_buf_4
 set cts(macro_sizes)         {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(last_cells)          {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+                              sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(setup_margin)        0.0
 # Hold margin that the SRAM data and address inputs need
 set cts(hold_margin)         0.1
@@ -178,7 +180,7 @@ set route(end_iteration)     64
 # Clock trim on the routed layout: rounds, the insertion error and the
 # margin inside the SRAM lead window that start a round, and the margins
 # kept under the skew and slew limits
-set route(trim_rounds)       2
+set route(trim_rounds)       3
 set route(trim_insertion)    0.05
 set route(trim_lead_margin)  0.015
 set route(trim_skew_margin)  0.015
