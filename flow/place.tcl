@@ -485,23 +485,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $ordered $position [expr {$position + $take - 1}]]
     incr position $take
 
-    # Keep a synchronizer first stage off the end of the chain.
-    set last [expr {[llength $members] - 1}]
-    if {[is_sync_first_stage [lindex $members $last 0]]} {
+    # Keep a synchronizer first stage off the end of the chain and off the
+    # end of each clock domain's run, where a lockup latch follows.
+    set count [llength $members]
+    for {set end 0} {$end < $count} {incr end} {
+        set domain [lindex $members $end 1]
+        if {$end < $count - 1 && [lindex $members [expr {$end + 1}] 1] eq $domain} {
+            continue
+        }
+        if {![is_sync_first_stage [lindex $members $end 0]]} {
+            continue
+        }
         set swap -1
-        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-            if {[lindex $members $i 1] eq [lindex $members $last 1]
-                && ![is_sync_first_stage [lindex $members $i 0]]} {
+        for {set i [expr {$end - 1}]} {$i >= 0 && [lindex $members $i 1] eq $domain} {incr i -1} {
+            if {![is_sync_first_stage [lindex $members $i 0]]} {
                 set swap $i
                 break
             }
         }
         if {$swap < 0} {
-            error "scan: chain $chain can only end on a synchronizer first stage"
+            error "scan: chain $chain can only end a run of $domain on a synchronizer first stage"
         }
         set moved [lindex $members $swap]
-        lset members $swap [lindex $members $last]
-        lset members $last $moved
+        lset members $swap [lindex $members $end]
+        lset members $end $moved
     }
 
     set in_bterm [$block findBTerm "$scan(in_port)\[$chain\]"]
