@@ -308,7 +308,9 @@ ci: check-tools
 # ----------------------------------------------------------------------------
 # The whole sign-off run on the final layout, then the project's own checks
 # of what the command does not measure. Every check runs, and the target
-# fails at the end if any of them failed. Takes about an hour.
+# fails at the end if any of them failed. The run records its main figures
+# in runs/signoff.csv, which is committed with the layout's run record.
+# Takes about an hour and a half, most of it in the DRC decks.
 OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
 
 .PHONY: signoff
@@ -317,7 +319,7 @@ signoff: check-tools
 	$(MAKE) ir-sources
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED)
-	signoff run signoff/dtu.toml --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
+	signoff run signoff/dtu.toml --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
