@@ -69,6 +69,8 @@ top-level testbench (``test=NAME``) or make targets.
        on while scan_mode is 0.
      - ``make occ-check``: scan_en falls and rises at 16 offsets across one
        period, for 1 to 4 pulses and none, on both controllers' netlists.
+       ``make occ-check-final``: the same settings on the layout netlist,
+       counted at each root and at register clock pins behind the trees.
    * - R6
      - The pulse generator runs on the free-running clock, so on a chain it
        would shift at functional speed, and off the chains it is unclocked in
@@ -102,10 +104,10 @@ top-level testbench (``test=NAME``) or make targets.
      - high
      - Read registers within 50 um of the DOUT pins, SRAM clock pins 0.4 to
        0.5 ns ahead of them.
-     - ``make clock-report``: the SRAM clock pins lead their read registers by
-       0.417 to 0.479 ns at the slow corner, and all 512 read paths meet setup
-       with derates (runs/r33, r39). The whole sign-off run times them with
-       extracted parasitics.
+     - ``make clock-report`` on the final layout with extracted parasitics:
+       every read register 0.40 to 0.50 ns after its SRAM at the slow corner,
+       after the clock trim of the routing stage (runs/r48). The whole
+       sign-off run times the read paths with extracted parasitics.
    * - R10
      - Raising N_BUS_CMP towards 110,000 cells pushes the 55% outline over
        7 mm2.
@@ -177,8 +179,10 @@ design as it stands.
      - medium
      - The TAP mux passes scan_clk only while scan_en is 1, and tck in capture.
        The capture constraints time this domain on tck.
-     - Capture-mode timing with tck defined (``signoff --early``). A capture
-       simulation of the TAP is not written yet.
+     - Capture-mode timing with tck defined (``signoff --early``).
+       ``make tap-capture``: on the layout netlist, one tck pulse in capture
+       moves every TAP register to the RTL's next state while the other flops
+       hold, and with scan_en high nothing moves.
 
 3 Changes after the review
 ==========================

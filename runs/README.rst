@@ -69,7 +69,9 @@ r43 32         routing      +0.073  +0.298   0.000    +0.100 14        0        
 r44 32         routing      +0.419  +0.412   0.000    +0.100 15        0          6.59         r42_route_modes
 r45 32         routing      +0.438  +0.554   0.000    +0.099 24        0          6.59         r42_route_modes
 r46 32         routing      +0.527  +0.636   0.000    +0.100 13        0          6.59         r42_route_modes
-r47 32         sign-off     met      met      0.000    met    13        running    6.59         r47_signoff
+r47 32         sign-off     met      met      0.000    met    13        unfinished 6.59         r47_signoff
+r48 32         sign-off     +0.493   +0.444   0.000    +0.100 26        0 (router) 6.59         r48_signoff
+r49 32         sign-off     +0.495   +0.832   0.000    +0.100 80        0 (router) 6.59         r49_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -102,4 +104,12 @@ had. Overflow is counted
 against the routing stage's own capacity cuts
 (``reports/global_overflow.rpt``), and DRC is the router's count on the
 final wires. Runs r40 to r42 route the placement then in the flow, and r43
-to r46 the whole flow from the RTL. Run r46 is the present routing stage.
+to r46 the whole flow from the RTL.
+
+Runs r47 to r49 are whole sign-off runs on the final layout of a commit,
+each built from a clean checkout. Their WNS and hold are the routing stage's
+worst over the three modes and all clocks (``reports/route_timing.rpt``),
+and the sign-off command's slack check judged the same layout. In r47 the
+DRC decks did not finish, and for r48 and r49 the DRC column gives the
+router's count; the decks' results are in the records. Run r49 is the
+present layout.
