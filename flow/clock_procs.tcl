@@ -115,7 +115,7 @@ proc mean_arrival {iterms} {
 }
 
 # Takes a buffer or delay cell out and joins its loads to its input net.
-# The resizer's remove_buffers refused some trunk cells (RSZ-0097), and
+# The resizer's remove_buffers refused some trunk cells as not buffers, and
 # given a name that it does not find it strips every buffer.
 proc remove_cell {inst} {
     set input  [[$inst findITerm A] getNet]
