@@ -72,6 +72,7 @@ r46 32         routing      +0.527  +0.636   0.000    +0.100 13        0        
 r47 32         sign-off     met      met      0.000    met    13        unfinished 6.59         r47_signoff
 r48 32         sign-off     +0.493   +0.444   0.000    +0.100 26        0 (router) 6.59         r48_signoff
 r49 32         sign-off     +0.495   +0.832   0.000    +0.100 80        0 (router) 6.59         r49_signoff
+r50 32         sign-off     +0.474   +0.683   0.000    +0.100 68        0 (router) 6.59         r50_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -106,10 +107,11 @@ against the routing stage's own capacity cuts
 final wires. Runs r40 to r42 route the placement then in the flow, and r43
 to r46 the whole flow from the RTL.
 
-Runs r47 to r49 are whole sign-off runs on the final layout of a commit,
-each built from a clean checkout. Their WNS and hold are the routing stage's
-worst over the three modes and all clocks (``reports/route_timing.rpt``),
-and the sign-off command's slack check judged the same layout. In r47 the
-DRC decks did not finish, and for r48 and r49 the DRC column gives the
-router's count; the decks' results are in the records. Run r49 is the
-present layout.
+Runs r47 to r50 are whole sign-off runs on the final layout of a commit,
+each in a clean checkout. Their WNS and hold are the routing stage's worst
+over the three modes (``reports/route_timing.rpt``), and the DRC column
+gives the router's count. The sign-off command's own worst slack is in each
+record; for r50 it was +0.133 ns setup and +0.080 ns hold. The kit's DRC
+decks did not finish in r47, found no violation in r48 and r50, and were
+stopped in r49. Run r50 is the present layout, and it passed the whole
+sign-off.
