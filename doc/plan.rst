@@ -367,7 +367,15 @@ The RTL is frozen at 32 bus comparators, with the outline below. The
 synthesized netlist of the freeze takes 1,921,343 um2 of standard cells with
 every flop as its scan twin, and that area is fixed in the floorplan settings,
 so the outline no longer follows the netlist. A later change of the RTL needs
-a reason from a report, a review finding or a failing test.
+a reason from a report, a review finding or a failing test. The changes
+after the freeze are listed below.
+
+=========== ========================================== ==========================
+Commit      Change                                     Reason
+=========== ========================================== ==========================
+5d371a2     reset synchronizer bypass as a placed      sign-off crossings check of
+            multiplexer cell (dtu_rst_mux)             run r48 (reset/rst_bus_n)
+=========== ========================================== ==========================
 
 =============== ======================= ===========================
 Item            Value                   Note
