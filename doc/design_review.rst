@@ -41,8 +41,8 @@ top-level testbench (``test=NAME``) or make targets.
        edge, TDO included. One register in each dump direction. The departure
        from IEEE 1149.1 is in the interface specification.
      - ``test=tap``: host drives TDI and TMS on falling edges and samples TDO on
-       rising edges, through models of all four chains. Timing of every tap_
-       and dump_ path in func at slow and fast (placed and signed-off runs).
+       rising edges, through models of all four chains. Timing of every ``tap_*``
+       and ``dump_*`` path in func at slow and fast (placed and signed-off runs).
    * - R3
      - Core matches in two consecutive 6.0 ns cycles toggle twice within one
        7.5 ns bus cycle and both vanish in a toggle synchronizer.

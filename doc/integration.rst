@@ -2,9 +2,9 @@
 .. integration.rst    Notes for integrating the DTU into the SoC
 .. ============================================================================
 
-=============================
+==============================
 Chiavari-DTU integration notes
-=============================
+==============================
 
 1 Block
 =======
@@ -92,7 +92,7 @@ the chain's scan output on dump_in[c]. The chains' clocks must be stopped in
 functional mode at that time. Every tck input of the DTU is captured, and every
 tck output launched, on the rising edge of tck. The TAP departs from IEEE
 1149.1 in this, because TDO changes on the rising edge. The outside budget of
-each tap_ and dump_ pin is 25 ns.
+each ``tap_*`` and ``dump_*`` pin is 25 ns.
 
 7 Test modes
 ============

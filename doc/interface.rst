@@ -33,49 +33,49 @@ section 9.
 The ports are listed below with their clock. Inputs on a clock are sampled on
 its rising edge and outputs are launched from rising-edge flops.
 
-================== ===== ====== ==========================================================
-Port               Dir   Clock  Function
-================== ===== ====== ==========================================================
-clk_bus            in           Bus clock, 133 MHz (7.5 ns), through clock controller A
-rst_bus_n          in           Bus-side reset, active low, asserted asynchronously
-clk_core           in           CPU clock, 166 MHz (6.0 ns), through clock controller B
-rst_core_n         in           Core-side reset, active low, asserted asynchronously
-tck                in           JTAG clock, 20 MHz (50 ns)
-tap_trst_n         in           TAP reset, active low, asserted asynchronously
-scan_clk           in           Scan shift clock, 25 MHz (40 ns), pulsed only in shift
-wb_data[1023:0]    in    bus    Watch bus, group g in bits 64g+63 to 64g
-wb_valid[15:0]     in    bus    Group valid, bit g for group g
-core_ret_valid     in    core   Retire beat valid
-core_ret_pc[31:0]  in    core   PC of the retired instruction
-core_ret_mem       in    core   The instruction accessed memory
-core_ret_store     in    core   The access was a store (with core_ret_mem)
-core_ret_addr[31:0] in   core   Data address of the access
-core_halt_req      out   core   Halt request to the CPU, held until cleared
-ahb_hsel           in    bus    AHB-Lite slave select
-ahb_haddr[15:0]    in    bus    Address within the 64 KB window
-ahb_htrans[1:0]    in    bus    Transfer type
-ahb_hwrite         in    bus    Write
-ahb_hsize[2:0]     in    bus    Size, only 32-bit (010) is accepted
-ahb_hburst[2:0]    in    bus    Burst type, not used (each beat is a single transfer)
-ahb_hprot[3:0]     in    bus    Protection, not used
-ahb_hwdata[31:0]   in    bus    Write data
-ahb_hready         in    bus    Transfer ready on the bus
-ahb_hreadyout      out   bus    Slave ready, registered
-ahb_hresp          out   bus    Slave response (1 is ERROR), registered
-ahb_hrdata[31:0]   out   bus    Read data, registered
-evt_irq            out   bus    Trigger interrupt, level, cleared by software
-evt_clk_stop_req   out   bus    Request to stop the SoC functional clocks
-tap_tms            in    tck    Test mode select
-tap_tdi            in    tck    Test data in
-tap_tdo            out   tck    Test data out, launched on the rising edge of tck
-dump_shift[3:0]    out   tck    Shift enable of stopped chain c, one bit per chain
-dump_in[3:0]       in    tck    Scan output of stopped chain c
-dump_out           out   tck    Scan input of the stopped chains (TDI, registered)
-scan_en            in           Scan enable (1 in shift)
-scan_mode          in           Scan mode (1 in shift and capture)
-scan_in[15:0]      in    scan   Scan chain inputs
-scan_out[15:0]     out   scan   Scan chain outputs
-================== ===== ====== ==========================================================
+=================== ===== ====== ==========================================================
+Port                Dir   Clock  Function
+=================== ===== ====== ==========================================================
+clk_bus             in           Bus clock, 133 MHz (7.5 ns), through clock controller A
+rst_bus_n           in           Bus-side reset, active low, asserted asynchronously
+clk_core            in           CPU clock, 166 MHz (6.0 ns), through clock controller B
+rst_core_n          in           Core-side reset, active low, asserted asynchronously
+tck                 in           JTAG clock, 20 MHz (50 ns)
+tap_trst_n          in           TAP reset, active low, asserted asynchronously
+scan_clk            in           Scan shift clock, 25 MHz (40 ns), pulsed only in shift
+wb_data[1023:0]     in    bus    Watch bus, group g in bits 64g+63 to 64g
+wb_valid[15:0]      in    bus    Group valid, bit g for group g
+core_ret_valid      in    core   Retire beat valid
+core_ret_pc[31:0]   in    core   PC of the retired instruction
+core_ret_mem        in    core   The instruction accessed memory
+core_ret_store      in    core   The access was a store (with core_ret_mem)
+core_ret_addr[31:0] in    core   Data address of the access
+core_halt_req       out   core   Halt request to the CPU, held until cleared
+ahb_hsel            in    bus    AHB-Lite slave select
+ahb_haddr[15:0]     in    bus    Address within the 64 KB window
+ahb_htrans[1:0]     in    bus    Transfer type
+ahb_hwrite          in    bus    Write
+ahb_hsize[2:0]      in    bus    Size, only 32-bit (010) is accepted
+ahb_hburst[2:0]     in    bus    Burst type, not used (each beat is a single transfer)
+ahb_hprot[3:0]      in    bus    Protection, not used
+ahb_hwdata[31:0]    in    bus    Write data
+ahb_hready          in    bus    Transfer ready on the bus
+ahb_hreadyout       out   bus    Slave ready, registered
+ahb_hresp           out   bus    Slave response (1 is ERROR), registered
+ahb_hrdata[31:0]    out   bus    Read data, registered
+evt_irq             out   bus    Trigger interrupt, level, cleared by software
+evt_clk_stop_req    out   bus    Request to stop the SoC functional clocks
+tap_tms             in    tck    Test mode select
+tap_tdi             in    tck    Test data in
+tap_tdo             out   tck    Test data out, launched on the rising edge of tck
+dump_shift[3:0]     out   tck    Shift enable of stopped chain c, one bit per chain
+dump_in[3:0]        in    tck    Scan output of stopped chain c
+dump_out            out   tck    Scan input of the stopped chains (TDI, registered)
+scan_en             in           Scan enable (1 in shift)
+scan_mode           in           Scan mode (1 in shift and capture)
+scan_in[15:0]       in    scan   Scan chain inputs
+scan_out[15:0]      out   scan   Scan chain outputs
+=================== ===== ====== ==========================================================
 
 3 Clocks and resets
 ===================

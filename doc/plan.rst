@@ -308,7 +308,7 @@ The floorplan follows the data flow:
   with paired rows whose pin edges face a shared channel.
 * North-west: the FIFO, four two-port SRAMs in one column, pin edges towards
   the core logic.
-* West, between the FIFO and the south band: the core side, with the core_
+* West, between the FIFO and the south band: the core side, with the ``core_*``
   pins at its edge.
 * Centre: sequencer, packer, timestamp, AHB slave and registers. The north
   ports enter between the FIFO and the trace buffer.
@@ -363,12 +363,21 @@ with the channel and margin widths of section 8.
 10 RTL freeze
 =============
 
-The RTL is frozen at 32 bus comparators, with the outline below. The
-synthesized netlist of the freeze takes 1,921,343 um2 of standard cells with
-every flop as its scan twin, and that area is fixed in the floorplan settings,
-so the outline no longer follows the netlist. A later change of the RTL needs
-a reason from a report, a review finding or a failing test. The changes
-after the freeze are listed below.
+The RTL is frozen at 32 bus comparators. The synthesized netlist of the
+freeze takes 1,921,343 um2 of standard cells with every flop as its scan
+twin, and that area is fixed in the floorplan settings, so the outline no
+longer follows the netlist. The outline is listed below.
+
+=============== ======================= ===================================
+Item            Value                   Note
+=============== ======================= ===================================
+Core            2,672.16 x 2,385.18 um  20 um inside the die
+Die             2,712.48 x 2,430.54 um  6.59 mm2
+Utilization     0.5503                  freeze netlist with scan and macros
+=============== ======================= ===================================
+
+A later change of the RTL needs a reason from a report, a review finding or
+a failing test. The changes after the freeze are listed below.
 
 =========== ========================================== ==========================
 Commit      Change                                     Reason
@@ -376,12 +385,3 @@ Commit      Change                                     Reason
 5d371a2     reset synchronizer bypass as a placed      sign-off crossings check of
             multiplexer cell (dtu_rst_mux)             run r48 (reset/rst_bus_n)
 =========== ========================================== ==========================
-
-=============== ======================= ===========================
-Item            Value                   Note
-=============== ======================= ===========================
-Core            2,672.16 x 2,385.18 um  20 um inside the die
-Die             2,712.48 x 2,430.54 um  6.59 mm2
-Utilization     0.5503                  at the floorplan
-=============== ======================= ===========================
-

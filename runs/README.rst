@@ -69,10 +69,10 @@ r43 32         routing      +0.073  +0.298   0.000    +0.100 14        0        
 r44 32         routing      +0.419  +0.412   0.000    +0.100 15        0          6.59         r42_route_modes
 r45 32         routing      +0.438  +0.554   0.000    +0.099 24        0          6.59         r42_route_modes
 r46 32         routing      +0.527  +0.636   0.000    +0.100 13        0          6.59         r42_route_modes
-r47 32         sign-off     met      met      0.000    met    13        unfinished 6.59         r47_signoff
-r48 32         sign-off     +0.493   +0.444   0.000    +0.100 26        0 (router) 6.59         r48_signoff
-r49 32         sign-off     +0.495   +0.832   0.000    +0.100 80        0 (router) 6.59         r49_signoff
-r50 32         sign-off     +0.474   +0.683   0.000    +0.100 68        0 (router) 6.59         r50_signoff
+r47 32         sign-off     met     met      0.000    met    13        unfinished 6.59         r47_signoff
+r48 32         sign-off     +0.493  +0.444   0.000    +0.100 26        0          6.59         r48_signoff
+r49 32         sign-off     +0.495  +0.832   0.000    +0.100 80        0          6.59         r49_signoff
+r50 32         sign-off     +0.474  +0.683   0.000    +0.100 68        0          6.59         r50_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a

@@ -1,6 +1,6 @@
-=============================
+==============================
 r50: Whole sign-off, final run
-=============================
+==============================
 
 1 Run
 =====
