@@ -110,7 +110,9 @@ Every own check of ``make signoff`` passed on the final layout:
    OCC CHECK PASS period_ps=7500 captures=81
    OCC CHECK PASS period_ps=6000 captures=81
    OCC FINAL PASS bus_period_ps=7500 core_period_ps=6000 captures=42 scan_pulses=258
-   eqcheck Verdict: EQUIVALENT (exit 0)
+
+The equivalence check of the final netlist against the RTL ended equivalent,
+with exit code 0. Its verdict line is kept in Tool log excerpts, section 6.
 
 The worst paths of the slack check were these:
 
