@@ -19,6 +19,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ==============================================================================
+# Clock-path slew
+# ==============================================================================
+
+# Binds at the slow corner. At typical it keeps the register clock pins well
+# inside 0.150 ns (derivation in the plan, section on clock trees).
+set clock_path_slew 0.175
+set_max_transition $clock_path_slew -clock_path [all_clocks]
+
+# ==============================================================================
 # Uncertainty
 # ==============================================================================
 

@@ -11,7 +11,7 @@ Chiavari-DTU block specification
 
 The DTU is the debug trigger and trace unit of an automotive gateway SoC. It
 is one flat block, ``dtu``, on IHP SG13G2, with twelve SRAM macros and about
-110,000 synthesized cells. It compares the fabric's 1,024-bit watch bus and
+94,000 synthesized cells at N_BUS_CMP = 32 (section 9). It compares the fabric's 1,024-bit watch bus and
 the CPU's retire port against programmed conditions, runs an eight-state
 trigger sequencer, and writes one 128-bit trace record per bus cycle into a
 2,048-record trace buffer. On its final state it can halt the CPU and ask the
@@ -249,8 +249,27 @@ again, in up to three rounds. An SRAM's window also ends where its clock pin
 would come more than the skew limit, less 15 ps, ahead of the domain's
 latest sink. Where that leaves too little room for the spread of its read
 registers, their clock gate takes a delay chain first, so that the registers
-and then the SRAM come later. Before the rounds, the drivers of tree wires
-whose slew at the typical corner would pass 0.15 ns are sized up.
+and then the SRAM come later.
+
+Every mode's constraints limit clock-path slew to 0.175 ns
+(set_max_transition -clock_path), so the hand-off constraints carry the
+limit. It applies at every corner and binds at the slow one. The sign-off
+bar is 0.150 ns at the register clock pins at the typical corner. In run r50
+the trees' slews at the slow corner were 1.48 to 1.53 times those at the
+typical corner, so a pin at 0.175 ns slow stands near 0.118 ns typical, and
+the bar holds with about 30 ps to spare for the spread of that ratio. The
+tree builder works to 0.165 ns, because the routed long nets of the trees
+came out up to 0.010 ns slower than its estimate, and the delay cells of the
+SRAM branches, which are short nets, to 0.172 ns. After detailed routing the
+drivers of tree nets over 0.165 ns at the slow corner are sized up before
+the trim rounds, and those over 0.172 ns after them.
+
+The clock report reads the slew at every pin of the clock network (ports,
+buffers, delay cells, gates, muxes and clock pins) in each mode at the slow,
+typical and fast corners, and fails where one is over the constraints'
+limit, or where a register clock pin is over 0.150 ns at the typical corner.
+It is the only check of the clock-path limit, since the timer's slew check
+did not report a clock pin at 0.1775 ns against it on the r50 layout.
 
 In shift every tree hangs on scan_clk, and each mux input gets a delay chain
 that brings its tree's mean up to the latest tree's. The control bits of each
@@ -359,6 +378,11 @@ N_BUS_CMP Cells        Scan flops   Cells with scan  Die at 55%
 The count cannot reach 110,000 within the accepted range, so N_BUS_CMP is 32,
 the largest value, and the area limit does not bind. The die grew to 6.59 mm2
 with the channel and margin widths of section 8.
+
+The block's size is therefore the synthesized count at N_BUS_CMP = 32, the
+top of its range. Sign-off run r50 measured 94,065 synthesized cells (80,490
+without buffers). The statement's 110,000 cells was an estimate that the full
+function does not reach, and the design is neither padded nor cut to meet it.
 
 10 RTL freeze
 =============
