@@ -349,10 +349,15 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
         lassign $tree sinks pins nets
         dict set groups $port [list $pins $nets]
     }
+    # Every pin is held to the constraints' clock-path limit, and register
+    # clock pins also to the typical-corner limit of the trees.
+    set limit [expr {[info exists ::clock_path_slew] ? $::clock_path_slew : {}}]
+    dict set result slew_limit $limit
     dict for {group item} $groups {
         lassign $item pins nets
         set worst {}
-        set seen {}
+        set over  {}
+        set seen  {}
         foreach entry $pins {
             lassign $entry kind name
             if {[dict exists $seen $name]} {
@@ -368,6 +373,9 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
             if {$worst eq {} || $slew > [lindex $worst 1]} {
                 set worst [list $name $slew]
             }
+            if {$limit ne {} && $slew > $limit + 1e-9} {
+                lappend over [list $name $slew]
+            }
         }
         set fanout {}
         foreach net $nets {
@@ -376,7 +384,20 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
                 set fanout [list [plain [$net getName]] $count]
             }
         }
-        dict set result slew $group [list pins [dict size $seen] worst $worst fanout $fanout]
+        dict set result slew $group [list pins [dict size $seen] worst $worst fanout $fanout \
+                                         over [lsort -real -decreasing -index 1 $over]]
+    }
+    foreach {port tree} $trees {
+        lassign $tree sinks
+        set worst {}
+        foreach item $sinks {
+            set name [name_of [lindex $item 0]]
+            set slew [get_property [get_pins $name] slew_max]
+            if {[string is double -strict $slew] && ($worst eq {} || $slew > [lindex $worst 1])} {
+                set worst [list $name $slew]
+            }
+        }
+        dict set result sink_slew $port $worst
     }
     dict set result untimed [lsort -unique $untimed]
 
@@ -508,14 +529,31 @@ dict for {mode by_corner} $results {
                 }
             }
         }
+        set limit [dict get $result slew_limit]
+        if {$limit eq {}} {
+            fail "$mode $corner: the constraints set no clock-path slew limit (clock_path_slew)"
+        }
         dict for {group figures} [dict get $result slew] {
-            lassign [dict get $figures worst] pin slew
-            if {$corner eq $typ && $slew > $cts(slew_limit) + 1e-9} {
-                fail [format "%s %s: slew %.3f ns at %s over %.3f" $mode $corner $slew $pin $cts(slew_limit)]
+            set over [dict get $figures over]
+            if {[llength $over] > 0} {
+                lassign [lindex $over 0] pin slew
+                fail [format "%s %s: %s has %d clock pins over the clock-path slew limit %.3f, worst %.3f at %s" \
+                          $mode $corner $group [llength $over] $limit $slew $pin]
             }
             lassign [dict get $figures fanout] net count
             if {$count > $cts(fanout_limit)} {
                 fail "$mode $corner: clock net $net drives $count pins, over $cts(fanout_limit)"
+            }
+        }
+        if {$corner eq $typ} {
+            dict for {port worst} [dict get $result sink_slew] {
+                lassign $worst pin slew
+                if {$worst eq {}} {
+                    fail "$mode $corner: $port has no register clock pin with a slew"
+                } elseif {$slew > $cts(slew_limit) + 1e-9} {
+                    fail [format "%s %s: register clock pin slew %.3f ns at %s over %.3f" \
+                              $mode $corner $slew $pin $cts(slew_limit)]
+                }
             }
         }
         dict for {port slacks} [dict get $result enable] {
@@ -636,18 +674,32 @@ line ""
 line [format "Target at %s in func and capture: every read register %.2f to %.2f after its SRAM." $slow $lead_min $lead_max]
 
 rule "Clock slew and fanout"
-line [format "%-8s %-5s %-10s %6s %7s %-48s %4s" mode corner group pins slew "worst pin" fanout]
+line [format "%-8s %-5s %-10s %6s %6s %7s %4s %-48s %4s" mode corner group pins limit slew over "worst pin" fanout]
 dict for {mode by_corner} $results {
     dict for {corner result} $by_corner {
+        set limit [dict get $result slew_limit]
         dict for {group figures} [dict get $result slew] {
             lassign [dict get $figures worst] pin slew
             lassign [dict get $figures fanout] net count
-            line [format "%-8s %-5s %-10s %6d %7.3f %-48s %4d" $mode $corner $group [dict get $figures pins] $slew $pin $count]
+            line [format "%-8s %-5s %-10s %6d %6s %7.3f %4d %-48s %4d" $mode $corner $group [dict get $figures pins] \
+                      [expr {$limit eq {} ? "none" : [format %.3f $limit]}] $slew [llength [dict get $figures over]] $pin $count]
         }
     }
 }
 line ""
-line [format "Targets: slew at most %.3f at %s at every pin of the clock network, fanout at most %d." \
+line "Register clock pins at $typ:"
+line [format "%-8s %-10s %7s %s" mode domain slew "worst pin"]
+dict for {mode by_corner} $results {
+    if {![dict exists $by_corner $typ]} {
+        continue
+    }
+    dict for {port worst} [dict get $by_corner $typ sink_slew] {
+        lassign $worst pin slew
+        line [format "%-8s %-10s %7.3f %s" $mode $port $slew $pin]
+    }
+}
+line ""
+line [format "Targets: every pin of the clock network within the constraints' clock-path slew limit at every corner and mode, register clock pins within %.3f at %s, fanout at most %d." \
           $cts(slew_limit) $typ $cts(fanout_limit)]
 
 rule "Controller gate enables"
