@@ -304,12 +304,12 @@ proc tune_trunk {mux target prefix} {
 # window, then one more buffer at the pin or none and the size of the branch
 # buffer, whichever pair leaves the read registers' leads deepest inside the
 # window. Returns the chain, the branch buffer's cell and the leads.
-proc tune_sram_branch {pin registers branch prefix window} {
+proc place_sram_chain {pin registers branch prefix window shift} {
     global cts block
     lassign $window lead_min lead_max
     set lead_mid [expr {($lead_min + $lead_max) / 2.0}]
     set name  [plain_name [$branch getName]]
-    set goal  [expr {[mean_arrival $registers] - $lead_mid}]
+    set goal  [expr {[mean_arrival $registers] - $lead_mid + $shift}]
     set chain [grow_chain $branch $pin $goal $cts(trunk_cells) ${prefix}_delay [beside_pin $pin]]
 
     set fits {}
@@ -326,7 +326,7 @@ proc tune_sram_branch {pin registers branch prefix window} {
             update_parasitics
             set miss [lead_miss [sram_leads $pin $registers] $window]
             set slew [branch_slew [concat [list $branch] $chain $added] $pin]
-            if {$slew <= $cts(slow_slew)} {
+            if {$slew <= $cts(branch_slew)} {
                 lappend fits [list $miss $cell $extra]
             }
         }
@@ -358,7 +358,7 @@ proc tune_sram_branch {pin registers branch prefix window} {
             update_parasitics
             set miss [lead_miss [sram_leads $pin $registers] $window]
             set slew [branch_slew [concat [list $branch] $chain] $pin]
-            if {$slew <= $cts(slow_slew) && $miss < [lindex $best 0]} {
+            if {$slew <= $cts(branch_slew) && $miss < [lindex $best 0]} {
                 set best [list $miss $master]
             }
         }
@@ -367,3 +367,32 @@ proc tune_sram_branch {pin registers branch prefix window} {
     }
     return [list $chain $cell [sram_leads $pin $registers]]
 }
+
+# The delay cells' steps can miss a narrow window. The chain is then built
+# again towards a goal moved by the miss, so that it ends a cell shorter or
+# longer, and the better of the two is kept.
+proc tune_sram_branch {pin registers branch prefix window} {
+    lassign $window lead_min lead_max
+    set first [place_sram_chain $pin $registers $branch $prefix $window 0.0]
+    lassign $first chain cell leads
+    set miss [lead_miss $leads $window]
+    if {$miss <= 0.0} {
+        return $first
+    }
+    lassign $leads lead_first lead_last
+    if {$lead_first < $lead_min} {
+        set shift [expr {-($lead_min - $lead_first) - ($lead_max - $lead_min) / 4.0}]
+    } else {
+        set shift [expr {($lead_last - $lead_max) + ($lead_max - $lead_min) / 4.0}]
+    }
+    remove_chain $chain
+    update_parasitics
+    set second [place_sram_chain $pin $registers $branch $prefix $window $shift]
+    if {[lead_miss [lindex $second 2] $window] < $miss} {
+        return $second
+    }
+    remove_chain [lindex $second 0]
+    update_parasitics
+    return [place_sram_chain $pin $registers $branch $prefix $window 0.0]
+}
+

@@ -6,9 +6,8 @@
 # estimate, and the trees reach the routed layout up to 0.2 ns faster. Here
 # each trunk and branch that the extraction finds off target is tuned again
 # on the placement estimate, towards a goal moved by the difference between
-# the two readings, and then routed as an ECO. Long tree wires whose slew
-# would pass the limit at the typical corner get a larger driver or a
-# repeater first.
+# the two readings, and then routed as an ECO. Tree nets whose slew would
+# pass the limit get a larger driver first.
 source [file join [file dirname [info script]] clock_procs.tcl]
 set ::clock_scene    func_[lindex [dict keys $cts(corners)] 0]
 set ::clock_estimate {estimate_parasitics -placement}
@@ -105,25 +104,32 @@ proc typical_slew {pin} {
     return [expr {$fast + 0.64 * ($slow - $fast)}]
 }
 
-# Tree nets whose worst load would pass the slew limit at the typical corner
-proc slew_misses {} {
+# Tree nets whose worst load passes the constraints' clock-path slew limit
+# at the slow corner, or the register limit at the typical corner
+proc slew_misses {margin} {
     global cts route
-    set limit  [expr {$cts(slew_limit) - $route(trim_slew_margin)}]
+    if {![info exists ::clock_path_slew]} {
+        error "trim: the constraints set no clock_path_slew"
+    }
+    set slow_limit [expr {$::clock_path_slew - $margin}]
+    set typ_limit  [expr {$cts(slew_limit) - $margin}]
     set misses {}
     foreach net [tree_nets] {
         set worst {}
         foreach load [loads_of $net] {
             set pin [get_pins [plain_name [pin_name $load]]]
-            if {[get_property $pin slew_max] <= $limit} {
+            if {[get_property $pin slew_max] <= min($slow_limit, $typ_limit)} {
                 continue
             }
-            set slew [typical_slew $pin]
-            if {$slew > $limit && ($worst eq {} || $slew > [lindex $worst 1])} {
-                set worst [list $load $slew]
+            set slow [scene_slew $pin func_slow]
+            set typ  [typical_slew $pin]
+            set over [expr {max($slow - $slow_limit, $typ - $typ_limit)}]
+            if {$over > 0.0 && ($worst eq {} || $over > [lindex $worst 2])} {
+                set worst [list $load $slow $over]
             }
         }
         if {$worst ne {}} {
-            lappend misses [list $net {*}$worst]
+            lappend misses [list $net {*}[lrange $worst 0 1]]
         }
     }
     return $misses
@@ -210,34 +216,39 @@ set report [open $build_dir/reports/route_clock_trim.rpt w]
 # A buffer below the largest size is sized up one step. A repeater would
 # delay the registers below it past the skew limit, so a miss at a driver
 # of the largest size stays, and the final report lists it.
-extract_routed
-set resized {}
-foreach item [slew_misses] {
-    lassign $item net load slew
-    set driver [[driver_of $net] getInst]
-    set master [[$driver getMaster] getName]
-    set sizes  [lsearch -all -inline -glob $cts(macro_sizes) sg13g2_buf_*]
-    set index  [lsearch -exact $sizes $master]
-    if {$index >= 0 && $index < [llength $sizes] - 1} {
-        set next [lindex $sizes [expr {$index + 1}]]
-        if {[llength $resized] == 0} {
-            global_route -start_incremental
+proc repair_slew {stage margin} {
+    global cts report
+    extract_routed
+    set resized {}
+    foreach item [slew_misses $margin] {
+        lassign $item net load slew
+        set driver [[driver_of $net] getInst]
+        set master [[$driver getMaster] getName]
+        set sizes  [lsearch -all -inline -glob $cts(macro_sizes) sg13g2_buf_*]
+        set index  [lsearch -exact $sizes $master]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            set next [lindex $sizes [expr {$index + 1}]]
+            if {[llength $resized] == 0} {
+                global_route -start_incremental
+            }
+            unset_dont_touch [plain_name [$driver getName]]
+            replace_cell [plain_name [$driver getName]] $next
+            set_dont_touch [plain_name [$driver getName]]
+            lappend resized $driver
+            set action "$master -> $next"
+        } else {
+            set action "not repaired"
         }
-        unset_dont_touch [plain_name [$driver getName]]
-        replace_cell [plain_name [$driver getName]] $next
-        set_dont_touch [plain_name [$driver getName]]
-        lappend resized $driver
-        set action "$master -> $next"
-    } else {
-        set action "not repaired"
+        set line [format "%s slew  %-40s %.3f at %s, %s" $stage [plain_name [$net getName]] $slew [pin_name $load] $action]
+        puts "trim: $line"
+        puts $report $line
     }
-    set line [format "slew  %-40s %.3f at %s, %s" [plain_name [$net getName]] $slew [pin_name $load] $action]
-    puts "trim: $line"
-    puts $report $line
+    if {[llength $resized] > 0} {
+        route_eco
+    }
 }
-if {[llength $resized] > 0} {
-    route_eco
-}
+
+repair_slew first [lindex $route(trim_slew_margin) 0]
 
 # ----------------------------------------------------------------------------
 # Rounds
@@ -348,6 +359,8 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
     route_eco
 }
 
+repair_slew last [lindex $route(trim_slew_margin) 1]
+
 extract_routed
 set final [clock_figures]
 dict for {key value} $final {
@@ -355,7 +368,7 @@ dict for {key value} $final {
     puts "trim: $line"
     puts $report $line
 }
-foreach item [slew_misses] {
+foreach item [slew_misses 0.0] {
     lassign $item net load slew
     set line [format "final  slew %.3f at %s" $slew [pin_name $load]]
     puts "trim: $line"

@@ -121,8 +121,8 @@ puts "cts: [llength $held] controller loads and [llength $early] SRAM clock pins
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# The clock slew limit holds at the typical corner. The builder works at the
-# slow corner, so it gets the limit scaled by the slow-to-typical ratio.
+# The builder gets a tighter clock-path slew limit than the constraints',
+# since the routed trees come out slower than its estimate.
 set_max_transition $cts(slow_slew) -clock_path [all_clocks]
 
 set tree_args [list -buf_list $cts(buffers) -sink_clustering_size $cts(cluster_size)]

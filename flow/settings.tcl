@@ -138,10 +138,15 @@ set cts(max_skew)            0.10
 set cts(insertion)           {clk_bus 3.0 clk_core 2.7}
 set cts(insertion_window)    0.15
 set cts(skew_limit)          0.6
-# The slew limit holds at the typical corner. Slews in the trees run about
-# 1.17 times as long at the slow corner, where the tree builder works.
+# The constraints limit clock-path slew to 0.175 ns at every corner, which
+# binds at the slow corner. The builder works 0.010 ns inside it, the gap
+# between its placement estimate and the extraction. Register clock pins
+# must also stay within 0.150 ns at the typical corner.
+# SRAM branches are short local nets, where the estimate comes within a few
+# picoseconds of the extraction, so their delay cells may go nearer the limit.
 set cts(slew_limit)          0.150
-set cts(slow_slew)           0.175
+set cts(slow_slew)           0.165
+set cts(branch_slew)         0.172
 set cts(trunk_cells)         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set cts(early_macros)        {u_trace_buf.g_bank*.u_hi.u_macro u_trace_buf.g_bank*.u_lo.u_macro}
 set cts(macro_lead)          {0.40 0.50}
@@ -179,12 +184,12 @@ set route(top_layer)         Metal5
 set route(end_iteration)     64
 # Clock trim on the routed layout: rounds, the insertion error and the
 # margin inside the SRAM lead window that start a round, and the margins
-# kept under the skew and slew limits
+# kept under the skew and slew limits (slew before the rounds and after)
 set route(trim_rounds)       3
 set route(trim_insertion)    0.05
 set route(trim_lead_margin)  0.015
 set route(trim_skew_margin)  0.015
-set route(trim_slew_margin)  0.005
+set route(trim_slew_margin)  {0.010 0.003}
 set route(rc_rules)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
