@@ -114,3 +114,37 @@ reason = "HBURST and HPROT are ignored, and NONSEQ and SEQ are taken alike, so o
 [power]
 mode   = "func"
 corner = "typ_1p20V_25C"
+
+# ==============================================================================
+# Faults: crossing assertions
+# ==============================================================================
+
+# Each fault lets qualified data move while the core may read it, or captures
+# something other than the data launched. The bench's crossing assertions must
+# fail on each.
+[[fault]]
+patch = "tests/faults/core_write_wait_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/command_code_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/comparator_load_swap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/snapshot_follows_state.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_takes_raw_state.patch"
+fails = "bench"
+
+# No bench moves scan_clk while scan_en is low, so the control-bit bound is
+# proved instead, and the proof must fail on this fault.
+[[fault]]
+patch   = "tests/faults/occ_control_gate.patch"
+command = "sby -f -d build/formal/occ_control formal/occ_control.sby"
+says    = "DONE (FAIL"
