@@ -12,3 +12,6 @@ SCAN_SHIFT_SIM  = $(SIM_RUN) --top scan_shift_tb -f scripts/scan_shift.f \
 
 # Four-state reset run, followed by the RTL files or a netlist
 RESET_CHECK_SIM = $(SIM_RUN) --top reset_check_tb -f scripts/reset_check.f
+
+# RTL testbench with the crossing assertions bound in, one run per plusarg set
+CDC_CHECK_SIM   = $(SIM_RUN) --top dtu_tb -f $(CDC_DIR)/bench.f
