@@ -32,7 +32,7 @@ export TOP BUILD_DIR SDC_FILE NETLIST N_BUS_CMP
 export RTL_FILES := $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn place early check-floorplan clean FORCE
-.PHONY: scan-shift reset-check tm2-check equiv ir-sources
+.PHONY: scan-shift reset-check tm2-check equiv ir-sources cdc-checks occ-proof
 .PHONY: cts clock-report
 .PHONY: route finish gds views picture ci-route
 
@@ -245,6 +245,40 @@ reset-check: $(RESET_NETLIST)
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Crossing assertions and the control-bit proof
+# ----------------------------------------------------------------------------
+# Every testbench run again, with the assertions on the qualified crossing
+# data bound into the RTL. The sign-off bench may not reach inside the
+# design, so they run here.
+CDC_DIR        := $(CHECK_DIR)/cdc_checks
+CDC_CHECKS     := tb/dtu_tb_cdc_checks.sv
+
+cdc-checks:
+	@rm -rf $(CDC_DIR) && mkdir -p $(CDC_DIR)
+	python3 scripts/bench_files.py design.json $(CDC_CHECKS) > $(CDC_DIR)/bench.f
+	python3 scripts/bench_files.py design.json --plusargs > $(CDC_DIR)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/+//g' -e 's/ /_/g' -e 's/=/-/g'); \
+	  $(CDC_CHECK_SIM) $$args > $(CDC_DIR)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CDC_DIR)/$$name.log; then \
+	    echo "cdc-checks: $$name passed"; \
+	  else \
+	    echo "cdc-checks: $$name failed"; grep -i -m 3 'error' $(CDC_DIR)/$$name.log; failed=1; \
+	  fi; \
+	done < $(CDC_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "CDC CHECKS FAIL"; exit 1; fi; \
+	echo "CDC CHECKS PASS"
+
+# The control bits hold while either pulse generator runs
+OCC_PROOF_DIR  := $(CHECK_DIR)/occ_proof
+
+occ-proof:
+	@rm -rf $(OCC_PROOF_DIR) && mkdir -p $(dir $(OCC_PROOF_DIR))
+	sby -f -d $(OCC_PROOF_DIR) formal/occ_control.sby > $(OCC_PROOF_DIR).log 2>&1; status=$$?; \
+	  tail -n 3 $(OCC_PROOF_DIR).log; test $$status -eq 0 && grep -q 'DONE (PASS' $(OCC_PROOF_DIR).log
+
+# ----------------------------------------------------------------------------
 # TopMetal2 wide-line spacing (TM2.bR)
 # ----------------------------------------------------------------------------
 TM2_LAYOUT     ?= $(LAST_DEF)
@@ -300,6 +334,8 @@ ci: check-tools
 	$(MAKE) scan-shift
 	$(MAKE) tap-capture
 	$(MAKE) reset-check
+	$(MAKE) cdc-checks
+	$(MAKE) occ-proof
 	$(MAKE) tm2-check
 	$(MAKE) equiv
 
@@ -326,6 +362,8 @@ signoff: check-tools
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def || echo scan-shift >> $(OWN_FAILED)
 	$(MAKE) tap-capture TAP_DEF=$(BUILD_DIR)/final.def || echo tap-capture >> $(OWN_FAILED)
 	$(MAKE) reset-check || echo reset-check >> $(OWN_FAILED)
+	$(MAKE) cdc-checks || echo cdc-checks >> $(OWN_FAILED)
+	$(MAKE) occ-proof || echo occ-proof >> $(OWN_FAILED)
 	$(MAKE) tm2-check TM2_LAYOUT=$(BUILD_DIR)/final.gds || echo tm2-check >> $(OWN_FAILED)
 	$(MAKE) occ-check || echo occ-check >> $(OWN_FAILED)
 	$(MAKE) occ-check-final OCC_FINAL_DEF=$(BUILD_DIR)/final.def || echo occ-check-final >> $(OWN_FAILED)

@@ -219,15 +219,17 @@ therefore timed in shift only. Each scan_out port is bounded to 6.0 ns from
 the last register of its chain in func and capture.
 
 The exceptions on qualified data and on the control bits rest on checks of
-their own. The bench asserts that the command code and the configuration
+their own. Every testbench run is repeated with assertions bound into the
+RTL (make cdc-checks), since the sign-off bench may not reach inside the
+design. They check that the command code and the configuration
 shadows do not change from the edge that raises cmd_req until the bus side
 sees the acknowledge fall (a_code_held, a_shadow_held), and that the core
 takes exactly the data present when the request reached it
-(a_capture_launched, a_load_taken). It also asserts that the status snapshot
+(a_capture_launched, a_load_taken). They also check that the status snapshot
 holds from its request until the acknowledge returns and that tck takes that
 snapshot (a_snapshot_held, a_snapshot_launched, a_snapshot_taken). No bench
 pulses scan_clk while scan_en is low, so the control bits are covered by a
-proof instead (formal/occ_control.sby). It shows that no ctl_q of either
+proof instead (make occ-proof). It shows that no ctl_q of either
 controller changes while a pulse generator is out of reset, provided that
 scan_en never changes at a rising edge of scan_clk. Each of these checks
 fails on a deliberate fault in the sign-off faults list.

@@ -119,32 +119,37 @@ corner = "typ_1p20V_25C"
 # Faults: crossing assertions
 # ==============================================================================
 
-# Each fault lets qualified data move while the core may read it, or captures
-# something other than the data launched. The bench's crossing assertions must
-# fail on each.
+# Each fault lets qualified data move while the far side may read it, or
+# captures something other than the data launched. The crossing assertions,
+# bound into every testbench run by make cdc-checks, must fail on each.
 [[fault]]
-patch = "tests/faults/core_write_wait_short.patch"
-fails = "bench"
+patch   = "tests/faults/core_write_wait_short.patch"
+command = "make cdc-checks"
+says    = "a configuration shadow changed while the core command was open"
 
 [[fault]]
-patch = "tests/faults/command_code_late.patch"
-fails = "bench"
+patch   = "tests/faults/command_code_late.patch"
+command = "make cdc-checks"
+says    = "cmd_code changed while the core command was open"
 
 [[fault]]
-patch = "tests/faults/comparator_load_swap.patch"
-fails = "bench"
+patch   = "tests/faults/comparator_load_swap.patch"
+command = "make cdc-checks"
+says    = "a comparator loaded other values than its shadow held"
 
 [[fault]]
-patch = "tests/faults/snapshot_follows_state.patch"
-fails = "bench"
+patch   = "tests/faults/snapshot_follows_state.patch"
+command = "make cdc-checks"
+says    = "the status snapshot changed while its request was open"
 
 [[fault]]
-patch = "tests/faults/status_takes_raw_state.patch"
-fails = "bench"
+patch   = "tests/faults/status_takes_raw_state.patch"
+command = "make cdc-checks"
+says    = "state_seen did not take the snapshot"
 
-# No bench moves scan_clk while scan_en is low, so the control-bit bound is
-# proved instead, and the proof must fail on this fault.
+# No testbench moves scan_clk while scan_en is low, so the control-bit bound
+# is proved instead, and the proof must fail on this fault.
 [[fault]]
 patch   = "tests/faults/occ_control_gate.patch"
-command = "sby -f -d build/formal/occ_control formal/occ_control.sby"
+command = "make occ-proof"
 says    = "DONE (FAIL"
