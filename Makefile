@@ -51,9 +51,12 @@ picture:   doc/layout.png
 VIEW_DIR       := $(BUILD_DIR)/views
 VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift capture
+VIEW_ABSTRACT  := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v
 VIEW_SDC       := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_TIMING    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_CLOCKS    := $(VIEW_DIR)/$(TOP)_clock_tree.rpt
 
-views:     $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+views:     $(VIEW_DIR)/$(TOP).gds $(VIEW_ABSTRACT) $(VIEW_SDC) $(VIEW_TIMING) $(VIEW_CLOCKS)
 
 # ----------------------------------------------------------------------------
 # Input hashes
@@ -91,7 +94,7 @@ $(STAMP_DIR)/finish.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
 
 $(STAMP_DIR)/views.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def $(VIEW_DIR)/$(TOP)_slow.spef $(SDC_FILES) flow/common.tcl flow/views.tcl; $(call settings,common finish); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(SDC_FILES) flow/common.tcl flow/views.tcl; $(call settings,common finish); $(PNR) --version)
 
 $(STAMP_DIR)/gds.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/merge_gds.py; klayout -v)
@@ -139,13 +142,29 @@ $(BUILD_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each mode's constraints and each corner's timing view come from a session
-# of their own.
-$(VIEW_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views.sha
-	VIEW_MODE=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+# The abstract with both netlists, each mode's constraints and each corner's
+# timing view and parasitics come from a session of their own.
+$(VIEW_ABSTRACT) &: $(STAMP_DIR)/views.sha
+	@mkdir -p $(LOG_DIR)
+	VIEW_PART=abstract $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_abstract.log 2>&1 || { tail -30 $(LOG_DIR)/views_abstract.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views.sha $(VIEW_SDC)
-	VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+$(VIEW_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views.sha
+	@mkdir -p $(LOG_DIR)
+	VIEW_PART=constraints VIEW_MODE=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/views.sha $(VIEW_SDC)
+	@mkdir -p $(LOG_DIR)
+	VIEW_PART=timing VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+# The report is the view, also where the trees miss a target. Those misses
+# fail make clock-report, which make signoff runs as a check of its own.
+$(VIEW_CLOCKS): $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(SDC_FILES) flow/settings.tcl scripts/clock_report.tcl
+	@rm -f $@
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_REPORT_FILE=$@ || grep -q '^FAIL' $@
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
@@ -165,7 +184,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/5_route.def: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
-$(VIEW_DIR)/$(TOP)_slow.spef: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/floorplan.sha: | $(NETLIST)
 $(STAMP_DIR)/pdn.sha: | $(BUILD_DIR)/1_floorplan.odb
 $(STAMP_DIR)/place.sha: | $(BUILD_DIR)/2_pdn.odb
@@ -321,7 +340,7 @@ signoff: check-tools
 	@rm -f $(OWN_FAILED)
 	signoff run signoff/dtu.toml --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def || echo scan-shift >> $(OWN_FAILED)
 	$(MAKE) tap-capture TAP_DEF=$(BUILD_DIR)/final.def || echo tap-capture >> $(OWN_FAILED)

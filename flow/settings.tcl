@@ -197,3 +197,13 @@ set finish(view_corners) {
     fast                     {fast_1p32V_m40C fast_1p32V_m55C}
 }
 set finish(view_mode)        func
+
+# Capacitance scale of each view's parasitics. The kit has one set of
+# extraction rules, so the slow and fast views take its capacitance 12% up
+# and down, the spread that sign-off timing gives the maximum and minimum RC
+# corners.
+set finish(view_rc) {
+    slow                     1.12
+    typ                      1.00
+    fast                     0.88
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl    Constraints of one mode or timing view of one corner
+# views.tcl    Hand-off views of the final layout, one part a session
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -8,10 +8,29 @@ set view_dir $build_dir/views
 set top      $common(top)
 set cells    $common(pdk)/sg13g2_stdcell
 set srams    $common(pdk)/sg13g2_sram
+set part     $::env(VIEW_PART)
+file mkdir $view_dir
 
+# ----------------------------------------------------------------------------
+# Abstract and netlists
+# ----------------------------------------------------------------------------
+# Fill cells carry no logic and are left out of both netlists.
+if {$part eq "abstract"} {
+    read_libraries
+    read_db $build_dir/final.odb
+    write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+    write_verilog -remove_cells $route(fill_cells) $view_dir/$top.v
+    write_verilog -include_pwr_gnd -remove_cells $route(fill_cells) $view_dir/${top}_pg.v
+    puts "views: $view_dir/$top.lef, $top.v, ${top}_pg.v"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
 # Each run loads one corner only. With several corners in one session the
 # fast view takes the slow clock-to-output times and hides hold misses.
-if {[info exists ::env(VIEW_CORNER)]} {
+if {$part eq "timing"} {
     set corner $::env(VIEW_CORNER)
 } else {
     set corner [lindex [dict keys $finish(view_corners)] 0]
@@ -26,16 +45,16 @@ foreach master $common(sram_masters) {
     read_liberty $srams/lib/${master}_$sram_corner.lib
 }
 read_db $build_dir/final.odb
-read_spef $view_dir/${top}_$corner.spef
-set_thread_count $common(threads)
+set_thread_count [expr {min($common(threads), [thread_count])}]
 
 # ----------------------------------------------------------------------------
 # Mode constraints
 # ----------------------------------------------------------------------------
 # The mode SDC is written flat, with the port budgets resolved against the
 # routed trees, so the integration needs none of the project's Tcl.
-if {[info exists ::env(VIEW_MODE)]} {
+if {$part eq "constraints"} {
     set mode $::env(VIEW_MODE)
+    read_spef $build_dir/final.spef
     set ::clock_tree_built 1
     read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
     write_sdc -digits 4 $view_dir/${top}_$mode.sdc
@@ -57,12 +76,41 @@ if {[info exists ::env(VIEW_MODE)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Parasitics at the corner's RC
+# ----------------------------------------------------------------------------
+# Only the capacitance unit of the header changes, which scales every ground
+# and coupling capacitance of the file.
+set scale   [dict get $finish(view_rc) $corner]
+file delete $view_dir/${top}_$corner.spef
+set nominal [open $build_dir/final.spef]
+set scaled  [open $view_dir/${top}_$corner.spef w]
+fconfigure $nominal -translation binary
+fconfigure $scaled -translation binary
+set found 0
+while {[gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $scaled "*C_UNIT [format %g [expr {$value * $scale}]] $unit"
+        set found 1
+        break
+    }
+    puts $scaled $line
+}
+if {!$found} {
+    error "views: no *C_UNIT line in $build_dir/final.spef"
+}
+fcopy $nominal $scaled
+close $nominal
+close $scaled
+read_spef $view_dir/${top}_$corner.spef
+
+# ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
 # The view is written from the functional SDC without its driving cells,
 # which would be counted into every arc of the model.
+set model_sdc $build_dir/reports/views_${corner}_model.sdc
 set source [open $view_dir/${top}_$finish(view_mode).sdc]
-set kept   [open $view_dir/${top}_${corner}_model.sdc w]
+set kept   [open $model_sdc w]
 foreach line [split [read $source] \n] {
     if {![string match {set_driving_cell *} $line]} {
         puts $kept $line
@@ -71,6 +119,6 @@ foreach line [split [read $source] \n] {
 close $source
 close $kept
 
-read_sdc $view_dir/${top}_${corner}_model.sdc
+read_sdc $model_sdc
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
-puts "views: $view_dir/${top}_$corner.lib"
+puts "views: $view_dir/${top}_$corner.lib, ${top}_$corner.spef"
