@@ -35,6 +35,7 @@ export RTL_FILES := $(RTL_FILES)
 .PHONY: scan-shift reset-check tm2-check equiv ir-sources
 .PHONY: cts clock-report
 .PHONY: route finish gds views picture ci-route
+.PHONY: views-check views-check-fault
 
 all: place
 
@@ -196,6 +197,64 @@ $(STAMP_DIR)/gds.sha: | $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/picture.sha: | $(BUILD_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+# Reads the views as they stand and builds nothing. The LEF and each corner's
+# Liberty link into a small top with flops on every port, each mode's SDC is
+# read on the netlist without supply pins, both netlists are linked, each
+# corner's SPEF is annotated onto the netlist, and the GDS is opened against
+# the LEF. Every part runs, and the target fails at the end if one failed.
+CHECK_VIEW_DIR    ?= $(VIEW_DIR)
+VIEWS_CHECK_DIR   ?= $(CHECK_DIR)/views
+VIEWS_CHECK_PARTS ?= $(foreach corner,$(VIEW_CORNERS),abstract:$(corner)) \
+                     $(foreach mode,$(VIEW_MODES),constraints:$(mode)) \
+                     netlist:plain netlist:supply \
+                     $(foreach corner,$(VIEW_CORNERS),parasitics:$(corner)) \
+                     clocks gds
+
+views-check:
+	@rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=""; \
+	for part in $(VIEWS_CHECK_PARTS); do \
+	  log=$(VIEWS_CHECK_DIR)/$${part/:/.}.log; \
+	  if [ $$part = gds ]; then \
+	    klayout -zz -r scripts/views_gds.py -rd view_dir=$(CHECK_VIEW_DIR) -rd top=$(TOP) > $$log 2>&1; \
+	  else \
+	    CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_PART=$$part \
+	      openroad -no_splash -no_init -threads 4 -exit scripts/views_check.tcl > $$log 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  grep '^views-check' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^views-check: $$part PASS" $$log; then failed="$$failed $$part"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi; \
+	echo "views-check: every view read back"
+
+# ----------------------------------------------------------------------------
+# Read-back faults
+# ----------------------------------------------------------------------------
+# tests/cases/views holds a small block whose Liberty lacks a pin of its
+# netlist and whose SDC names a port that the netlist does not have. Each
+# part must fail on it and print the fault.
+comma          := ,
+
+define views_fault
+	@log=$(CHECK_DIR)/views_fault/$(subst :,.,$(1)).log; mkdir -p $(CHECK_DIR)/views_fault; \
+	if $(MAKE) --no-print-directory views-check CHECK_VIEW_DIR=tests/cases/views \
+	     VIEWS_CHECK_DIR=$(CHECK_DIR)/views_fault/$(subst :,.,$(1)) VIEWS_CHECK_PARTS=$(1) > $$log 2>&1; then \
+	  cat $$log; echo "views-check-fault: $(1) passed on the bad case"; exit 1; \
+	fi; \
+	grep -F "$(2)" $$log || { cat $$log; echo "views-check-fault: $(1) failed without printing its fault"; exit 1; }
+endef
+
+views-check-fault:
+	$(call views_fault,abstract:slow,pin ahb_hwrite: in the netlist$(comma) not in the Liberty)
+	$(call views_fault,constraints:func,port 'ahb_hwdata[0]' not found)
+	@echo "views-check-fault: every part failed on its fault"
+
+ci: views-check-fault
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/3_place.def
@@ -342,6 +401,7 @@ signoff: check-tools
 	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
+	$(MAKE) views-check || echo views-check >> $(OWN_FAILED)
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def || echo scan-shift >> $(OWN_FAILED)
 	$(MAKE) tap-capture TAP_DEF=$(BUILD_DIR)/final.def || echo tap-capture >> $(OWN_FAILED)
 	$(MAKE) reset-check || echo reset-check >> $(OWN_FAILED)
