@@ -35,7 +35,7 @@ export RTL_FILES := $(RTL_FILES)
 .PHONY: scan-shift reset-check tm2-check equiv ir-sources
 .PHONY: cts clock-report
 .PHONY: route finish gds views picture ci-route
-.PHONY: views-check views-check-fault
+.PHONY: views-check views-check-fault unit-picture
 
 all: place
 
@@ -255,6 +255,22 @@ views-check-fault:
 ci: views-check-fault
 
 # ----------------------------------------------------------------------------
+# Placement picture with the units marked
+# ----------------------------------------------------------------------------
+unit-picture: doc/units.png
+
+$(STAMP_DIR)/unit_picture.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/unit_picture.py; klayout -v)
+
+$(STAMP_DIR)/unit_picture.sha: | $(BUILD_DIR)/final.odb
+
+doc/units.png: $(STAMP_DIR)/unit_picture.sha
+	@mkdir -p $(LOG_DIR)
+	klayout -zz -r scripts/unit_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd picture_file=$@ \
+	  > $(LOG_DIR)/unit_picture.log 2>&1 || { tail -20 $(LOG_DIR)/unit_picture.log; exit 1; }
+	@tail -n 2 $(LOG_DIR)/unit_picture.log
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/3_place.def
@@ -393,7 +409,7 @@ OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
 
 .PHONY: signoff
 signoff: check-tools
-	$(MAKE) gds views picture
+	$(MAKE) gds views picture unit-picture
 	$(MAKE) ir-sources
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED)

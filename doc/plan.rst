@@ -338,6 +338,39 @@ core. The SoC can join them only at their west and east ends, because the
 block uses both top metals, so the IR drop is judged with feeds at those two
 ends of every strap and nowhere else.
 
+The placement of the final layout of run r50 (commit b4b477f) is shown in
+the figure below. Each standard cell takes the colour of the unit whose
+instance name it carries, as listed in the following table.
+
+=========================================== ====================================================
+Unit                                        Instance names
+=========================================== ====================================================
+Comparator array                            ``g_cmp[*]``
+Watch-bus input                             ``u_wb_in``
+Sequencer                                   ``u_seq``
+Packer, timestamp and trace buffer logic    ``u_packer``, ``u_tstamp``, ``u_trace_sel``,
+                                            ``u_trace_buf`` (without its SRAMs)
+FIFO                                        ``u_cdc_fifo`` (without its SRAMs)
+Core side                                   ``u_core``, ``u_core_link``
+AHB slave and registers                     ``u_ahb``, ``u_regs``
+TAP                                         ``u_tap``, ``u_tck_mux``
+Clock controllers                           ``u_occ_bus``, ``u_occ_core``
+=========================================== ====================================================
+
+Synthesis keeps the unit's name on the registers and on a few gates only.
+Most gates and every buffer of the layout have no unit name and are drawn in
+light grey, so the colours mark where each unit's registers lie. The TAP and
+the clock controllers are small, and a frame is drawn round each unit that
+covers less than 2% of the die. The picture is a generated file. It is made
+by ``make unit-picture`` (``scripts/unit_picture.py``) from the final DEF,
+and must be made again when the layout changes.
+
+.. figure:: units.png
+   :alt: Placement of the final layout with the units marked
+   :width: 100%
+
+   Placement of the final layout of run r50, coloured by unit
+
 9 Sizing
 ========
 
