@@ -35,6 +35,7 @@ export RTL_FILES := $(RTL_FILES)
 .PHONY: scan-shift reset-check tm2-check equiv ir-sources cdc-checks occ-proof
 .PHONY: cts clock-report
 .PHONY: route finish gds views picture ci-route
+.PHONY: views-check views-check-fault unit-picture
 
 all: place
 
@@ -51,9 +52,12 @@ picture:   doc/layout.png
 VIEW_DIR       := $(BUILD_DIR)/views
 VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift capture
+VIEW_ABSTRACT  := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v
 VIEW_SDC       := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_TIMING    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_CLOCKS    := $(VIEW_DIR)/$(TOP)_clock_tree.rpt
 
-views:     $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+views:     $(VIEW_DIR)/$(TOP).gds $(VIEW_ABSTRACT) $(VIEW_SDC) $(VIEW_TIMING) $(VIEW_CLOCKS)
 
 # ----------------------------------------------------------------------------
 # Input hashes
@@ -91,7 +95,7 @@ $(STAMP_DIR)/finish.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
 
 $(STAMP_DIR)/views.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def $(VIEW_DIR)/$(TOP)_slow.spef $(SDC_FILES) flow/common.tcl flow/views.tcl; $(call settings,common finish); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(SDC_FILES) flow/common.tcl flow/views.tcl; $(call settings,common finish); $(PNR) --version)
 
 $(STAMP_DIR)/gds.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/merge_gds.py; klayout -v)
@@ -139,13 +143,29 @@ $(BUILD_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each mode's constraints and each corner's timing view come from a session
-# of their own.
-$(VIEW_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views.sha
-	VIEW_MODE=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+# The abstract with both netlists, each mode's constraints and each corner's
+# timing view and parasitics come from a session of their own.
+$(VIEW_ABSTRACT) &: $(STAMP_DIR)/views.sha
+	@mkdir -p $(LOG_DIR)
+	VIEW_PART=abstract $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_abstract.log 2>&1 || { tail -30 $(LOG_DIR)/views_abstract.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views.sha $(VIEW_SDC)
-	VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+$(VIEW_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views.sha
+	@mkdir -p $(LOG_DIR)
+	VIEW_PART=constraints VIEW_MODE=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/views.sha $(VIEW_SDC)
+	@mkdir -p $(LOG_DIR)
+	VIEW_PART=timing VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+# The report is the view, also where the trees miss a target. Those misses
+# fail make clock-report, which make signoff runs as a check of its own.
+$(VIEW_CLOCKS): $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(SDC_FILES) flow/settings.tcl scripts/clock_report.tcl
+	@rm -f $@
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_REPORT_FILE=$@ || grep -q '^FAIL' $@
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
@@ -165,7 +185,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/5_route.def: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
-$(VIEW_DIR)/$(TOP)_slow.spef: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/floorplan.sha: | $(NETLIST)
 $(STAMP_DIR)/pdn.sha: | $(BUILD_DIR)/1_floorplan.odb
 $(STAMP_DIR)/place.sha: | $(BUILD_DIR)/2_pdn.odb
@@ -175,6 +195,80 @@ $(STAMP_DIR)/finish.sha: | $(BUILD_DIR)/5_route.odb
 $(STAMP_DIR)/views.sha: | $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/gds.sha: | $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/picture.sha: | $(BUILD_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+# Reads the views as they stand and builds nothing. The LEF and each corner's
+# Liberty link into a small top with flops on every port, each mode's SDC is
+# read on the netlist without supply pins, both netlists are linked, each
+# corner's SPEF is annotated onto the netlist, and the GDS is opened against
+# the LEF. Every part runs, and the target fails at the end if one failed.
+CHECK_VIEW_DIR    ?= $(VIEW_DIR)
+VIEWS_CHECK_DIR   ?= $(CHECK_DIR)/views
+VIEWS_CHECK_PARTS ?= $(foreach corner,$(VIEW_CORNERS),abstract:$(corner)) \
+                     $(foreach mode,$(VIEW_MODES),constraints:$(mode)) \
+                     netlist:plain netlist:supply \
+                     $(foreach corner,$(VIEW_CORNERS),parasitics:$(corner)) \
+                     clocks gds
+
+views-check:
+	@rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=""; \
+	for part in $(VIEWS_CHECK_PARTS); do \
+	  log=$(VIEWS_CHECK_DIR)/$${part/:/.}.log; \
+	  if [ $$part = gds ]; then \
+	    klayout -zz -r scripts/views_gds.py -rd view_dir=$(CHECK_VIEW_DIR) -rd top=$(TOP) > $$log 2>&1; \
+	  else \
+	    CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_PART=$$part \
+	      openroad -no_splash -no_init -threads 4 -exit scripts/views_check.tcl > $$log 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  grep '^views-check' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^views-check: $$part PASS" $$log; then failed="$$failed $$part"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi; \
+	echo "views-check: every view read back"
+
+# ----------------------------------------------------------------------------
+# Read-back faults
+# ----------------------------------------------------------------------------
+# tests/cases/views holds a small block whose Liberty lacks a pin of its
+# netlist and whose SDC names a port that the netlist does not have. Each
+# part must fail on it and print the fault.
+comma          := ,
+
+define views_fault
+	@log=$(CHECK_DIR)/views_fault/$(subst :,.,$(1)).log; mkdir -p $(CHECK_DIR)/views_fault; \
+	if $(MAKE) --no-print-directory views-check CHECK_VIEW_DIR=tests/cases/views \
+	     VIEWS_CHECK_DIR=$(CHECK_DIR)/views_fault/$(subst :,.,$(1)) VIEWS_CHECK_PARTS=$(1) > $$log 2>&1; then \
+	  cat $$log; echo "views-check-fault: $(1) passed on the bad case"; exit 1; \
+	fi; \
+	grep -F "$(2)" $$log || { cat $$log; echo "views-check-fault: $(1) failed without printing its fault"; exit 1; }
+endef
+
+views-check-fault:
+	$(call views_fault,abstract:slow,pin ahb_hwrite: in the netlist$(comma) not in the Liberty)
+	$(call views_fault,constraints:func,port 'ahb_hwdata[0]' not found)
+	@echo "views-check-fault: every part failed on its fault"
+
+ci: views-check-fault
+
+# ----------------------------------------------------------------------------
+# Placement picture with the units marked
+# ----------------------------------------------------------------------------
+unit-picture: doc/units.png
+
+$(STAMP_DIR)/unit_picture.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/unit_picture.py; klayout -v)
+
+$(STAMP_DIR)/unit_picture.sha: | $(BUILD_DIR)/final.odb
+
+doc/units.png: $(STAMP_DIR)/unit_picture.sha
+	@mkdir -p $(LOG_DIR)
+	klayout -zz -r scripts/unit_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd picture_file=$@ \
+	  > $(LOG_DIR)/unit_picture.log 2>&1 || { tail -20 $(LOG_DIR)/unit_picture.log; exit 1; }
+	@tail -n 2 $(LOG_DIR)/unit_picture.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -351,14 +445,15 @@ OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
 
 .PHONY: signoff
 signoff: check-tools
-	$(MAKE) gds views picture
+	$(MAKE) gds views picture unit-picture
 	$(MAKE) ir-sources
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED)
 	signoff run signoff/dtu.toml --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
+	$(MAKE) views-check || echo views-check >> $(OWN_FAILED)
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def || echo scan-shift >> $(OWN_FAILED)
 	$(MAKE) tap-capture TAP_DEF=$(BUILD_DIR)/final.def || echo tap-capture >> $(OWN_FAILED)
 	$(MAKE) reset-check || echo reset-check >> $(OWN_FAILED)
