@@ -163,9 +163,10 @@ $(VIEW_DIR)/$(TOP).gds: $(BUILD_DIR)/final.gds
 
 # The report is the view, also where the trees miss a target. Those misses
 # fail make clock-report, which make signoff runs as a check of its own.
-$(VIEW_CLOCKS): $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(SDC_FILES) flow/settings.tcl scripts/clock_report.tcl
+$(VIEW_CLOCKS): $(BUILD_DIR)/final.def $(VIEW_TIMING) $(SDC_FILES) flow/settings.tcl scripts/clock_report.tcl
 	@rm -f $@
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_REPORT_FILE=$@ || grep -q '^FAIL' $@
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_{corner}.spef \
+	  CLOCK_REPORT_FILE=$@ || grep -q '^FAIL' $@
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
@@ -451,7 +452,7 @@ signoff: check-tools
 	@rm -f $(OWN_FAILED)
 	signoff run signoff/dtu.toml --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def \
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_{corner}.spef \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
 	$(MAKE) views-check || echo views-check >> $(OWN_FAILED)
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/final.def || echo scan-shift >> $(OWN_FAILED)

@@ -58,8 +58,12 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
     set ::clock_tree_built 1
     read_sdc $sdc_dir/$mode.sdc
     source $common(rc_file)
+    set tree_spef [string map [list "{corner}" $corner] $tree_spef]
     if {[file exists $tree_spef]} {
         read_spef $tree_spef
+    } elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+        puts "clock report: $tree_spef is missing"
+        exit 1
     } else {
         estimate_parasitics -placement
     }
@@ -592,7 +596,9 @@ proc rule {title} {
 }
 
 line "Clock trees of [file tail $tree_def]"
-if {[file exists $tree_spef]} {
+if {[string match "*{corner}*" $tree_spef]} {
+    line "Parasitics from [file tail $tree_spef], one file for each corner."
+} elseif {[file exists $tree_spef]} {
     line "Parasitics from [file tail $tree_spef]."
 } else {
     line "Parasitics estimated from the placement."
