@@ -65,3 +65,11 @@ EQUIV_RUN = test -d $(EQUIV_STAGES) || { echo "equiv: $(EQUIV_STAGES) is missing
             cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages && \
             printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml && \
             cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml
+
+# A difference is reported only where the checker found one. Any other
+# failure, such as exit code 2, is no proof either way.
+EQUIV_VERDICT = if [ $$status -eq 1 ] && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_DIR)/report.json 2> /dev/null; then \
+                  echo "equiv: the layout netlist differs from the RTL"; \
+                elif [ $$status -ne 0 ]; then \
+                  echo "equiv: no proof of equivalence (exit $$status)"; \
+                fi
