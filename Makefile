@@ -267,6 +267,7 @@ equiv: $(EQUIV_DEF) $(NETLIST)
 	$(EQUIV_REF) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	($(EQUIV_RUN)) > $(EQUIV_DIR)/equiv.log 2>&1; status=$$?; \
 	  tail -n 3 $(EQUIV_DIR)/equiv.log; \
+	  $(EQUIV_VERDICT); \
 	  test $$status -eq 0
 
 # ----------------------------------------------------------------------------
