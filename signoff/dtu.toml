@@ -114,3 +114,77 @@ reason = "HBURST and HPROT are ignored, and NONSEQ and SEQ are taken alike, so o
 [power]
 mode   = "func"
 corner = "typ_1p20V_25C"
+
+# ==============================================================================
+# Faults: own checks
+# ==============================================================================
+# Each fault damages one input of a check in the copy, and its command runs
+# that check alone on that input. make -o keeps the layout stages out of the
+# run, since the copy's stamps need not match its files.
+
+[[fault]]
+name    = "floorplan_cell_in_halo"
+build   = "python3 tests/faults/damage_def.py build/dtu/3_place.def move 'u_ahb.resp_q$_DFF_P_' 1020 1400"
+command = "make -o build/dtu/3_place.def check-floorplan"
+says    = "FAIL  keep-outs: cell u_ahb.resp_q$_DFF_P_ lies within 40.0 um of u_trace_buf.g_bank[0].u_hi.u_macro"
+needs   = ["build/dtu/3_place.def", "build/dtu/1_floorplan.def"]
+
+[[fault]]
+name    = "route_open_net"
+build   = "python3 tests/faults/damage_def.py build/dtu/5_route.def unroute 'u_ahb.resp_q$_DFF_P_:D'"
+command = "make -o build/dtu/5_route.def ci-route"
+says    = "FAIL  unrouted: 1 of 130492 nets with two or more pins have no wire"
+needs   = ["build/dtu/5_route.def"]
+
+# A leaf-feeding buffer of the clk_core tree, two stages above a comparator
+# flop, becomes the weakest buffer of the kit.
+[[fault]]
+name    = "clock_tree_weak_buffer"
+build   = "python3 tests/faults/damage_def.py build/dtu/final.def swap 'u_core.g_cmp[0].u_cmp.match$_DFF_PN0_:CLK' sg13g2_buf_1 --up 1"
+command = "make -o build/dtu/final.def clock-report CLOCK_DEF=build/dtu/final.def CLOCK_SPEF=build/dtu/views/dtu_slow.spef CLOCK_REPORT_FILE=build/dtu/checks/clock_tree.rpt"
+says    = "func slow: clk_core skew"
+needs   = ["build/dtu/final.def", "build/dtu/views/dtu_slow.spef"]
+release = true
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/damage_def.py build/dtu/final.def cut 'u_core_link.g_shadow[2].mask[2]$_DFF_PN0_' SCD"
+command = "make -o build/dtu/final.def scan-shift SCAN_DEF=build/dtu/final.def THREADS=4"
+says    = "SCAN SHIFT FAIL chains=16 edges=2420 errors=1289"
+needs   = ["build/dtu/final.def"]
+
+[[fault]]
+name    = "tap_shift_gate"
+build   = "python3 tests/faults/damage_def.py build/dtu/final.def dual 'u_tap.dr[5]$_DFFE_PP_:D'"
+command = "make -o build/dtu/final.def tap-capture TAP_DEF=build/dtu/final.def"
+says    = "TAP CAPTURE FAIL cases=3 errors=1 first: u_tap.dr[5]"
+needs   = ["build/dtu/final.def"]
+
+# The netlist is not rebuilt from the patched RTL, so only the RTL run fails.
+[[fault]]
+name    = "reset_removed"
+patch   = "tests/faults/halt_req_no_reset.patch"
+command = "make -o build/dtu/synth/dtu.v reset-check"
+says    = "rtl: RESET CHECK FAIL"
+needs   = ["build/dtu/synth/dtu.v"]
+
+[[fault]]
+name    = "occ_short_burst"
+patch   = "tests/faults/occ_short_burst.patch"
+command = "make occ-check"
+says    = "OCC CHECK FAIL"
+
+[[fault]]
+name    = "occ_final_count_gate"
+build   = "python3 tests/faults/damage_def.py build/dtu/final.def dual 'u_occ_core.pgen_count[1]$_DFFE_NP0P_:D'"
+command = "make -o build/dtu/final.def occ-check-final OCC_FINAL_DEF=build/dtu/final.def"
+says    = "OCC FINAL FAIL"
+needs   = ["build/dtu/final.def"]
+
+[[fault]]
+name    = "equiv_swapped_gate"
+build   = "python3 tests/faults/damage_def.py build/dtu/final.def dual 'u_ahb.resp_q$_DFF_P_:D'"
+command = "make -o build/dtu/final.def -o build/dtu/synth/dtu.v equiv EQUIV_DEF=build/dtu/final.def THREADS=4"
+says    = "equiv: the layout netlist differs from the RTL"
+needs   = ["build/dtu/final.def", "build/dtu/synth/dtu.v", "build/dtu/synth/stages"]
+release = true
