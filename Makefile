@@ -256,6 +256,7 @@ tm2-check: $(TM2_LAYOUT)
 # ----------------------------------------------------------------------------
 # Equivalence of the last layout netlist to the RTL
 # ----------------------------------------------------------------------------
+# The verdict line is not echoed, so its messages appear only when they hold.
 EQUIV_DEF      ?= $(LAST_DEF)
 EQUIV_DIR      := $(CHECK_DIR)/equiv
 
@@ -265,8 +266,9 @@ equiv: $(EQUIV_DEF) $(NETLIST)
 	  $(PNR_CMD) scripts/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	$(EQUIV_REF) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	($(EQUIV_RUN)) > $(EQUIV_DIR)/equiv.log 2>&1; status=$$?; \
-	  tail -n 3 $(EQUIV_DIR)/equiv.log; \
+	($(EQUIV_RUN)) > $(EQUIV_DIR)/equiv.log 2>&1; echo $$? > $(EQUIV_DIR)/status; \
+	  tail -n 3 $(EQUIV_DIR)/equiv.log
+	@status=$$(cat $(EQUIV_DIR)/status); \
 	  $(EQUIV_VERDICT); \
 	  test $$status -eq 0
 
