@@ -385,3 +385,88 @@ Commit      Change                                     Reason
 5d371a2     reset synchronizer bypass as a placed      sign-off crossings check of
             multiplexer cell (dtu_rst_mux)             run r48 (reset/rst_bus_n)
 =========== ========================================== ==========================
+
+11 Verification
+===============
+
+The sign-off command judges the block against the limits of the
+specification. The project's own checks, which ``make signoff`` runs after
+it, measure what the command does not. Each own check must be seen to fail
+once on a bad input.
+
+11.1 Own checks on bad inputs
+-----------------------------
+
+Each fault below is planted by an entry of the sign-off configuration in a
+copy of the project and its build. A script of ``tests/faults`` damages one
+layout DEF of the copy, or a patch of that folder changes one RTL file. The
+entry's command runs only the check on that input and must pass on a clean
+copy first. The TM2.bR case was run by hand (``make tm2-check`` with
+``TM2_LAYOUT`` set to it).
+
+The faults, the line that each check printed and the time of the damaged run
+are listed below. The figures come from two fault runs of commit 065e3a2
+(``signoff run --only faults``). The clock report and the equivalence check
+plant theirs only at a release, so they were planted in the second run with
+their release flag cleared, because the command refuses ``--release``
+together with ``--only``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 34 12
+
+   * - Check
+     - Bad input
+     - Failure printed
+     - Time (s)
+   * - check-floorplan
+     - placed DEF, flop u_ahb.resp_q moved to 6 um west of trace SRAM
+       g_bank[0].u_hi
+     - FAIL keep-outs: cell ... lies within 40.0 um of
+       u_trace_buf.g_bank[0].u_hi.u_macro
+     - 16
+   * - ci-route
+     - routed DEF, wiring of the net into u_ahb.resp_q/D removed
+     - FAIL unrouted: 1 of 130492 nets with two or more pins have no wire
+     - 6
+   * - clock-report
+     - final DEF, clk_core buffer two stages above
+       u_core.g_cmp[0].u_cmp.match swapped for sg13g2_buf_1
+     - func slow: clk_core skew 0.834 ns over 0.600
+     - 225
+   * - scan-shift
+     - final DEF, SCD of u_core_link.g_shadow[2].mask[2] (chain 7) cut
+     - SCAN SHIFT FAIL chains=16 edges=2420 errors=1289
+     - 6
+   * - tap-capture
+     - final DEF, gate ahead of u_tap.dr[5]/D turned from o21ai into a21oi
+     - TAP CAPTURE FAIL cases=3 errors=1 first: u_tap.dr[5]
+     - 10
+   * - reset-check
+     - RTL, halt_req of dtu_halt without its reset
+     - rtl: RESET CHECK FAIL (the netlist run passes)
+     - 2
+   * - occ-check
+     - RTL, pulse generator closing one pulse early
+     - OCC CHECK FAIL, settings of two to four pulses
+     - 1
+   * - occ-check-final
+     - final DEF, gate ahead of u_occ_core.pgen_count[1]/D turned from
+       nand2 into nor2
+     - OCC FINAL FAIL, u_occ_core settings of three and four pulses
+     - 11
+   * - equiv
+     - final DEF, gate ahead of u_ahb.resp_q/D turned from a21oi into o21ai
+     - equiv: the layout netlist differs from the RTL (at ahb_hresp)
+     - 79
+   * - tm2-check
+     - tests/cases/tm2_wide_strap.def
+     - TM2 SPACING FAIL: 1 violations of TM2.bR
+     - 1
+
+A damaged gate is named by the register pin that it drives, so a fault keeps
+its place when synthesis renames the gates. Two other swaps in the next-state
+logic of the TAP state register (the gates ahead of u_tap.state[1] and
+u_tap.state[2]) left the TAP capture check passing, because its three cases
+do not tell those gates from their duals. The equivalence fault ran for
+128 s by hand on the same input, so it is planted only at a release.
