@@ -543,3 +543,18 @@ logic of the TAP state register (the gates ahead of u_tap.state[1] and
 u_tap.state[2]) left the TAP capture check passing, because its three cases
 do not tell those gates from their duals. The equivalence fault ran for
 128 s by hand on the same input, so it is planted only at a release.
+
+The crossing assertions (``make cdc-checks``) and the control-bit proof
+(``make occ-proof``) of section 5.3 have six faults of their own in the same
+configuration. Five RTL patches let qualified data move while the far side
+may read it, or capture other data than was launched, and each fails the
+assertion that names that fault. The sixth opens the control bits' clock
+gate on scan_mode, and the proof fails on it. A fault run of commit ee3ef2a
+caught all six in 118 s.
+
+The read-back of the hand-off views (``make views-check``) is run on the
+small block of ``tests/cases/views``, whose Liberty lacks a pin of its
+netlist and whose constraints name a port that the netlist does not have.
+``make views-check-fault``, part of CI, passes only when both parts fail and
+print those faults.
+
