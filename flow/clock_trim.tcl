@@ -202,9 +202,35 @@ proc clock_figures {} {
     return $figures
 }
 
+# The routed trees are read at the slow corner's maximum RC, as sign-off
+# times them. The kit has one set of extraction rules, so the capacitance of
+# the nominal extraction is scaled as for the slow timing view.
 proc extract_routed {} {
-    global route
-    extract_parasitics -for_timing -ext_model_file $route(rc_rules)
+    global route finish build_dir
+    extract_parasitics -ext_model_file $route(rc_rules)
+    write_spef $build_dir/trim_nominal.spef
+    set scale   [dict get $finish(view_rc) slow]
+    set nominal [open $build_dir/trim_nominal.spef]
+    set scaled  [open $build_dir/trim_slow.spef w]
+    fconfigure $nominal -translation binary
+    fconfigure $scaled -translation binary
+    set found 0
+    while {[gets $nominal line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $scaled "*C_UNIT [format %g [expr {$value * $scale}]] $unit"
+            set found 1
+            break
+        }
+        puts $scaled $line
+    }
+    if {!$found} {
+        error "trim: no *C_UNIT line in $build_dir/trim_nominal.spef"
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    read_spef $build_dir/trim_slow.spef
+    file delete $build_dir/trim_nominal.spef $build_dir/trim_slow.spef
 }
 
 lassign $cts(macro_lead) lead_min lead_max

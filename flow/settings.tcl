@@ -203,12 +203,12 @@ set finish(view_corners) {
 }
 set finish(view_mode)        func
 
-# Capacitance scale of each view's parasitics. The kit has one set of
-# extraction rules, so the slow and fast views take its capacitance 12% up
-# and down, the spread that sign-off timing gives the maximum and minimum RC
-# corners.
+# Capacitance scale of each view's parasitics, which the clock trim also
+# reads the slow corner with. The kit has one set of extraction rules, so the
+# slow and fast corners take its capacitance 11% up and down, the spread that
+# sign-off's maximum and minimum RC corners are documented to have.
 set finish(view_rc) {
-    slow                     1.12
+    slow                     1.11
     typ                      1.00
-    fast                     0.88
+    fast                     0.89
 }
