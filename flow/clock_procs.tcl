@@ -368,23 +368,22 @@ proc place_sram_chain {pin registers branch prefix window shift} {
     return [list $chain $cell [sram_leads $pin $registers]]
 }
 
-# The delay cells' steps can miss a narrow window. The chain is then built
-# again towards a goal moved by the miss, so that it ends a cell shorter or
-# longer, and the better of the two is kept.
+# The delay cells' steps can leave the leads outside a narrow window or near
+# its edge. The chain is then built again towards a moved goal, so that it
+# ends a cell shorter or longer, and the better of the two is kept.
 proc tune_sram_branch {pin registers branch prefix window} {
+    global route
     lassign $window lead_min lead_max
     set first [place_sram_chain $pin $registers $branch $prefix $window 0.0]
     lassign $first chain cell leads
     set miss [lead_miss $leads $window]
-    if {$miss <= 0.0} {
+    if {$miss <= -$route(trim_lead_margin)} {
         return $first
     }
+    # The goal moves by half the difference between the room left at the two
+    # edges of the window, which would centre the leads.
     lassign $leads lead_first lead_last
-    if {$lead_first < $lead_min} {
-        set shift [expr {-($lead_min - $lead_first) - ($lead_max - $lead_min) / 4.0}]
-    } else {
-        set shift [expr {($lead_last - $lead_max) + ($lead_max - $lead_min) / 4.0}]
-    }
+    set shift [expr {(($lead_first - $lead_min) - ($lead_max - $lead_last)) / 2.0}]
     remove_chain $chain
     update_parasitics
     set second [place_sram_chain $pin $registers $branch $prefix $window $shift]

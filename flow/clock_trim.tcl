@@ -354,8 +354,12 @@ for {set round 1} {$round <= $route(trim_rounds)} {incr round} {
         set name   [$inst getName]
         lassign [dict get $routed $name] routed_first routed_last
         lassign [dict get $estimated $name] estimated_first estimated_last
+        # Each edge of the window moves by the difference between the two
+        # readings at that end, since the routed spread can be the wider.
         set offset [expr {($estimated_first + $estimated_last - $routed_first - $routed_last) / 2.0}]
-        set window [lmap edge [dict get $windows $name] {expr {$edge + $offset}}]
+        lassign [dict get $windows $name] window_min window_max
+        set window [list [expr {$window_min + $estimated_first - $routed_first}] \
+                         [expr {$window_max + $estimated_last - $routed_last}]]
         lassign [chain_above $pin {sram_delay* sram_trim* trim*_sram*}] chain branch
         if {$branch eq "NULL" || ![string match {sram_clk*} [plain_name [$branch getName]]]} {
             error "trim: no branch buffer above [pin_name $pin]"

@@ -185,7 +185,7 @@ set route(end_iteration)     64
 # Clock trim on the routed layout: rounds, the insertion error and the
 # margin inside the SRAM lead window that start a round, and the margins
 # kept under the skew and slew limits (slew before the rounds and after)
-set route(trim_rounds)       3
+set route(trim_rounds)       4
 set route(trim_insertion)    0.05
 set route(trim_lead_margin)  0.015
 set route(trim_skew_margin)  0.015
