@@ -79,6 +79,7 @@ module dtu_tb;
   // ==========================================================================
 
   bit  bus_clock_on = 1'b1;
+  bit  tck_on       = 1'b1;
   real core_stretch = 0.0;
   real tck_stretch  = 0.0;
 
@@ -109,11 +110,12 @@ module dtu_tb;
   end
 
   // tck stretches go into the high phase, so the host can sample 1 ns
-  // before every rising edge.
+  // before every rising edge. With tck_on low, tck stays low.
   initial begin
     #(tck_phase);
     forever begin
-      tck = 1'b1;
+      if (tck_on)
+        tck = 1'b1;
       #(tck_period / 2.0 + tck_stretch);
       tck_stretch = 0.0;
       tck = 1'b0;
@@ -235,6 +237,8 @@ module dtu_tb;
   // ==========================================================================
 
   realtime watchdog_ns = 2_000_000.0;
+  string   tests [$];
+  int      wanted_checks = 0;
 
   initial begin
     #1;
@@ -244,15 +248,20 @@ module dtu_tb;
     $finish;
   end
 
+  // Each test ends with this call; the verdict waits for the last test of
+  // the run.
   task automatic finish_bench(int minimum);
     int total;
+    wanted_checks += minimum;
+    if (tests.size() > 0)
+      return;
     total   = checks + u_jtag.checks + u_chains.checks;
     errors += u_jtag.errors + u_chains.errors;
     $display("test %s: %0d checks, %0d errors, %0d episodes, %0.1f us", test_name, total, errors,
              episodes, $realtime / 1000.0);
-    if (total < minimum)
-      $display("test %s: only %0d checks ran, %0d expected", test_name, total, minimum);
-    if (errors == 0 && total >= minimum)
+    if (total < wanted_checks)
+      $display("test %s: only %0d checks ran, %0d expected", test_name, total, wanted_checks);
+    if (errors == 0 && total >= wanted_checks)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -263,12 +272,27 @@ module dtu_tb;
   // Main
   // ==========================================================================
 
+  // A run may chain tests (+test=tap+clock_select). The random source is
+  // seeded from the first name, so the first test draws what it draws alone.
+  function automatic void split_tests(string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", bus_period));
-    rng         = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 +
-                      longint'(test_name[0]) * 131);
+    split_tests(test_name);
+    rng         = new(longint'(seed) * 1000003 + longint'(tests[0].len()) * 7919 +
+                      longint'(tests[0][0]) * 131);
     core_phase  = 0.37 + real'(rng.range(0, 5600)) / 1000.0;
     tck_phase   = 1.13 + real'(rng.range(0, 40000)) / 1000.0;
     u_fab.rng   = new(rng.next64());
@@ -280,24 +304,30 @@ module dtu_tb;
 
     power_on();
     calibrate();
-    case (test_name)
-      "workload":      test_workload();
-      "bus_cmp":       test_bus_cmp();
-      "tap":           test_tap();
-      "core_events":   test_core_events();
-      "reset_bus":     test_reset_bus();
-      "reset_core":    test_reset_core();
-      "reset_cdc":     test_reset_cdc();
-      "post_trigger":  test_post_trigger();
-      "status_sync":   test_status_sync();
-      "ahb":           test_ahb();
-      "fifo":          test_fifo();
-      "random":        test_random();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_bench(0);
-      end
-    endcase
+    while (tests.size() > 0) begin
+      name = tests.pop_front();
+      case (name)
+        "workload":      test_workload();
+        "bus_cmp":       test_bus_cmp();
+        "tap":           test_tap();
+        "core_events":   test_core_events();
+        "reset_bus":     test_reset_bus();
+        "reset_core":    test_reset_core();
+        "reset_cdc":     test_reset_cdc();
+        "post_trigger":  test_post_trigger();
+        "status_sync":   test_status_sync();
+        "ahb":           test_ahb();
+        "fifo":          test_fifo();
+        "random":        test_random();
+        "clock_select":  test_clock_select();
+        "stale_sample":  test_stale_sample();
+        "halt_reset":    test_halt_reset();
+        default: begin
+          fail($sformatf("unknown test %s", name));
+          finish_bench(0);
+        end
+      endcase
+    end
   end
 
 endmodule

@@ -18,6 +18,7 @@ module dtu_tb_chains (
   int unsigned length [4] = '{37, 64, 101, 23};
   bit          bits   [4][MAX_LENGTH];
   int          shifts [4];
+  bit          watching = 1'b1;
   int          checks = 0;
   int          errors = 0;
 
@@ -45,10 +46,13 @@ module dtu_tb_chains (
       #(SAMPLE_NS);
       shift = dump_shift;
       din   = dump_out;
-      checks++;
-      if ($isunknown(shift) || $countones(shift) > 1) begin
-        errors++;
-        $error("Chains: dump_shift is %b, at most one chain may shift", shift);
+      // Off while scan has filled the TAP's flops with chain data
+      if (watching) begin
+        checks++;
+        if ($isunknown(shift) || $countones(shift) > 1) begin
+          errors++;
+          $error("Chains: dump_shift is %b, at most one chain may shift", shift);
+        end
       end
       @(posedge tck);
       #(HOLD_NS);
