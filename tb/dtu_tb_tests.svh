@@ -1844,3 +1844,567 @@
     event_count_check(3, 6, "after both resets");
     finish_bench(300);
   endtask
+
+  // ==========================================================================
+  // Test modes: common pieces
+  // ==========================================================================
+
+  localparam realtime SCAN_HALF = 20.0;
+
+  bit scan_running = 1'b0;
+
+  // The event and halt monitors follow the model, which knows nothing of
+  // scan, so they rest while scan moves the outputs.
+  task automatic judge_outputs(bit on);
+    irq_prev   = evt_irq === 1'b1;
+    stop_prev  = evt_clk_stop_req === 1'b1;
+    halt_prev  = core_halt_req === 1'b1;
+    bus_judge  = on;
+    core_judge = on;
+  endtask
+
+  // All three resets at their minimum length, with every clock running.
+  // The fabric may have frozen on a clock-stop request that scan raised.
+  task automatic reset_all();
+    assert_bus_reset();
+    assert_core_reset();
+    tap_trst_n = 1'b0;
+    #(RESET_NS);
+    tap_trst_n = 1'b1;
+    fork
+      rst_bus_n = 1'b1;
+      release_core();
+    join
+    u_fab.frozen = 1'b0;
+    bus_cycles(6);
+    u_jtag.resync();
+  endtask
+
+  // The tester holds tck and scan_clk low while scan_en changes
+  task automatic hold_tck_low();
+    tck_on = 1'b0;
+    wait (tck === 1'b0);
+    #(5.0);
+  endtask
+
+  // One scan_clk period, with the inputs already set: rising edge after
+  // 15 ns, falling edge after 35 ns
+  task automatic scan_pulse();
+    #(SCAN_HALF - 5.0);
+    scan_clk = 1'b1;
+    #(SCAN_HALF);
+    scan_clk = 1'b0;
+    #(5.0);
+  endtask
+
+  // Free-running scan_clk, for capture
+  task automatic scan_clock(bit on);
+    scan_running = on;
+    if (on) begin
+      fork
+        while (scan_running) begin
+          scan_clk = 1'b1;
+          #(SCAN_HALF);
+          scan_clk = 1'b0;
+          #(SCAN_HALF);
+        end
+      join_none
+    end else begin
+      wait (scan_clk === 1'b0);
+      #(2.0 * SCAN_HALF);
+    end
+  endtask
+
+  // scan_clk stands still in shift while tck gives a few pulses with TMS
+  // high and both functional clocks run. Nothing of the unit may move.
+  task automatic scan_pause(int pulses, output bit moved);
+    logic [15:0] chains_before;
+    logic [4:0]  outputs_before;
+    chains_before  = scan_out;
+    outputs_before = {tap_tdo, dump_out, ahb_hreadyout, core_halt_req, evt_irq};
+    u_jtag.tms = 1'b1;
+    u_jtag.tdi = ~u_jtag.tdi;
+    tck_on = 1'b1;
+    repeat (pulses)
+      @(posedge tck);
+    hold_tck_low();
+    moved = scan_out !== chains_before ||
+            {tap_tdo, dump_out, ahb_hreadyout, core_halt_req, evt_irq} !== outputs_before;
+    u_jtag.tms = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Clock selection in shift and capture
+  // ==========================================================================
+
+  localparam int SHIFT_CYCLES = 1400;
+  localparam int READ_CYCLE   = 60;
+  localparam int HALT_CYCLE   = 100;
+  localparam int TCK_STEPS    = 24;
+
+  // The RTL has no chains and ties scan_out low, so there each domain is
+  // watched at its own work on scan_clk. Where scan_out moves, the chains
+  // are in the netlist and each must carry scan_in to scan_out.
+  task automatic test_clock_select();
+    logic [15:0] chain_in  [SHIFT_CYCLES];
+    logic [15:0] chain_out [SHIFT_CYCLES];
+    logic        tdo       [SHIFT_CYCLES];
+    logic        ready     [SHIFT_CYCLES];
+    logic        halt      [SHIFT_CYCLES];
+    logic        tdo_capture [TCK_STEPS];
+    logic [31:0] read_data;
+    logic [31:0] id;
+    bit          sent[$];
+    bit          moved[3];
+    bit          chains;
+    beat_t       b;
+    int          step;
+    int          bad;
+    int          length;
+    int          c;
+    logic        want;
+
+    id = {ID_MAGIC, ID_VERSION, 8'(n_bus_cmp)};
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    judge_outputs(1'b0);
+    u_chains.watching = 1'b0;
+    u_ahb.hwdata = 32'h0;
+    reset_all();
+
+    // Shift with tck stopped
+    hold_tck_low();
+    scan_mode = 1'b1;
+    #(20.0);
+    scan_en = 1'b1;
+    #(20.0);
+    for (int n = 0; n < SHIFT_CYCLES; n++) begin
+      chain_in[n] = 16'(rng.next32());
+      scan_in     = chain_in[n];
+
+      // Run-Test/Idle, Select-DR, Capture-DR, then Shift-DR for good
+      u_jtag.tms = n == 1;
+      u_jtag.tdi = rng.chance(50);
+      if (n >= 4)
+        sent.push_back(u_jtag.tdi);
+
+      // ID read: address phase at edge READ_CYCLE, two wait states
+      if (n == READ_CYCLE) begin
+        u_ahb.hsel   = 1'b1;
+        u_ahb.haddr  = 16'(A_ID);
+        u_ahb.htrans = 2'b10;
+        u_ahb.hwrite = 1'b0;
+        u_ahb.hsize  = 3'b010;
+      end
+      if (n == READ_CYCLE + 1) begin
+        u_ahb.hsel      = 1'b0;
+        u_ahb.htrans    = 2'b00;
+        u_ahb.phase_dtu = 1'b1;
+      end
+      if (n == READ_CYCLE + 3)
+        u_ahb.phase_dtu = 1'b0;
+
+      // In shift every clock gate is open, so HWDATA passes the write-data
+      // register, the shadows and the core comparators' configuration one
+      // edge apart. 0x41 sets EN and HALT, and value and mask 0x41 match
+      // PC 0x41.
+      if (n == HALT_CYCLE - 5) begin
+        b    = '0;
+        b.pc = 32'h0000_0041;
+        repeat (240)
+          u_ret.push(1'b1, b);
+      end
+      if (n == HALT_CYCLE)
+        u_ahb.hwdata = 32'h0000_0041;
+      if (n == HALT_CYCLE + 6)
+        u_ahb.hwdata = 32'h0;
+
+      #(SCAN_HALF - 6.0);
+      chain_out[n] = scan_out;
+      tdo[n]       = tap_tdo;
+      ready[n]     = ahb_hreadyout;
+      halt[n]      = core_halt_req;
+      if (n == READ_CYCLE + 3)
+        read_data = ahb_hrdata;
+      #(1.0);
+      scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_clk = 1'b0;
+      #(5.0);
+
+      if (n == 20)
+        scan_pause(6, moved[0]);
+      if (n == READ_CYCLE + 1)
+        scan_pause(6, moved[1]);
+      if (n == HALT_CYCLE + 3)
+        scan_pause(6, moved[2]);
+    end
+
+    // Capture: the TAP goes on shifting on tck while scan_clk runs freely
+    scan_en = 1'b0;
+    #(20.0);
+    scan_clock(1'b1);
+    for (int m = 0; m < TCK_STEPS; m++) begin
+      u_jtag.tms = 1'b0;
+      u_jtag.tdi = rng.chance(50);
+      sent.push_back(u_jtag.tdi);
+      tdo_capture[m] = tap_tdo;
+      tck_on = 1'b1;
+      @(posedge tck);
+      @(negedge tck);
+      #(1.0);
+    end
+
+    // A fresh TAP in capture reads IDCODE on tck, scan_clk still running
+    tap_trst_n = 1'b0;
+    #(110.0);
+    tap_trst_n = 1'b1;
+    #(10.0);
+    u_chains.watching = 1'b1;
+    u_jtag.resync();
+    tap_expect_idcode("in capture with scan_clk running");
+    hold_tck_low();
+    scan_clock(1'b0);
+
+    // Back to functional mode
+    scan_mode = 1'b0;
+    scan_in   = '0;
+    tck_on    = 1'b1;
+    #(20.0);
+    reset_all();
+    judge_outputs(1'b1);
+    reg_expect(A_ID, id, "after the test modes");
+    reg_expect(A_STATUS, 32'h0, "after the test modes and the resets");
+    `CHECK(core_halt_req === 1'b0 && evt_irq === 1'b0 && evt_clk_stop_req === 1'b0,
+           ("outputs after the test modes: halt %b irq %b clock stop %b", core_halt_req, evt_irq,
+            evt_clk_stop_req))
+
+    // Pauses of scan_clk in shift
+    `CHECK(!moved[0] && !moved[1] && !moved[2],
+           ("shift: an output moved while scan_clk stood still and tck, clk_bus and clk_core ran (pauses %b%b%b)",
+            moved[0], moved[1], moved[2]))
+
+    chains = 1'b0;
+    foreach (chain_out[n])
+      if (chain_out[n] !== 16'h0)
+        chains = 1'b1;
+
+    if (chains) begin
+      // Each chain repeats scan_in at scan_out after a fixed number of edges
+      $display("clock_select: scan_out carries chains, so each must repeat its scan_in");
+      for (int k = 0; k < 16; k++) begin
+        length = -1;
+        for (int l = 1; l < SHIFT_CYCLES - 200 && length < 0; l++) begin
+          c = 0;
+          while (c + l < SHIFT_CYCLES && chain_out[c + l][k] === chain_in[c][k])
+            c++;
+          if (c + l == SHIFT_CYCLES)
+            length = l;
+        end
+        `CHECK(length > 0, ("shift: scan_out[%0d] never repeats scan_in[%0d]", k, k))
+        $display("clock_select: chain %0d, %0d scan_clk edges from scan_in to scan_out", k, length);
+      end
+    end else begin
+      $display("clock_select: scan_out is tied low, so each domain is watched at work on scan_clk");
+      // TAP: IDCODE, then TDI 32 steps late, in shift and on into capture
+      bad = -1;
+      for (int n = 0; n < SHIFT_CYCLES + TCK_STEPS; n++) begin
+        step = n - 4;
+        want = step < 0 ? 1'b0 : (step < 32 ? IDCODE[step] : sent[step - 32]);
+        if ((n < SHIFT_CYCLES ? tdo[n] : tdo_capture[n - SHIFT_CYCLES]) !== want && bad < 0)
+          bad = n;
+      end
+      checks += SHIFT_CYCLES + TCK_STEPS;
+      if (bad >= 0)
+        fail($sformatf("TAP: tap_tdo %b before %s edge %0d, expected %b; the TAP is not on scan_clk in shift or not on tck in capture",
+                       bad < SHIFT_CYCLES ? tdo[bad] : tdo_capture[bad - SHIFT_CYCLES],
+                       bad < SHIFT_CYCLES ? "scan_clk" : "tck",
+                       bad < SHIFT_CYCLES ? bad : bad - SHIFT_CYCLES,
+                       bad < 4 ? 1'b0 : (bad < 36 ? IDCODE[bad - 4] : sent[bad - 36])));
+
+      // Bus side: ID read with two wait states on scan_clk
+      bad = -1;
+      for (int n = 0; n <= HALT_CYCLE; n++)
+        if (ready[n] !== !(n == READ_CYCLE + 1 || n == READ_CYCLE + 2) && bad < 0)
+          bad = n;
+      `CHECK(bad < 0, ("shift: ahb_hreadyout %b before scan_clk edge %0d of an ID read from edge %0d",
+                       bad >= 0 ? ready[bad] : 1'bx, bad, READ_CYCLE))
+      `CHECK(read_data === id, ("shift: ID read on scan_clk gave %08h", read_data))
+
+      // Core side: core_halt_req from the fifth edge with HWDATA 0x41
+      bad = -1;
+      for (int n = 0; n < HALT_CYCLE + 12; n++)
+        if (halt[n] !== (n > HALT_CYCLE + 4) && bad < 0)
+          bad = n;
+      `CHECK(bad < 0, ("shift: core_halt_req %b before scan_clk edge %0d, with the comparator armed from edge %0d",
+                       bad >= 0 ? halt[bad] : 1'bx, bad, HALT_CYCLE))
+    end
+    finish_bench(40);
+  endtask
+
+  // ==========================================================================
+  // Samples left in the capture flops from before a run
+  // ==========================================================================
+
+  localparam logic [63:0] STALE = 64'h5A1E_0000_F00D_0001;
+
+  // STALE in group g, every group valid
+  task automatic push_stale(int group, int cycles);
+    logic [1023:0] data;
+    repeat (cycles) begin
+      data = u_fab.random_data();
+      data[64*group +: 64] = STALE;
+      u_fab.push(data, '1);
+    end
+  endtask
+
+  // Comparator 0 finds STALE, and state 0 goes to the final state 7 on it
+  task automatic stale_config(int group);
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'(group), 8'h03}, STALE, '1, '0, '0);
+    clear_states(1'b1);
+    set_state(0, 32'h1, tctrl(1, 0, 0, 0, 7), 0, 0, 0, 0, 0, 1);
+    reg_write(A_POST_COUNT, 32'd6);
+    reg_write(A_POST_LIMIT, 32'd0);
+  endtask
+
+  // Starts a run on a random watch bus while the capture flops still hold
+  // STALE. Until STALE is sent again there may be no match, record or
+  // trigger. Returns with the trigger on the STALE that was sent.
+  task automatic stale_run(int group, logic [31:0] ctrl, string when);
+    logic [31:0] status;
+    logic [31:0] wptr;
+    int          raised;
+    u_fab.queue_data.delete();
+    u_fab.queue_valid.delete();
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 60;
+    bus_cycles(2);
+    run_start(ctrl);
+
+    // evt_irq of the run before clears at the edge after the CTRL write
+    bus_cycles(1);
+    raised = 0;
+    repeat (24) begin
+      bus_cycles(1);
+      #(1.0);
+      if (evt_irq !== 1'b0)
+        raised++;
+    end
+    `CHECK(raised == 0, ("%s: evt_irq high in %0d of the first 24 cycles, with no STALE on the bus", when,
+                         raised))
+    reg_read(A_STATUS, status);
+    `CHECK(status[3:0] === 4'h0, ("%s: STATUS %03h before STALE was sent", when, status))
+    if (ctrl[5:4] == 2'd1) begin
+      reg_read(A_WPTR, wptr);
+      `CHECK(wptr === 32'h0, ("%s: %0d match-qualified records before STALE was sent", when, wptr))
+    end
+    push_stale(group, 1);
+    for (int n = 0; n < 40 && evt_irq !== 1'b1; n++)
+      bus_cycles(1);
+    `CHECK(evt_irq === 1'b1, ("%s: no trigger on STALE", when))
+  endtask
+
+  // Ends the run with STALE on the bus, so the capture flops keep it
+  task automatic stale_stop(int group);
+    push_stale(group, 60);
+    bus_cycles(12);
+    run_stop();
+    episode_check();
+  endtask
+
+  task automatic test_stale_sample();
+    int group;
+
+    group = rng.range(0, 15);
+    u_ret.random_beats = 1'b0;
+    u_fab.random_mode  = 1'b1;
+    stale_config(group);
+
+    // A run that ends on STALE, then one on a random bus
+    run_start(ctrl_word(0, 0, 0, 1, 0, group, 7));
+    stale_stop(group);
+    stale_run(group, ctrl_word(0, 0, 0, 1, 0, group, 7), "run after a run");
+    stale_stop(group);
+
+    // Stop and start back to back with STALE on the bus throughout: the
+    // trigger and the first record come from the first sample of the new
+    // run. The first run writes no record (QUAL 3), since the trace walker
+    // follows one run per check.
+    run_start(ctrl_word(0, 0, 0, 3, 0, group, 7));
+    push_stale(group, 80);
+    bus_cycles(8);
+    begin
+      xfer_t   q[$];
+      result_t res[$];
+      q.push_back(xfer(A_CTRL, 1'b1, image_value(A_CTRL) & ~32'h1));
+      q.push_back(xfer(A_CTRL, 1'b1, ctrl_word(0, 0, 0, 0, 0, group, 7) | 32'h1));
+      transfers(q, res);
+    end
+    bus_cycles(30);
+    run_stop();
+    episode_check();
+
+    // Bus reset alone with STALE in the capture flops, which have no reset
+    push_stale(group, 60);
+    bus_cycles(4);
+    assert_bus_reset();
+    #(RESET_NS + real'(rng.range(0, 7500)) / 1000.0);
+    rst_bus_n = 1'b1;
+    bus_cycles(6);
+    reg_expect(A_CTRL, 32'h0, "after rst_bus_n");
+    stale_config(group);
+    stale_run(group, ctrl_word(0, 0, 0, 2, 0, group, 7), "first run after rst_bus_n");
+    bus_cycles(12);
+    run_stop();
+    episode_check();
+    finish_bench(40);
+  endtask
+
+  // ==========================================================================
+  // Bus reset with a halt action pending
+  // ==========================================================================
+
+  // Comparator 0 finds TRIGGER in group 1, state 0 goes to the final state
+  // 4 on it, and the trigger sends a halt action to the core side.
+  task automatic halt_config();
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
+    clear_states();
+    set_state(0, 32'h1, tctrl(1, 0, 0, 0, 4), 0, 0, 0, 0, 0, 0);
+    reg_write(A_POST_COUNT, 32'd0);
+    reg_write(A_POST_LIMIT, 32'd0);
+    u_fab.random_mode = 1'b0;
+  endtask
+
+  // Returns just after the clk_bus edge that raises evt_irq. The halt
+  // action leaves the sequencer for the core side at the next edge.
+  task automatic send_trigger();
+    run_start(ctrl_word(0, 1, 0, 0, 0, 1, 4));
+    bus_cycles(8);
+    push_trigger();
+    for (int n = 0; n < 40 && evt_irq !== 1'b1; n++) begin
+      @(posedge clk_bus);
+      #(0.1);
+    end
+    `CHECK(evt_irq === 1'b1, ("no trigger on TRIGGER"))
+  endtask
+
+  // Rises of core_halt_req in the next n bus cycles
+  task automatic count_halts(int n, output int rises);
+    bit was_high;
+    was_high = core_halt_req === 1'b1;
+    rises    = 0;
+    repeat (n) begin
+      bus_cycles(1);
+      if (core_halt_req === 1'b1 && !was_high)
+        rises++;
+      was_high = core_halt_req === 1'b1;
+    end
+  endtask
+
+  // A fresh trigger raises core_halt_req exactly once
+  task automatic halt_once(string when);
+    logic [31:0] status;
+    int          rises;
+    halt_config();
+    `CHECK(core_halt_req === 1'b0, ("%s: core_halt_req %b before the trigger", when, core_halt_req))
+    send_trigger();
+    count_halts(60, rises);
+    `CHECK(rises == 1 && core_halt_req === 1'b1, ("%s: a trigger raised core_halt_req %0d times", when, rises))
+    reg_read(A_STATUS, status);
+    `CHECK(status[7] === 1'b0, ("%s: HALT_PENDING still set after the halt", when))
+    run_stop();
+    episode_check();
+    halt_clear();
+    core_cycles(10);
+    `CHECK(core_halt_req === 1'b0, ("%s: core_halt_req %b after HALT_CLEAR", when, core_halt_req))
+  endtask
+
+  task automatic test_halt_reset();
+    logic [31:0] status;
+    int          rises;
+    bit          bits[6];
+
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    if (core_halt_req === 1'b1)
+      halt_clear();
+
+    // Bus reset in each of the first cycles after the trigger: before the
+    // action leaves, while it crosses, and after the halt
+    for (int offset = 0; offset < 6; offset++) begin
+      halt_config();
+      send_trigger();
+      repeat (offset)
+        @(posedge clk_bus);
+      #(real'(rng.range(100, 7400)) / 1000.0);
+      assert_bus_reset();
+      #(RESET_NS + real'(rng.range(0, 3000)) / 1000.0);
+      rst_bus_n = 1'b1;
+      count_halts(60, rises);
+      `CHECK(rises == 0, ("core_halt_req rose after a bus reset %0d cycles after the trigger", offset))
+      episode_abandon();
+      reg_read(A_STATUS, status);
+      `CHECK(status === 32'h0, ("STATUS %03h after a bus reset %0d cycles after the trigger", status, offset))
+      if (core_halt_req === 1'b1)
+        halt_clear();
+    end
+    halt_once("after bus resets");
+
+    // In capture the reset synchronizers are bypassed, so a bus reset with
+    // the clocks stopped is followed by capture pulses with no edge between.
+    // Controller bits, first in: B enable, four B pulses, A enable, one A pulse.
+    bits = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+    judge_outputs(1'b0);
+    u_ahb.hwdata = 32'h0;
+    hold_tck_low();
+    scan_mode = 1'b1;
+    #(20.0);
+    scan_en = 1'b1;
+    #(20.0);
+    foreach (bits[i]) begin
+      scan_in = {bits[i], 15'h0};
+      scan_pulse();
+    end
+    scan_in   = '0;
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    #(100.0);
+    tck_on = 1'b1;
+    reset_all();
+    judge_outputs(1'b1);
+
+    // Freeze clk_bus at the edge that set the halt action, reset, capture
+    halt_config();
+    send_trigger();
+    bus_clock_on = 1'b0;
+    hold_tck_low();
+    scan_mode = 1'b1;
+    #(20.0);
+    assert_bus_reset();
+    #(RESET_NS);
+    rst_bus_n = 1'b1;
+    #(20.0);
+    bus_clock_on = 1'b1;
+    repeat (3) begin
+      scan_en = 1'b1;
+      #(40.0);
+      scan_en = 1'b0;
+      #(150.0);
+    end
+    `CHECK(core_halt_req === 1'b0, ("core_halt_req %b after captures that follow a bus reset in capture mode",
+                                    core_halt_req))
+    scan_mode = 1'b0;
+    tck_on    = 1'b1;
+    #(20.0);
+    assert_bus_reset();
+    #(RESET_NS);
+    rst_bus_n = 1'b1;
+    bus_cycles(6);
+    episode_abandon();
+    if (core_halt_req === 1'b1)
+      halt_clear();
+    halt_once("after a bus reset in capture mode");
+    finish_bench(40);
+  endtask
