@@ -49,7 +49,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -89,10 +89,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bus_cmp +seed=2",
-      "+test=tap +seed=3",
+      "+test=bus_cmp+stale_sample +seed=2",
+      "+test=tap+clock_select +seed=3",
       "+test=core_events +seed=4",
-      "+test=reset_bus +seed=5",
+      "+test=reset_bus+halt_reset +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_cdc +seed=7",
       "+test=post_trigger +seed=8",
