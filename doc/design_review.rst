@@ -60,7 +60,13 @@ top-level testbench (``test=NAME``) or make targets.
        ends. A core reset holds CORE_BUSY so that no command is lost.
      - ``test=reset_bus``, ``test=reset_core`` and ``test=reset_cdc``: each reset alone in
        mid-traffic at its minimum length, from a random start state, in each
-       cycle of a transfer between clocks.
+       cycle of a transfer between clocks. ``test=halt_reset``: rst_bus_n in
+       each of the first six cycles after a trigger with HALT_EN, and in
+       capture with clk_bus stopped at the edge that set the halt action. No
+       halt may follow, and a fresh trigger must halt exactly once.
+       ``test=stale_sample``: a matching sample left in the capture flops by
+       the run before or through rst_bus_n gives no match, record or trigger
+       in the next run.
    * - R5
      - With the controller gate's test enable on scan_en, the fall of scan_en
        while clk_bus is high gives one extra edge at the root.
@@ -182,7 +188,11 @@ design as it stands.
      - Capture-mode timing with tck defined (``signoff --early``).
        ``make tap-capture``: on the layout netlist, one tck pulse in capture
        moves every TAP register to the RTL's next state while the other flops
-       hold, and with scan_en high nothing moves.
+       hold, and with scan_en high nothing moves. ``test=clock_select``: in
+       shift every domain, the TAP included, runs on scan_clk alone while
+       tck, clk_bus and clk_core run, and in capture the TAP runs on tck
+       alone while scan_clk runs. On a netlist with chains, every chain must
+       carry scan_in to scan_out.
 
 3 Changes after the review
 ==========================
