@@ -354,7 +354,7 @@ cdc-checks:
 	python3 scripts/bench_files.py design.json --plusargs > $(CDC_DIR)/runs.txt
 	@failed=0; \
 	while read -r args; do \
-	  name=$$(echo "$$args" | sed -e 's/+//g' -e 's/ /_/g' -e 's/=/-/g'); \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/_/g' -e 's/[+=]/-/g'); \
 	  $(CDC_CHECK_SIM) $$args > $(CDC_DIR)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CDC_DIR)/$$name.log; then \
 	    echo "cdc-checks: $$name passed"; \
