@@ -257,15 +257,21 @@ read register sees the lead inside the window.
 
 The clock stage tunes the trunks and branches on the placement estimate. That
 estimate reads the routed trees up to 0.26 ns slower than the extraction, so
-both are tuned again after detailed routing. Each trunk that misses its target
-by more than 0.05 ns, and each SRAM branch whose leads come within 0.015 ns of
-the window's edge, is tuned on the placement estimate towards a goal moved by
-the difference between the two readings, then routed as an ECO and extracted
-again, in up to three rounds. An SRAM's window also ends where its clock pin
-would come more than the skew limit, less 15 ps, ahead of the domain's
-latest sink. Where that leaves too little room for the spread of its read
-registers, their clock gate takes a delay chain first, so that the registers
-and then the SRAM come later.
+both are tuned again after detailed routing. The routed trees are read at the
+slow corner with the maximum RC, which is the nominal extraction with 11%
+more capacitance, as in the slow timing view. Each trunk that misses its
+target by more than 0.05 ns, and each SRAM branch whose leads come within
+0.015 ns of the window's edge, is tuned on the placement estimate towards a
+goal moved by the difference between the two readings, then routed as an ECO
+and extracted again, in up to four rounds. Each edge of an SRAM's window
+moves by the difference at that end, because the routed spread of the read
+registers can be wider than the estimate's. A branch whose delay cells leave
+the leads within 0.015 ns of an edge is built again towards the goal that
+would centre them, and the better of the two chains is kept. An SRAM's window
+also ends where its clock pin would come more than the skew limit, less
+15 ps, ahead of the domain's latest sink. Where that leaves too little room
+for the spread of its read registers, their clock gate takes a delay chain
+first, so that the registers and then the SRAM come later.
 
 Every mode's constraints limit clock-path slew to 0.175 ns
 (set_max_transition -clock_path), so the hand-off constraints carry the
@@ -277,15 +283,16 @@ the bar holds with about 30 ps to spare for the spread of that ratio. The
 tree builder works to 0.165 ns, because the routed long nets of the trees
 came out up to 0.010 ns slower than its estimate, and the delay cells of the
 SRAM branches, which are short nets, to 0.172 ns. After detailed routing the
-drivers of tree nets over 0.165 ns at the slow corner are sized up before
-the trim rounds, and those over 0.172 ns after them.
+drivers of tree nets over 0.165 ns at the slow corner with the maximum RC are
+sized up before the trim rounds, and those over 0.172 ns after them.
 
 The clock report reads the slew at every pin of the clock network (ports,
 buffers, delay cells, gates, muxes and clock pins) in each mode at the slow,
-typical and fast corners, and fails where one is over the constraints'
-limit, or where a register clock pin is over 0.150 ns at the typical corner.
-It is the only check of the clock-path limit, since the timer's slew check
-did not report a clock pin at 0.1775 ns against it on the r50 layout.
+typical and fast corners, each with its own RC, and fails where one is over
+the constraints' limit, or where a register clock pin is over 0.150 ns at the
+typical corner. It is the only check of the clock-path limit, since the
+timer's slew check did not report a clock pin at 0.1775 ns against it on the
+r50 layout.
 
 In shift every tree hangs on scan_clk, and each mux input gets a delay chain
 that brings its tree's mean up to the latest tree's. The control bits of each
