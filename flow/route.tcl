@@ -251,6 +251,22 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 run_hook route_repair
 
 # ----------------------------------------------------------------------------
+# Setup ECO at the maximum RC
+# ----------------------------------------------------------------------------
+# Sign-off times the slow corner with 11% more capacitance than the nominal
+# extraction, which the long comparator nets feel most. Paths under the
+# margin there get larger cells only, with no buffers, moves or clock changes,
+# and the changes are routed as an ECO.
+extract_routed
+report_stage_timing eco_before
+global_route -start_incremental
+repair_timing -setup -setup_margin $route(eco_setup_margin) -sequence size \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp
+route_eco
+extract_routed
+report_stage_timing eco_after
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fill cells only, because the decap cells of the PDK break rule M1.b.

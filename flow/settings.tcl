@@ -190,6 +190,8 @@ set route(trim_insertion)    0.05
 set route(trim_lead_margin)  0.015
 set route(trim_skew_margin)  0.015
 set route(trim_slew_margin)  {0.010 0.003}
+# Setup slack that the last ECO aims for at the slow corner's maximum RC
+set route(eco_setup_margin)  0.05
 set route(rc_rules)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
