@@ -24,7 +24,7 @@ export PNR_HOOKS
 # ----------------------------------------------------------------------------
 # Installed programs
 # ----------------------------------------------------------------------------
-REQUIRED_PROGRAMS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator signoff
+REQUIRED_PROGRAMS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator klayout sby yosys yices-smt2 python3 signoff
 
 .PHONY: check-tools
 check-tools:
