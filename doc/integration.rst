@@ -11,15 +11,12 @@ Chiavari-DTU integration notes
 
 The DTU is delivered as one hard block, ``dtu``, with its GDS, LEF, Liberty
 views for the slow, typical and fast corners, the routed netlist, SPEF, the
-constraints of its three modes and the clock-tree report. Its supply pins
-(VDD and VSS) are on TopMetal2. Signals use Metal1 to Metal5, so the SoC may
-route over the block on TopMetal1 and TopMetal2 only.
-
-The supply pins are horizontal TopMetal2 straps, 4 um wide, that run from
-the west to the east edge of the core. Each net has a strap every 75.6 um,
-and the VDD and VSS straps alternate. The SoC must join every strap at both
-its west and its east end. The block's IR drop of at most 2% per rail was
-judged with feeds at those ends only.
+constraints of its three modes and the clock-tree report (section 8.1). The
+outline is 2,712.48 x 2,430.54 um. Signals use Metal1 to Metal5, and the
+supply grid uses TopMetal1 and TopMetal2. The LEF obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, and the SoC cannot route over
+the block on any layer, the top metals included. The supply pins are TopMetal2
+straps, which the SoC joins at their west and east ends (section 8.2).
 
 2 Pins
 ======
@@ -247,3 +244,200 @@ The tester must keep the following protocol.
 
 Crossings between the domains stay asynchronous in capture, so a pattern must
 not expect a value to cross between clocks in one capture.
+
+8 Hand-off
+==========
+
+The views and figures of this section belong to the layout that sign-off run
+r51 checked, at commit 42153a8.
+
+8.1 Views
+---------
+
+Every view is made from the final layout by ``make views`` into
+``build/dtu/views/`` and read back by ``make views-check``. None of them is
+committed, and they are made again whenever the layout changes. The views are
+listed below with how each is made and what it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 42 22
+
+   * - View
+     - Files
+     - Made
+     - Use
+   * - Layout
+     - dtu.gds
+     - Final DEF merged with the kit's standard-cell and SRAM layouts
+       (``make gds``).
+     - SoC layout merge, DRC and LVS
+   * - Abstract
+     - dtu.lef
+     - Written from the final database with every occupied layer obstructed.
+       Signal pins on the edges and layers of section 2, VDD and VSS straps
+       on TopMetal2 (section 8.2), obstructions on Metal1 to TopMetal2 over
+       the whole outline.
+     - SoC floorplan, placement and routing
+   * - Timing models
+     - dtu_slow.lib, dtu_typ.lib, dtu_fast.lib
+     - Port timing against the propagated trees, with the corner's
+       parasitics, from the func constraints without their driving cells,
+       which would otherwise be counted into every arc. Each corner is written
+       by a session of its own, because a model written with several corners
+       loaded takes the slow corner's clock-to-output times. The models keep
+       the 5% derates (section 8.5).
+     - SoC timing with the block as one cell
+   * - Netlists
+     - dtu.v, dtu_pg.v
+     - Routed netlist without fill cells, without supply pins (dtu.v) and
+       with VDD and VSS (dtu_pg.v).
+     - Flat timing with the SPEF (dtu.v), LVS (dtu_pg.v)
+   * - Parasitics
+     - dtu_slow.spef, dtu_typ.spef, dtu_fast.spef
+     - Nominal extraction of the routed wires, with every capacitance scaled
+       to the corner (table below). Resistance is not scaled.
+     - Flat timing with dtu.v
+   * - Constraints
+     - dtu_func.sdc, dtu_shift.sdc, dtu_capture.sdc
+     - Each mode's constraints written flat on the final netlist, with the
+       port budgets referred to register clock pins of the routed trees.
+       Library cells are named by wildcard, so one file serves every corner.
+     - Block timing in each mode, on dtu.v
+   * - Clock trees
+     - dtu_clock_tree.rpt
+     - Clock report of the final layout with each corner's SPEF: insertion,
+       skew, SRAM lead and slew in every mode and corner.
+     - Matching the SoC's trees (section 3)
+
+The corners of the timing models and parasitics are listed below. The kit has
+one set of extraction rules, so the slow and fast corners take its
+capacitance 11% up and down, the spread of sign-off's maximum and minimum RC
+corners.
+
+====== ================= ================= ====================
+Corner Standard cells    SRAMs             Capacitance
+====== ================= ================= ====================
+slow   slow_1p08V_125C   slow_1p08V_125C   nominal + 11%
+typ    typ_1p20V_25C     typ_1p20V_25C     nominal
+fast   fast_1p32V_m40C   fast_1p32V_m55C   nominal - 11%
+====== ================= ================= ====================
+
+``make views-check`` builds nothing. It links the LEF and each corner's
+Liberty into a small top with a flop on every port and checks that every arc
+of the model is timed, reads each mode's SDC on dtu.v, links both netlists
+and compares their instances, annotates each SPEF onto dtu.v, checks that the
+clock report read extracted parasitics and has a result, and opens the GDS
+against the LEF. Every part runs, and the target fails if one part fails.
+``make views-check-fault``, part of CI, shows the abstract part failing on a
+small block whose Liberty lacks a pin, and the constraints part on an SDC
+that names an unknown port. The other parts have no such fault case.
+
+8.2 Supplies
+------------
+
+The supply pins are horizontal TopMetal2 straps that run across the core,
+with VDD and VSS alternating. They are listed below as the LEF gives them.
+The block uses both top metals, so the SoC can join the straps only at their
+west and east ends, and it must join every strap at both. The IR drop is
+judged with feeds at those ends and nowhere else (Chiavari-DTU block
+specification, section 8).
+
+============================== ======================== ========================
+Item                           VDD                      VSS
+============================== ======================== ========================
+Layer                          TopMetal2                TopMetal2
+Straps                         31                       32
+Width                          4.0 um                   4.0 um
+Pitch of one net               75.6 um                  75.6 um
+Lowest and highest strap (y)   77.38 and 2,345.38 um    39.58 and 2,383.18 um
+West and east ends (x)         20.16 and 2,692.32 um    20.16 and 2,692.32 um
+Static IR drop (at most 2%)    (r51)                    (r51)
+============================== ======================== ========================
+
+The y figures give the lower edge of each strap, and the ends lie on the
+core boundary, 20.16 um inside the outline.
+
+8.3 Requirements on the SoC
+---------------------------
+
+The SoC must meet the requirements below, each given in the section named.
+
+================================================================== ========
+Requirement                                                        Section
+================================================================== ========
+Route every pin to its edge and layer, the watch bus interleaved   2
+Keep every port within its outside budget                          2
+Build the clk_bus and clk_core trees to the insertion targets      3
+Hold each reset low for its minimum length                         4
+Stop the chains' clocks on evt_clk_stop_req before a dump          6
+Read the stopped chains in the dump sequence                       6
+Load the control bits and keep the tester protocol                 7
+Join every supply strap at both ends                               8.2
+Count the timing models' derates once                              8.5
+================================================================== ========
+
+8.4 Figures
+-----------
+
+The figures of the layout are listed below. They come from sign-off run r51
+of commit 42153a8, and those marked TBD(r51) await its record. Clock
+figures are at the slow corner in func, and those of scan_clk in shift.
+Insertion is the mean over the domain's sinks and skew the spread between
+its earliest and latest sink, both from the clock pin and without the
+derates.
+
+========================================== ================ =======================
+Figure                                     Limit            Measured
+========================================== ================ =======================
+Insertion, clk_bus                         section 3        3.018 ns (r51)
+Insertion, clk_core                        section 3        2.735 ns (r51)
+Insertion, tck                             none             1.076 ns (r51)
+Insertion, scan_clk                        none             3.023 ns (r51)
+Skew, clk_bus                              section 3        0.569 ns (r51)
+Skew, clk_core                             section 3        0.149 ns (r51)
+Skew, tck                                  section 3        0.026 ns (r51)
+Skew, scan_clk                             section 3        0.569 ns (r51)
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.422 to 0.468 ns (r51)
+Clock-path slew, slow corner               0.175 ns         0.170 ns (r51)
+Register clock-pin slew, typical corner    0.150 ns         0.083 ns (r51)
+Setup slack, worst mode and corner         0                TBD(r51)
+Hold slack, worst mode and corner          0                TBD(r51)
+Synthesized cells (N_BUS_CMP = 32)         none             94,065 (r51)
+Synthesized cells without buffers          none             80,490 (r51)
+Instances of dtu.v, 12 SRAMs included      none             127,776 (r51)
+Static IR drop                             section 8.2      section 8.2
+========================================== ================ =======================
+
+8.5 Known limitations
+---------------------
+
+The limitations of the block and of its checks are listed below.
+
+1. The statement of work estimated the block at 110,000 cells. The full
+   function at N_BUS_CMP = 32, the top of its accepted range, synthesizes to
+   the count of section 8.4, and the block is neither padded nor cut to reach
+   the estimate (Chiavari-DTU block specification, section 9).
+2. The timing models keep the 5% early and late derates of the constraints.
+   A top that applies its own derates to the block's cell counts them twice,
+   so it must leave that cell out of its derates, or time the block flat from
+   dtu.v and the SPEF.
+3. The LEF obstructs TopMetal1 and TopMetal2, as well as Metal1 to Metal5,
+   over the whole outline, and the SoC cannot route over the block on any
+   layer. The supply straps end at the core boundary, and the obstruction
+   also covers the margin between them and the outline. The layout has no
+   TopMetal2 in that margin, but a feed that reaches a strap end from outside
+   overlaps the obstruction of the abstract, which routers and checks at the
+   SoC level can report as a short.
+4. Mutant 26 of the sign-off mutation check (u_wb_in.sample_live stuck at 1)
+   survives the testbench. It is held to be invisible at the ports, because
+   the warm-up at the start of each run masks it. This was argued and not
+   proved.
+5. The kit's stricter antenna deck was not run.
+6. The clock controller checks and the TAP capture simulation run without
+   delays. They show the order of edges, but not glitches or races from real
+   delays at the controllers' gates and muxes, which only the timing of the
+   enables covers.
+7. The three cases of the TAP capture check do not tell the gates ahead of
+   u_tap.state[1] and u_tap.state[2] from their duals, and a swap of either
+   gate passes the check.
