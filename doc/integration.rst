@@ -11,66 +11,150 @@ Chiavari-DTU integration notes
 
 The DTU is delivered as one hard block, ``dtu``, with its GDS, LEF, Liberty
 views for the slow, typical and fast corners, the routed netlist, SPEF, the
-constraints of its three modes and the clock-tree report. Its supply pins
-(VDD and VSS) are on TopMetal2. Signals use Metal1 to Metal5, so the SoC may
-route over the block on TopMetal1 and TopMetal2 only.
-
-The supply pins are horizontal TopMetal2 straps, 4 um wide, that run from
-the west to the east edge of the core. Each net has a strap every 75.6 um,
-and the VDD and VSS straps alternate. The SoC must join every strap at both
-its west and its east end. The block's IR drop of at most 2% per rail was
-judged with feeds at those ends only.
+constraints of its three modes and the clock-tree report (section 8.1). The
+outline is 2,712.48 x 2,430.54 um. Signals use Metal1 to Metal5, and the
+supply grid uses TopMetal1 and TopMetal2. The LEF obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, and the SoC cannot route over
+the block on any layer, the top metals included. The supply pins are TopMetal2
+straps, which the SoC joins at their west and east ends (section 8.2).
 
 2 Pins
 ======
 
-The pins are grouped by side as listed below. The exact coordinates are in
-the block's LEF.
+Every signal pin is a 0.20 x 0.72 um rectangle on the outline, on Metal3 at
+the west edge and on Metal4 at the north and south edges. The east edge has
+no pins. The pins are listed below in their order along each edge, the west
+edge from south to north and the north edge from west to east. Outside is the
+maximum and minimum input or output delay left to the SoC, and inside is the
+time that remains to the block after the setup uncertainty (Chiavari-DTU
+block specification, section 7). The budgets are those of func, and for the
+scan pins those of shift.
 
-====== ==================================================== =========================================
-Side   Pins                                                 Order
-====== ==================================================== =========================================
-South  wb_data[1023:0], wb_valid[15:0]                      bit-interleaved: for bit b from 0 to 63,
-                                                            wb_data[64g+b] for g from 0 to 15
-West   core_ret_*, core_halt_req, clk_core, rst_core_n      retire port, then halt, clock and reset
-North  ahb_*, evt_*, tap_*, tck, dump_*, scan_*,            between the FIFO and the trace buffer
-       clk_bus, rst_bus_n, scan_clk
-====== ==================================================== =========================================
+=================== ==== ===== ====== ========= ============ ===========
+Pin                 Dir  Side  Layer  Clock     Outside (ns) Inside (ns)
+=================== ==== ===== ====== ========= ============ ===========
+core_ret_pc[31:0]   in   West  Metal3 clk_core  3.9 / 0.4    1.92
+core_ret_valid      in   West  Metal3 clk_core  3.9 / 0.4    1.92
+core_ret_mem        in   West  Metal3 clk_core  3.9 / 0.4    1.92
+core_ret_store      in   West  Metal3 clk_core  3.9 / 0.4    1.92
+clk_core            in   West  Metal3 n/a       n/a          n/a
+rst_core_n          in   West  Metal3 none      none         6.0 bound
+core_halt_req       out  West  Metal3 clk_core  3.9 / 0.4    1.92
+core_ret_addr[31:0] in   West  Metal3 clk_core  3.9 / 0.4    1.92
+wb_data[1023:0]     in   South Metal4 clk_bus   3.4 / 0.0    3.88
+wb_valid[15:0]      in   South Metal4 clk_bus   3.4 / 0.0    3.88
+scan_clk            in   North Metal4 n/a       n/a          n/a
+scan_mode           in   North Metal4 scan_clk  16.0 / 0.0   constant
+scan_en             in   North Metal4 scan_clk  16.0 / 0.0   constant
+scan_in[15:0]       in   North Metal4 scan_clk  16.0 / 0.0   22.8
+scan_out[15:0]      out  North Metal4 scan_clk  16.0 / 0.0   22.8
+tck                 in   North Metal4 n/a       n/a          n/a
+tap_trst_n          in   North Metal4 none      none         6.0 bound
+tap_tms             in   North Metal4 tck       25.0 / 0.0   23.5
+tap_tdi             in   North Metal4 tck       25.0 / 0.0   23.5
+tap_tdo             out  North Metal4 tck       25.0 / 0.0   23.5
+dump_shift[3:0]     out  North Metal4 tck       25.0 / 0.0   23.5
+dump_in[3:0]        in   North Metal4 tck       25.0 / 0.0   23.5
+dump_out            out  North Metal4 tck       25.0 / 0.0   23.5
+clk_bus             in   North Metal4 n/a       n/a          n/a
+rst_bus_n           in   North Metal4 none      none         6.0 bound
+evt_irq             out  North Metal4 clk_bus   3.0 / 0.0    4.28
+evt_clk_stop_req    out  North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hsel            in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_htrans[1:0]     in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hwrite          in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hsize[2:0]      in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hburst[2:0]     in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hprot[3:0]      in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hready          in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_haddr[15:0]     in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hwdata[31:0]    in   North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hreadyout       out  North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hresp           out  North Metal4 clk_bus   3.0 / 0.0    4.28
+ahb_hrdata[31:0]    out  North Metal4 clk_bus   3.0 / 0.0    4.28
+=================== ==== ===== ====== ========= ============ ===========
 
-The watch bus must be routed to the south edge with each group's bit b next to
-the other groups' bit b. This keeps every bit slice of the comparator array
-local to its 16 pins.
+Each outside delay counts from the clock edge at the block's registers,
+because the hand-off constraints refer it to the register clock pin nearest
+the domain's mean insertion. An SoC tree that misses the insertion target of
+section 3 moves the budget by the difference. The block was timed with
+every input driven by sg13g2_buf_4 and every output loaded with 15 fF, and
+the hand-off constraints keep both.
+
+The reset inputs have no budget to a clock. Each is bounded from its pin to
+the flops that it reaches, without clock latency and without a hold check,
+because it is asserted asynchronously. No path from scan_mode or scan_en is
+timed, because each mode's case analysis holds them constant. Their changes
+follow the tester protocol of section 7. In func and capture each scan_out
+carries the last register of its chain in that register's own domain, and it
+is bounded to 6.0 ns from that register instead. In shift every functional
+data pin takes the scan pins' budget on scan_clk, and in capture the tck pins
+take 20.0 ns outside.
+
+The watch bus is bit-interleaved along the south edge at a pitch of 2.4 um.
+From west to east, for each bit b from 0 to 63, come wb_data[64g+b] for the
+groups g from 0 to 15, and wb_valid[15:0] lies between bits 31 and 32. The
+SoC must route the bus to the south edge with each group's bit b next to the
+other groups' bit b, because every bit slice of the comparator array lies
+above its 16 pins. The north pins enter between the FIFO and the trace
+buffer. The exact coordinates are in the LEF.
 
 3 Clocks
 ========
 
-The four clocks are asynchronous to each other. The targets that the SoC's
-trees are built against are listed below.
+The four clocks are asynchronous to each other. Each enters at its pin and
+reaches its tree through a clock mux of the block, as listed below. The
+insertion targets are those that the SoC's trees are built against. They hold
+at the slow corner (slow_1p08V_125C), from the pin to the mean of the
+domain's register and SRAM clock pins.
 
-========== ========= ==================================================================
-Clock      Period    Insertion delay from the pin to the registers and SRAM clock pins
-========== ========= ==================================================================
-clk_bus    7.5 ns    3.0 ns (within 0.15 ns), matched to the fabric tree
-clk_core   6.0 ns    2.7 ns (within 0.15 ns), matched to the CPU tree
-tck        50 ns     not balanced to any SoC tree
-scan_clk   40 ns     shift only
-========== ========= ==================================================================
+========== ========= ============================ ==========================================
+Clock      Period    Entry                        Insertion at the slow corner
+========== ========= ============================ ==========================================
+clk_bus    7.5 ns    clock controller A           3.0 ns (within 0.15 ns), matched to the
+                     (u_occ_bus)                  fabric tree
+clk_core   6.0 ns    clock controller B           2.7 ns (within 0.15 ns), matched to the
+                     (u_occ_core)                 CPU tree
+tck        50 ns     TAP clock mux (u_tck_mux)    not balanced to any SoC tree
+scan_clk   40 ns     all three muxes, and the     shift only, not balanced to any SoC tree
+                     controllers' control bits
+========== ========= ============================ ==========================================
 
-Each functional clock passes through the block's own clock controller ahead of
-its tree. The insertion delay includes the controller's gate and mux. Skew
-within each domain is at most 0.6 ns.
+Each controller has a glitch-free clock gate and a clock mux between its pin
+and its tree, and the insertion delay includes both. Skew within each domain
+is at most 0.6 ns. The roots that the muxes select in each mode are listed
+below (Chiavari-DTU block specification, section 5.1).
+
+======== ============================================ ==========================
+Mode     clk_bus and clk_core roots                   tck root
+======== ============================================ ==========================
+func     functional clock, gate held open             tck
+shift    scan_clk                                     scan_clk
+capture  gated functional clock, 1 to 4 pulses        tck, pulsed by the tester
+======== ============================================ ==========================
 
 4 Resets
 ========
 
 rst_bus_n, rst_core_n and tap_trst_n are active low and may be asserted
-asynchronously. Each must be held low for at least 120 ns with clk_bus and
-clk_core running (tap_trst_n for at least 100 ns). At power-on all three are
-asserted together. Each domain may be reset alone. The trace buffer keeps its
-contents through every reset, so software can read a trace after an SoC reset
-of the bus domain. An AHB transfer to the DTU during its bus reset is held
-with hreadyout low until the reset has ended. The retire port ignores beats
-until the second clk_core edge after rst_core_n rises.
+asynchronously. Their release is synchronized inside the block. The minimum
+lengths are listed below (Chiavari-DTU interface specification, section 3.2).
+
+=========== ========= ============ ====================================
+Reset       Domain    Minimum low  Condition
+=========== ========= ============ ====================================
+rst_bus_n   clk_bus   120 ns       clk_bus and clk_core running
+rst_core_n  clk_core  120 ns       clk_bus and clk_core running
+tap_trst_n  tck       100 ns
+=========== ========= ============ ====================================
+
+The 120 ns covers the slowest chain of the block's reset synchronizers with
+margin (Chiavari-DTU block specification, section 6). At power-on all three
+are asserted together. Each domain may be reset alone. The trace buffer keeps
+its contents through every reset, so software can read a trace after an SoC
+reset of the bus domain. An AHB transfer to the DTU during its bus reset is
+held with hreadyout low until the reset has ended. The retire port ignores
+beats until the second clk_core edge after rst_core_n rises.
 
 5 Events
 ========
@@ -91,8 +175,27 @@ while dump_shift[c] is high, from dump_out into the chain's scan input, with
 the chain's scan output on dump_in[c]. The chains' clocks must be stopped in
 functional mode at that time. Every tck input of the DTU is captured, and every
 tck output launched, on the rising edge of tck. The TAP departs from IEEE
-1149.1 in this, because TDO changes on the rising edge. The outside budget of
-each ``tap_*`` and ``dump_*`` pin is 25 ns.
+1149.1 in this, because TDO changes on the rising edge.
+
+A host reads the stopped chains in the following sequence (Chiavari-DTU
+interface specification, sections 8.1 and 8.2).
+
+1. With CTRL.CLK_STOP_EN set, evt_clk_stop_req rises after the trace has
+   stopped. The SoC clock controller stops the functional clocks of the
+   chains to be read, with the chains in functional mode.
+2. Load the instruction DUMP_SEL (0011) and shift the chain number c into its
+   2-bit data register. The selection takes effect at Update-DR.
+3. Load the instruction DUMP (0100) and go to Shift-DR. dump_shift[c] rises
+   at the tck edge that enters Shift-DR and falls at the edge that leaves it.
+4. To read and restore an N-bit chain, shift N+1 edges and write the chain's
+   N bits at the edges 1 to N. The chain's first output bit is read at both
+   the first and the second edge, and bit i at edge i+2.
+5. Repeat steps 2 to 4 for each further chain. A chain that is not selected
+   does not shift and keeps its state.
+
+The clocks are restarted by the SoC clock controller. While clk_bus is
+stopped, only rst_bus_n can lower evt_clk_stop_req, because software cannot
+write CTRL.ENABLE without clk_bus (section 5).
 
 7 Test modes
 ============
@@ -108,20 +211,233 @@ shift    1         1       load and unload of the chains on scan_clk
 capture  1         0       launch and capture at speed by the controllers
 ======== ========= ======= ==================================================
 
+The two clock controllers each have three control bits, which head chain 15.
+They are listed below by their position from scan_in[15]. The last bit
+shifted into the chain lands in position 1. The bits have no reset and are
+valid only after a scan load. They hold through capture, because their clock
+gate opens only in shift.
+
+======== ===================== ================ ====================================
+Position Register              Field            Meaning
+======== ===================== ================ ====================================
+1        u_occ_bus.ctl_q[2]    pulse count [1]  pulses on clk_bus minus one
+2        u_occ_bus.ctl_q[1]    pulse count [0]
+3        u_occ_bus.ctl_q[0]    capture enable   1 gives pulses on clk_bus, 0 none
+4        u_occ_core.ctl_q[2]   pulse count [1]  pulses on clk_core minus one
+5        u_occ_core.ctl_q[1]   pulse count [0]
+6        u_occ_core.ctl_q[0]   capture enable   1 gives pulses on clk_core, 0 none
+======== ===================== ================ ====================================
+
 The tester must keep the following protocol.
 
 1. Hold scan_clk and tck low whenever scan_en changes.
-2. Load the chains in shift. Chain 15 starts with the six control bits of the
-   two clock controllers, three for controller A (clk_bus) followed by three
-   for controller B (clk_core). Each set holds a capture enable in its first
-   bit and the number of pulses minus one in the next two.
+2. Load the chains in shift, with the control bits of the table above at the
+   head of chain 15.
 3. Lower scan_en. Each enabled controller synchronizes the fall on its
    free-running functional clock and then issues exactly the programmed
    number of pulses (one to four) at the functional frequency. Keep clk_bus
    and clk_core running.
 4. Pulse tck for the TAP and dump logic if the pattern needs it.
-5. Wait until the pulses are done (at least 8 functional cycles), then raise
-   scan_en and unload.
+5. Keep scan_en low for at least 75 ns, by which time the last pulse of
+   either controller has ended (Chiavari-DTU block specification, section
+   5.1), then raise scan_en and unload.
 
 Crossings between the domains stay asynchronous in capture, so a pattern must
 not expect a value to cross between clocks in one capture.
+
+8 Hand-off
+==========
+
+The views and figures of this section belong to the layout that sign-off run
+r51 checked, at commit 42153a8.
+
+8.1 Views
+---------
+
+Every view is made from the final layout by ``make views`` into
+``build/dtu/views/`` and read back by ``make views-check``. None of them is
+committed, and they are made again whenever the layout changes. The views are
+listed below with how each is made and what it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 42 22
+
+   * - View
+     - Files
+     - Made
+     - Use
+   * - Layout
+     - dtu.gds
+     - Final DEF merged with the kit's standard-cell and SRAM layouts
+       (``make gds``).
+     - SoC layout merge, DRC and LVS
+   * - Abstract
+     - dtu.lef
+     - Written from the final database with every occupied layer obstructed.
+       Signal pins on the edges and layers of section 2, VDD and VSS straps
+       on TopMetal2 (section 8.2), obstructions on Metal1 to TopMetal2 over
+       the whole outline.
+     - SoC floorplan, placement and routing
+   * - Timing models
+     - dtu_slow.lib, dtu_typ.lib, dtu_fast.lib
+     - Port timing against the propagated trees, with the corner's
+       parasitics, from the func constraints without their driving cells,
+       which would otherwise be counted into every arc. Each corner is written
+       by a session of its own, because a model written with several corners
+       loaded takes the slow corner's clock-to-output times. The models keep
+       the 5% derates (section 8.5).
+     - SoC timing with the block as one cell
+   * - Netlists
+     - dtu.v, dtu_pg.v
+     - Routed netlist without fill cells, without supply pins (dtu.v) and
+       with VDD and VSS (dtu_pg.v).
+     - Flat timing with the SPEF (dtu.v), LVS (dtu_pg.v)
+   * - Parasitics
+     - dtu_slow.spef, dtu_typ.spef, dtu_fast.spef
+     - Nominal extraction of the routed wires, with every capacitance scaled
+       to the corner (table below). Resistance is not scaled.
+     - Flat timing with dtu.v
+   * - Constraints
+     - dtu_func.sdc, dtu_shift.sdc, dtu_capture.sdc
+     - Each mode's constraints written flat on the final netlist, with the
+       port budgets referred to register clock pins of the routed trees.
+       Library cells are named by wildcard, so one file serves every corner.
+     - Block timing in each mode, on dtu.v
+   * - Clock trees
+     - dtu_clock_tree.rpt
+     - Clock report of the final layout with each corner's SPEF: insertion,
+       skew, SRAM lead and slew in every mode and corner.
+     - Matching the SoC's trees (section 3)
+
+The corners of the timing models and parasitics are listed below. The kit has
+one set of extraction rules, so the slow and fast corners take its
+capacitance 11% up and down, the spread of sign-off's maximum and minimum RC
+corners.
+
+====== ================= ================= ====================
+Corner Standard cells    SRAMs             Capacitance
+====== ================= ================= ====================
+slow   slow_1p08V_125C   slow_1p08V_125C   nominal + 11%
+typ    typ_1p20V_25C     typ_1p20V_25C     nominal
+fast   fast_1p32V_m40C   fast_1p32V_m55C   nominal - 11%
+====== ================= ================= ====================
+
+``make views-check`` builds nothing. It links the LEF and each corner's
+Liberty into a small top with a flop on every port and checks that every arc
+of the model is timed, reads each mode's SDC on dtu.v, links both netlists
+and compares their instances, annotates each SPEF onto dtu.v, checks that the
+clock report read extracted parasitics and has a result, and opens the GDS
+against the LEF. Every part runs, and the target fails if one part fails.
+``make views-check-fault``, part of CI, shows the abstract part failing on a
+small block whose Liberty lacks a pin, and the constraints part on an SDC
+that names an unknown port. The other parts have no such fault case.
+
+8.2 Supplies
+------------
+
+The supply pins are horizontal TopMetal2 straps that run across the core,
+with VDD and VSS alternating. They are listed below as the LEF gives them.
+The block uses both top metals, so the SoC can join the straps only at their
+west and east ends, and it must join every strap at both. The IR drop is
+judged with feeds at those ends and nowhere else (Chiavari-DTU block
+specification, section 8).
+
+============================== ======================== ========================
+Item                           VDD                      VSS
+============================== ======================== ========================
+Layer                          TopMetal2                TopMetal2
+Straps                         31                       32
+Width                          4.0 um                   4.0 um
+Pitch of one net               75.6 um                  75.6 um
+Lowest and highest strap (y)   77.38 and 2,345.38 um    39.58 and 2,383.18 um
+West and east ends (x)         20.16 and 2,692.32 um    20.16 and 2,692.32 um
+Static IR drop (at most 2%)    (r51)                    (r51)
+============================== ======================== ========================
+
+The y figures give the lower edge of each strap, and the ends lie on the
+core boundary, 20.16 um inside the outline.
+
+8.3 Requirements on the SoC
+---------------------------
+
+The SoC must meet the requirements below, each given in the section named.
+
+================================================================== ========
+Requirement                                                        Section
+================================================================== ========
+Route every pin to its edge and layer, the watch bus interleaved   2
+Keep every port within its outside budget                          2
+Build the clk_bus and clk_core trees to the insertion targets      3
+Hold each reset low for its minimum length                         4
+Stop the chains' clocks on evt_clk_stop_req before a dump          6
+Read the stopped chains in the dump sequence                       6
+Load the control bits and keep the tester protocol                 7
+Join every supply strap at both ends                               8.2
+Count the timing models' derates once                              8.5
+================================================================== ========
+
+8.4 Figures
+-----------
+
+The figures of the layout are listed below. They come from sign-off run r51
+of commit 42153a8, and those marked TBD(r51) await its record. Clock
+figures are at the slow corner in func, and those of scan_clk in shift.
+Insertion is the mean over the domain's sinks and skew the spread between
+its earliest and latest sink, both from the clock pin and without the
+derates.
+
+========================================== ================ =======================
+Figure                                     Limit            Measured
+========================================== ================ =======================
+Insertion, clk_bus                         section 3        3.018 ns (r51)
+Insertion, clk_core                        section 3        2.735 ns (r51)
+Insertion, tck                             none             1.076 ns (r51)
+Insertion, scan_clk                        none             3.023 ns (r51)
+Skew, clk_bus                              section 3        0.569 ns (r51)
+Skew, clk_core                             section 3        0.149 ns (r51)
+Skew, tck                                  section 3        0.026 ns (r51)
+Skew, scan_clk                             section 3        0.569 ns (r51)
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.422 to 0.468 ns (r51)
+Clock-path slew, slow corner               0.175 ns         0.170 ns (r51)
+Register clock-pin slew, typical corner    0.150 ns         0.083 ns (r51)
+Setup slack, worst mode and corner         0                TBD(r51)
+Hold slack, worst mode and corner          0                TBD(r51)
+Synthesized cells (N_BUS_CMP = 32)         none             94,065 (r51)
+Synthesized cells without buffers          none             80,490 (r51)
+Instances of dtu.v, 12 SRAMs included      none             127,776 (r51)
+Static IR drop                             section 8.2      section 8.2
+========================================== ================ =======================
+
+8.5 Known limitations
+---------------------
+
+The limitations of the block and of its checks are listed below.
+
+1. The statement of work estimated the block at 110,000 cells. The full
+   function at N_BUS_CMP = 32, the top of its accepted range, synthesizes to
+   the count of section 8.4, and the block is neither padded nor cut to reach
+   the estimate (Chiavari-DTU block specification, section 9).
+2. The timing models keep the 5% early and late derates of the constraints.
+   A top that applies its own derates to the block's cell counts them twice,
+   so it must leave that cell out of its derates, or time the block flat from
+   dtu.v and the SPEF.
+3. The LEF obstructs TopMetal1 and TopMetal2, as well as Metal1 to Metal5,
+   over the whole outline, and the SoC cannot route over the block on any
+   layer. The supply straps end at the core boundary, and the obstruction
+   also covers the margin between them and the outline. The layout has no
+   TopMetal2 in that margin, but a feed that reaches a strap end from outside
+   overlaps the obstruction of the abstract, which routers and checks at the
+   SoC level can report as a short.
+4. Mutant 26 of the sign-off mutation check (u_wb_in.sample_live stuck at 1)
+   survives the testbench. It is held to be invisible at the ports, because
+   the warm-up at the start of each run masks it. This was argued and not
+   proved.
+5. The kit's stricter antenna deck was not run.
+6. The clock controller checks and the TAP capture simulation run without
+   delays. They show the order of edges, but not glitches or races from real
+   delays at the controllers' gates and muxes, which only the timing of the
+   enables covers.
+7. The three cases of the TAP capture check do not tell the gates ahead of
+   u_tap.state[1] and u_tap.state[2] from their duals, and a swap of either
+   gate passes the check.
