@@ -303,6 +303,16 @@ clock-report: $(CLOCK_DEF)
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_FILE=$(CLOCK_REPORT_FILE) openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
+# Timing exceptions and the endpoints they cover
+# ----------------------------------------------------------------------------
+EXCEPT_DEF     ?= $(BUILD_DIR)/final.def
+EXCEPT_SPEF    ?= $(wildcard $(VIEW_DIR)/$(TOP)_slow.spef)
+
+.PHONY: exception-table
+exception-table:
+	EXCEPT_DEF=$(EXCEPT_DEF) EXCEPT_SPEF=$(EXCEPT_SPEF) openroad -no_splash -no_init -exit scripts/exception_table.tcl
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 SCAN_DEF       ?= $(LAST_DEF)
