@@ -85,7 +85,10 @@ if {[info exists ::env(EXCEPT_MODE)]} {
         proc ::$command {args} "record $command 0 \$args"
     }
 
-    set ::clock_tree_built 1
+    # Port delays count from the clock edge, as before the tree. The table
+    # reads no times, and a reference pin that lies behind a port's own clock
+    # gate or mux stalls every search from registers in shift.
+    set ::clock_tree_built 0
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
     cd $root
