@@ -434,7 +434,7 @@ foreach mode $modes {
     foreach setting [dict get $result settings] {
         lassign $setting command site kind count
         dict set rows [list $command $site] value ""
-        dict set rows [list $command $site] mode $mode ($count)
+        dict set rows [list $command $site] mode $mode "\\($count)"
     }
 }
 
@@ -442,8 +442,8 @@ set table {}
 dict for {key row} $rows {
     lassign $key command site
     lassign [describe $command $site [dict get $row value]] class text from to
-    set counts [lmap mode $modes { expr {[dict exists $row mode $mode] ? [dict get $row mode $mode] : "-"} }]
-    set literal [lmap word [list $text $from $to] { expr {$word eq "-" ? "-" : "``$word``"} }]
+    set counts [lmap mode $modes { expr {[dict exists $row mode $mode] ? [dict get $row mode $mode] : "\\-"} }]
+    set literal [lmap word [list $text $from $to] { expr {$word eq "-" ? "\\-" : "``$word``"} }]
     lappend table [list [lsearch -exact $class_order $class] $site $class {*}$literal {*}$counts $site]
 }
 set table [lsort -integer -index 0 [lsort -dictionary -index 1 $table]]
@@ -473,6 +473,8 @@ line "distinct endpoints of the paths through its own -from, -through and -to,"
 line "with every delay limit applied and no false path yet. Figures in"
 line "parentheses are not excepted endpoints: a disabled arc gives the"
 line "instances that lose it, a constant the checked pins that it holds."
+line "A dash marks a mode whose constraints lack the command. The table is"
+line "reStructuredText, with the dashes and parentheses escaped."
 line ""
 line [format "exceptions=%d path_exceptions=%d mode_settings=%d excepted_endpoints=%d timed_endpoints=%d" \
           $count $path_exceptions [expr {$count - $path_exceptions}] $excepted $timed]
