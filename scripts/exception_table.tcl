@@ -199,11 +199,10 @@ if {[info exists ::env(EXCEPT_MODE)]} {
     proc instances_of {objects} {
         set count 0
         foreach object $objects {
-            switch [sta::object_type $object] {
-                LibertyCell { set name [get_name $object]
-                              if {[dict exists $::masters $name]} { incr count [dict get $::masters $name] } }
-                Instance    { incr count }
-                default     { incr count }
+            if {[sta::object_type $object] ne "LibertyCell"} {
+                incr count
+            } elseif {[dict exists $::masters [get_name $object]]} {
+                incr count [dict get $::masters [get_name $object]]
             }
         }
         return $count
