@@ -459,7 +459,7 @@ core. The SoC can join them only at their west and east ends, because the
 block uses both top metals, so the IR drop is judged with feeds at those two
 ends of every strap and nowhere else.
 
-The placement of the final layout of run r50 (commit b4b477f) is shown in
+The placement of the final layout of run r51 (commit 42153a8) is shown in
 the figure below. Each standard cell takes the colour of the unit whose
 instance name it carries, as listed in the following table.
 
@@ -490,7 +490,7 @@ and must be made again when the layout changes.
    :alt: Placement of the final layout with the units marked
    :width: 100%
 
-   Placement of the final layout of run r50, coloured by unit
+   Placement of the final layout of run r51, coloured by unit
 
 9 Sizing
 ========
