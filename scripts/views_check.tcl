@@ -681,7 +681,8 @@ if {$kind eq "clocks"} {
     set file [open $report]
     set text [read $file]
     close $file
-    if {![regexp -line {^Parasitics from (\S+)\.$} $text -> spef]} {
+    set spef none
+    if {![regexp -line {^Parasitics from ([^ ,]+)(, one file for each corner)?\.$} $text -> spef]} {
         fail "the report does not read extracted parasitics"
     }
     if {![regexp {\nResult\n=+\n(.*)$} $text -> result] || ![regexp -line {^(PASS|FAIL)} $result]} {
