@@ -454,16 +454,14 @@ ci: check-tools
 # of what the command does not measure. Every check runs, and the target
 # fails at the end if any of them failed. The run records its main figures
 # in runs/signoff.csv, which is committed with the layout's run record.
-# Takes about an hour and a half, most of it in the DRC decks.
+# Takes about an hour and a half, most of it in the DRC decks. make
+# own-checks runs the own checks alone on the built layout.
 OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
 
-.PHONY: signoff
-signoff: check-tools
-	$(MAKE) gds views picture unit-picture
-	$(MAKE) ir-sources
+.PHONY: own-checks
+own-checks:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED)
-	signoff run signoff/dtu.toml --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_{corner}.spef \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
@@ -477,7 +475,17 @@ signoff: check-tools
 	$(MAKE) occ-check || echo occ-check >> $(OWN_FAILED)
 	$(MAKE) occ-check-final OCC_FINAL_DEF=$(BUILD_DIR)/final.def || echo occ-check-final >> $(OWN_FAILED)
 	$(MAKE) equiv EQUIV_DEF=$(BUILD_DIR)/final.def || echo equiv >> $(OWN_FAILED)
-	@if [ -s $(OWN_FAILED) ]; then echo "signoff: own checks failed:" $$(cat $(OWN_FAILED)); fi
+	@if [ -s $(OWN_FAILED) ]; then echo "own-checks: failed:" $$(cat $(OWN_FAILED)); exit 1; fi
+	@echo "own-checks: every own check passed"
+
+.PHONY: signoff
+signoff: check-tools
+	$(MAKE) gds views picture unit-picture
+	$(MAKE) ir-sources
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(OWN_FAILED)
+	signoff run signoff/dtu.toml --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
+	$(MAKE) own-checks || true
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || echo "signoff: the sign-off command failed"
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 && test ! -s $(OWN_FAILED)
 
