@@ -352,7 +352,7 @@ Width                          4.0 um                   4.0 um
 Pitch of one net               75.6 um                  75.6 um
 Lowest and highest strap (y)   77.38 and 2,345.38 um    39.58 and 2,383.18 um
 West and east ends (x)         20.16 and 2,692.32 um    20.16 and 2,692.32 um
-Static IR drop (at most 2%)    (r51)                    (r51)
+Static IR drop (at most 2%)    0.199% (2.38 mV)         0.170% (2.04 mV)
 ============================== ======================== ========================
 
 The y figures give the lower edge of each strap, and the ends lie on the
@@ -381,7 +381,7 @@ Count the timing models' derates once                              8.5
 -----------
 
 The figures of the layout are listed below. They come from sign-off run r51
-of commit 42153a8, and those marked TBD(r51) await its record. Clock
+of commit 42153a8 (runs/r51_signoff.rst). Clock
 figures are at the slow corner in func, and those of scan_clk in shift.
 Insertion is the mean over the domain's sinks and skew the spread between
 its earliest and latest sink, both from the clock pin and without the
@@ -401,8 +401,8 @@ Skew, scan_clk                             section 3        0.569 ns (r51)
 Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.422 to 0.468 ns (r51)
 Clock-path slew, slow corner               0.175 ns         0.170 ns (r51)
 Register clock-pin slew, typical corner    0.150 ns         0.083 ns (r51)
-Setup slack, worst mode and corner         0                TBD(r51)
-Hold slack, worst mode and corner          0                TBD(r51)
+Setup slack, worst mode and corner         0                +0.061 ns (r51)
+Hold slack, worst mode and corner          0                +0.079 ns (r51)
 Synthesized cells (N_BUS_CMP = 32)         none             94,065 (r51)
 Synthesized cells without buffers          none             80,490 (r51)
 Instances of dtu.v, 12 SRAMs included      none             127,776 (r51)

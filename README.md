@@ -13,66 +13,102 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of run r50 (commit b4b477f).
+final layout of run r51 (commit 42153a8).
 
 ## Status
 
 The RTL is frozen at 32 bus comparators, with the outline fixed at 55%
 starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x 2,430.54 um
-(6.59 mm2). One RTL change followed the freeze, the reset bypass cell of
-commit 5d371a2, whose reason the run r48 gave (doc/plan.rst, section 10).
+(6.59 mm2), which the specification's limits now pin. One RTL change followed
+the freeze, the reset bypass cell of commit 5d371a2, whose reason the run r48
+gave (doc/plan.rst, section 10). The block has 94,065 synthesized cells at
+N_BUS_CMP = 32, the top of its range (80,490 without buffers), and 18,111 scan
+flops on 16 chains. The 110,000 cells of the statement of work were an
+estimate that the full function does not reach.
 
-The block is routed, merged to GDS and written out as hand-off views (LEF,
-Liberty at the slow, typical and fast corners, netlist, SPEF, the SDC of the
-three modes and the clock-tree report) from `make signoff`. It has 80,490
-cells without buffers (94,065 with them) and 18,111 scan flops on 16 chains.
+The whole sign-off run r51, `make signoff` in a clean checkout of commit
+42153a8 with an empty build folder, ended **SIGNOFF PASS**
+(runs/r51_signoff.rst): all 30 checks that apply passed, DRC with the
+kit's main and extra rules, LVS and the 13 planted faults among them. Of
+the own checks that followed, all passed but the read-back of the hand-off
+views, whose own parser did not accept the clock report's line for the
+parasitics of each corner. Commit 81b4242 mends the check, and
+`make own-checks` at commit 06098f9 then passed every own check on the same
+build. The run recorded its figures in runs/signoff.csv. A fresh clone of
+the same commit passed CI (`make ci`) in 28 minutes. The commits after 42153a8 change documents, the pictures of its
+layout and the record, the view read-back's parser and the make target of
+the own checks, and add the exception-table report
+(`make exception-table`); they change neither the design nor the flow.
 
-The whole sign-off run on the final layout, r50 (commit b4b477f), ended
-**SIGNOFF PASS**: all 29 checks that apply passed, DRC with the kit's main
-and extra rules and LVS among them, in the three modes at the slow and fast
-corners (runs/r50_signoff.rst). Every own check of `make signoff` passed on
-the same layout. The commits after b4b477f change documents and one comment
-of a flow script, not the design or the flow's commands.
+Closed in this revision:
 
-`signoff/pending` lists no open item. The open points that the sign-off
-command does not judge are listed at the end of this section.
+* Every mode's constraints limit clock-path slew to 0.175 ns, and the clock
+  report reads every pin of the clock network in every mode at the slow,
+  typical and fast corners, each with its own RC. The trees are trimmed on
+  the routed layout at the slow corner's maximum RC.
+* The setup miss of 2.5 ps that the maximum RC showed on one comparator path
+  is closed by a scripted sizing ECO in the route stage.
+* Mutants 24 and 104 are caught by new tests (`test=clock_select`,
+  `test=halt_reset`).
+* The qualified-data crossings have testbench assertions (`make cdc-checks`)
+  and the control-bit bound a proof (`make occ-proof`).
+* The plan lists every timing exception with its endpoints (section 5.3).
+* Every own check is seen to fail on a bad input (faults in
+  `signoff/dtu.toml`, the view read-back case in CI).
+* The hand-off views are built by `make views` and read back by
+  `make views-check`, and the integration notes have a hand-off section.
 
-Open points:
+`signoff/pending` lists no open item. Open points that the sign-off command
+does not judge:
 
-* Mutants 24 (scan_clk stuck at the TAP clock mux, which acts only in shift),
-  26 (u_wb_in.sample_live stuck at 1) and 104 (u_seq.halt_trigger never
-  reset) survive the benches. 26 and 104 are held to be invisible at the
-  ports, because the run warm-up and the trigger's own reset mask them, but
-  that was argued, not proved, and no better test was written.
+* Mutant 26 (u_wb_in.sample_live stuck at 1) survives `test=stale_sample`,
+  which starts runs with a matching sample left in the capture flops. It is
+  held to be invisible at the ports, because the run-start warm-up keeps the
+  sequencer from acting on the one cycle where the mutant differs; that was
+  argued from the RTL, not proved.
+* The constraints name the whole launching clock on twelve synchronizer
+  lines, and cut hold from the reset ports and to the scan outputs, where no
+  hold check exists. The narrowing (29 exceptions, 24,981 excepted
+  endpoints) passed the timing and crossing checks on the r50 layout but is
+  not in the signed-off constraints (doc/plan.rst, section 5.3).
+* The LEF abstract obstructs every layer over the whole outline, TopMetal2
+  above the strap ends included, so a feed of the SoC that reaches a strap
+  end overlaps an obstruction (doc/integration.rst, section 8.5).
+* The TAP capture simulation does not tell the gates ahead of u_tap.state[1]
+  and u_tap.state[2] from their duals.
 * The kit's stricter antenna deck was not run.
 * The controller checks and the TAP capture simulation run without delays.
+* Release 1.0 (hand-off notes as released, release notes and a release
+  sign-off run) is not done.
 
 The targets and the measured results are listed below. Every figure comes
-from run r50, signed off in a clean checkout of commit b4b477f:
-the whole sign-off run and the project's own checks of `make signoff`.
+from run r51 of commit 42153a8: the whole sign-off run and the project's own
+checks of `make signoff`.
 
-| Target | Specification | Measured (r50) | Status |
+| Target | Specification | Measured (r51) | Status |
 |---|---|---|---|
-| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.133 ns, worst hold +0.080 ns | met |
-| At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods, met | met |
-| Uncertainty, derates, port budgets | 3% setup, 50 ps hold, 5% OCV | sign-off sdc check, 35 items | met |
+| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.061 ns (func and capture, slow), worst hold +0.079 ns (fast) | met |
+| At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
+| Uncertainty, derates, port budgets | 3% setup, 50 ps hold, 5% OCV | sign-off sdc check | met |
 | Trace throughput | >= 17 Gb/s | 17.07 Gb/s (test=workload) | met |
 | Retire-port match to halt request | <= 5 clk_core cycles | 3 cycles (test=workload) | met |
-| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.044 ns | met |
-| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.665 ns | met |
-| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.553 ns, clk_core 0.120 ns, tck 0.050 ns (slow, the worst corner) | met |
-| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.404 to 0.478 ns | met |
-| Clock slew | <= 0.150 ns at typical | 0.119 ns, every pin of the trees | met |
+| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.018 ns | met |
+| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.735 ns | met |
+| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.569 ns, clk_core 0.149 ns, tck 0.026 ns (slow, the worst corner) | met |
+| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.422 to 0.468 ns | met |
+| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.170 ns at slow (worst pin) | met |
+| Register clock-pin slew | <= 0.150 ns at typical | 0.083 ns | met |
 | Full scan and clock gating | every flop on 16 chains | 18,111 scan flops, chains of 1,132 to 1,133; shift and TAP capture simulations pass | met |
 | Outline | rectangle, 55% start, < 7 mm2 | 0.55 at the freeze, 6.59 mm2 (2,712.48 x 2,430.54 um) | met |
 | Signal layers | Metal1 to Metal5 | route check and sign-off routing | met |
-| Static IR drop | <= 2% per rail | 0.177% VDD, 0.142% VSS, fed only at the strap ends | met |
-| TM2.bR | 5 um beside wide TopMetal2 | no TopMetal2 line wider than 5 um (`make tm2-check`) | met |
+| Static IR drop | <= 2% per rail | 0.199% VDD, 0.170% VSS, fed only at the strap ends | met |
+| TM2.bR | 5 um beside wide TopMetal2 | no TopMetal2 line wider than 5 um beside another (`make tm2-check`) | met |
 | DRC and LVS | no violation | 0 (main and extra rules), LVS clean | met |
-| Controller checks | exact pulses, no edge in shift | pass alone (`make occ-check`) and in the final netlist (`make occ-check-final`) | met |
+| Controller checks | exact pulses, no edge in shift | pass alone, in the final netlist and as a proof (`make occ-check`, `occ-check-final`, `occ-proof`) | met |
 | Four-state reset check | no control output unknown after reset | pass on RTL and netlist (`make reset-check`) | met |
-| Coverage | 90% lines and branches | 97.8% lines, 94.7% branches | met |
-| Mutants | 85% all modules, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); three survivors listed above | met |
+| Crossing data stable while read | assertion or proof | assertions pass in every testbench run (`make cdc-checks`), control bits proved (`make occ-proof`) | met |
+| Coverage | 90% lines and branches | 99.4% lines, 95.7% branches | met |
+| Mutants | 85% all modules, 70% control | 29 of 30 (96.7%), 20 of 20 (100%); survivor 26 listed above | met |
 
 ## Documents
 
@@ -87,8 +123,8 @@ the whole sign-off run and the project's own checks of `make signoff`.
 
 ## Build and test
 
-The build needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout,
-Verilator, the synthesis, layout, simulation and equivalence programs named
+The build needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout, sby with
+Yosys and Yices, Verilator, Python 3, the synthesis, layout, simulation and equivalence programs named
 in `tools/README.rst`, and the installed `signoff` command, which is the
 project's sign-off. `make check-tools` says whether they are all present.
 
@@ -97,27 +133,33 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the clock controller checks, the flow at full size through detailed
-routing, the early sign-off on the placed layout in all three modes, the
-floorplan and scan check, the route check, the controller checks on the
-routed netlist, the clock-tree measurement, the scan shift simulation, the
-TAP capture simulation, the four-state reset check, the TM2.bR check and the
-equivalence of the routed netlist to the RTL. `make signoff` rebuilds the
-layout to GDS and the hand-off views, runs the whole sign-off and then every
-own check on the final layout, and fails at the end if any of them failed.
+checks, the read-back of the hand-off views on a bad case, the clock
+controller checks, the flow at full size through detailed routing, the early
+sign-off on the placed layout in all three modes, the floorplan and scan
+check, the route check, the controller checks on the routed netlist, the
+clock-tree measurement, the scan shift simulation, the TAP capture
+simulation, the four-state reset check, the crossing assertions, the
+control-bit proof, the TM2.bR check and the equivalence of the routed netlist
+to the RTL. `make signoff` rebuilds the layout to GDS and the hand-off views,
+runs the whole sign-off and then every own check on the final layout, and
+fails at the end if any of them failed.
 
 | Target | Result |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | the flow up to that stage, each stage saved under `build/dtu/` |
-| `make gds`, `views`, `picture` | merged GDS, hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC of three modes), layout picture |
+| `make gds`, `views`, `picture`, `unit-picture` | merged GDS, hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists with and without supply pins, SDC of three modes, clock-tree report), layout picture, placement picture with the units marked |
+| `make views-check`, `views-check-fault` | every hand-off view read back by an open tool, and the same on a bad case |
 | `make early` | `signoff run --early` on the placed layout |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
 | `make ci-route` | unrouted nets, layers, router violations and slack of the routed layout against `signoff/pending` |
-| `make clock-report` | insertion, skew, SRAM lead, slew and fanout of every tree in three modes at three corners |
+| `make clock-report` | insertion, skew, SRAM lead, slew against the constraints' limit and fanout of every tree in three modes at three corners |
 | `make scan-shift` | shift simulation through every chain of the layout netlist |
 | `make tap-capture` | scan capture of the TAP on the layout netlist against the RTL |
 | `make occ-check`, `occ-check-final` | both clock controllers' pulses and shift, alone and in the layout netlist |
 | `make reset-check` | four-state reset check on the RTL and the synthesized netlist |
+| `make cdc-checks` | every testbench run with the crossing assertions bound into the RTL |
+| `make occ-proof` | proof that the controllers' control bits hold while a pulse generator runs |
+| `make exception-table` | every timing exception and disabled arc with the endpoints it covers in each mode |
 | `make tm2-check` | TopMetal2 wide-line spacing (TM2.bR) |
 | `make ir-sources` | supply feed points of the IR check, compared with `signoff/dtu.sources.toml` |
 | `make equiv` | equivalence of the last layout netlist to the RTL |
