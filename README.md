@@ -74,6 +74,10 @@ does not judge:
 * The LEF abstract obstructs every layer over the whole outline, TopMetal2
   above the strap ends included, so a feed of the SoC that reaches a strap
   end overlaps an obstruction (doc/integration.rst, section 8.5).
+* Neither the timer's slew check (report_check_types) nor the sign-off
+  command's electrical check reported a clock pin at 0.1775 ns against the
+  constraints' clock-path limit of 0.175 ns on the r50 layout. The clock
+  report (`make clock-report`) is therefore the only check of that limit.
 * The TAP capture simulation does not tell the gates ahead of u_tap.state[1]
   and u_tap.state[2] from their duals.
 * The kit's stricter antenna deck was not run.
