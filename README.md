@@ -86,8 +86,8 @@ does not judge:
   sign-off run) is not done.
 
 The targets and the measured results are listed below. Every figure comes
-from run r51 of commit 42153a8: the whole sign-off run and the project's own
-checks of `make signoff`.
+from run r51 of commit 42153a8: the whole sign-off run, and the project's own
+checks as `make own-checks` (commit 06098f9) ran them on the same build.
 
 | Target | Specification | Measured (r51) | Status |
 |---|---|---|---|
