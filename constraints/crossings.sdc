@@ -13,35 +13,44 @@ set crossing_delay 6.0
 # Synchronizers
 # ==============================================================================
 
+# Each synchronizer input is bounded from the registers that launch it, named
+# by their clock pins: the Gray count registers and the level registers of
+# the handshakes.
 set gray_to_bus  [get_pins {u_cdc_fifo.u_wr_sync.meta_q*/D u_core_link.u_evt_sync.meta_q*/D}]
 set gray_to_core [get_pins {u_cdc_fifo.u_free_sync.meta_q*/D}]
+set gray_counts  [get_pins {u_cdc_fifo.wr_gray*/CLK u_core.evt_gray*/CLK}]
+set free_count   [get_pins {u_cdc_fifo.free_gray*/CLK}]
 
 # Gray counts into two-flop synchronizers: the FIFO write pointer and the core
 # event count towards clk_bus, the FIFO free pointer towards clk_core
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_core] -to $gray_to_bus
-set_false_path -hold                                -from [get_clocks clk_core] -to $gray_to_bus
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_bus]  -to $gray_to_core
-set_false_path -hold                                -from [get_clocks clk_bus]  -to $gray_to_core
+set_max_delay $crossing_delay -ignore_clock_latency -from $gray_counts -to $gray_to_bus
+set_false_path -hold                                -from $gray_counts -to $gray_to_bus
+set_max_delay $crossing_delay -ignore_clock_latency -from $free_count  -to $gray_to_core
+set_false_path -hold                                -from $free_count  -to $gray_to_core
 
 set request_to_core [get_pins {u_core.u_cmd_sync.meta_q*/D u_core.u_halt.u_act_sync.meta_q*/D}]
 set ack_to_bus      [get_pins {u_core_link.u_cmd_ack_sync.meta_q*/D u_core_link.u_halt_ack_sync.meta_q*/D}]
+set requests        [get_pins {u_core_link.cmd_req*/CLK u_core_link.halt_act_req*/CLK}]
+set acknowledges    [get_pins {u_core.cmd_ack*/CLK u_core.u_halt.act_ack*/CLK}]
 
 # Four-phase request and acknowledge levels of the core command and the halt
 # action, each into a two-flop synchronizer
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_bus]  -to $request_to_core
-set_false_path -hold                                -from [get_clocks clk_bus]  -to $request_to_core
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_core] -to $ack_to_bus
-set_false_path -hold                                -from [get_clocks clk_core] -to $ack_to_bus
+set_max_delay $crossing_delay -ignore_clock_latency -from $requests     -to $request_to_core
+set_false_path -hold                                -from $requests     -to $request_to_core
+set_max_delay $crossing_delay -ignore_clock_latency -from $acknowledges -to $ack_to_bus
+set_false_path -hold                                -from $acknowledges -to $ack_to_bus
 
 set status_to_tck [get_pins {u_tap.u_status.u_flag_sync.meta_q*/D u_tap.u_status.u_req_sync.meta_q*/D}]
 set status_ack    [get_pins {u_tap.u_status.u_ack_sync.meta_q*/D}]
+set status_levels [get_pins {u_seq.clk_stop*/CLK u_seq.stopped*/CLK u_seq.triggered*/CLK u_tap.u_status.req*/CLK}]
+set snapshot_ack  [get_pins {u_tap.u_status.ack*/CLK}]
 
 # Trigger, stop and clock-stop levels and the snapshot request into two-flop
 # synchronizers on tck, and the acknowledge back into one on clk_bus
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_bus] -to $status_to_tck
-set_false_path -hold                                -from [get_clocks clk_bus] -to $status_to_tck
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks tck]     -to $status_ack
-set_false_path -hold                                -from [get_clocks tck]     -to $status_ack
+set_max_delay $crossing_delay -ignore_clock_latency -from $status_levels -to $status_to_tck
+set_false_path -hold                                -from $status_levels -to $status_to_tck
+set_max_delay $crossing_delay -ignore_clock_latency -from $snapshot_ack  -to $status_ack
+set_false_path -hold                                -from $snapshot_ack  -to $status_ack
 
 # ==============================================================================
 # Qualified data

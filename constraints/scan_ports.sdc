@@ -23,8 +23,8 @@ if {$dtu_mode eq "shift"} {
     # With scan_en at 0 each scan output carries the last register of its
     # chain, in that register's own domain. It is bounded instead of being
     # timed against scan_clk, which would be a crossing from every domain.
+    # The outputs have no output delay here, so no hold check ends there.
     set_max_delay 6.0 -ignore_clock_latency -to $test_outputs
-    set_false_path -hold -to $test_outputs
 }
 
 # ==============================================================================
