@@ -337,7 +337,7 @@ read register sees the lead inside the window.
 The clock stage tunes the trunks and branches on the placement estimate. That
 estimate reads the routed trees up to 0.26 ns slower than the extraction, so
 both are tuned again after detailed routing. The routed trees are read at the
-slow corner with the maximum RC, which is the nominal extraction with 11%
+slow corner with the maximum RC, which is the nominal extraction with 12%
 more capacitance, as in the slow timing view. Each trunk that misses its
 target by more than 0.05 ns, and each SRAM branch whose leads come within
 0.015 ns of the window's edge, is tuned on the placement estimate towards a

@@ -253,7 +253,7 @@ run_hook route_repair
 # ----------------------------------------------------------------------------
 # Setup ECO at the maximum RC
 # ----------------------------------------------------------------------------
-# Sign-off times the slow corner with 11% more capacitance than the nominal
+# Sign-off times the slow corner with 12% more capacitance than the nominal
 # extraction, which the long comparator nets feel most. Paths under the
 # margin there get larger cells only, with no buffers, moves or clock changes,
 # and the changes are routed as an ECO.

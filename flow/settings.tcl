@@ -207,10 +207,10 @@ set finish(view_mode)        func
 
 # Capacitance scale of each view's parasitics, which the clock trim also
 # reads the slow corner with. The kit has one set of extraction rules, so the
-# slow and fast corners take its capacitance 11% up and down, the spread that
-# sign-off's maximum and minimum RC corners are documented to have.
+# slow and fast corners take its capacitance 12% up and down, the factors
+# that sign-off states for its maximum and minimum RC corners on these rules.
 set finish(view_rc) {
-    slow                     1.11
+    slow                     1.12
     typ                      1.00
-    fast                     0.89
+    fast                     0.88
 }
