@@ -235,8 +235,9 @@ views-check:
 # Read-back faults
 # ----------------------------------------------------------------------------
 # tests/cases/views holds a small block whose Liberty lacks a pin of its
-# netlist and whose SDC names a port that the netlist does not have. Each
-# part must fail on it and print the fault.
+# netlist, whose LEF obstructs the supply layer over the strap ends, and
+# whose SDC names a port that the netlist does not have. Each part must fail
+# on it and print the fault.
 comma          := ,
 
 define views_fault
@@ -250,6 +251,7 @@ endef
 
 views-check-fault:
 	$(call views_fault,abstract:slow,pin ahb_hwrite: in the netlist$(comma) not in the Liberty)
+	$(call views_fault,abstract:slow,supply pin VDD: west end of the strap at y = 30.00 um lies under an obstruction on TopMetal2)
 	$(call views_fault,constraints:func,port 'ahb_hwdata[0]' not found)
 	@echo "views-check-fault: every part failed on its fault"
 
@@ -488,6 +490,24 @@ signoff: check-tools
 	$(MAKE) own-checks || true
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || echo "signoff: the sign-off command failed"
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 && test ! -s $(OWN_FAILED)
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# The release sign-off: the same build, the sign-off command with its release
+# bars, which compares the run's main figures with runs/signoff.csv and
+# leaves nothing open, then every own check on the same layout. Run it from
+# a clean checkout with an empty build folder.
+.PHONY: release
+release: check-tools
+	$(MAKE) gds views picture unit-picture
+	$(MAKE) ir-sources
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(OWN_FAILED)
+	signoff run signoff/dtu.toml --release --out $(SIGNOFF_DIR)/release; echo $$? > $(SIGNOFF_DIR)/release.status
+	$(MAKE) own-checks || true
+	@test "$$(cat $(SIGNOFF_DIR)/release.status)" = 0 || echo "release: the sign-off command failed"
+	@test "$$(cat $(SIGNOFF_DIR)/release.status)" = 0 && test ! -s $(OWN_FAILED)
 
 clean:
 	rm -rf $(BUILD_DIR)

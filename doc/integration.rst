@@ -13,10 +13,11 @@ The DTU is delivered as one hard block, ``dtu``, with its GDS, LEF, Liberty
 views for the slow, typical and fast corners, the routed netlist, SPEF, the
 constraints of its three modes and the clock-tree report (section 8.1). The
 outline is 2,712.48 x 2,430.54 um. Signals use Metal1 to Metal5, and the
-supply grid uses TopMetal1 and TopMetal2. The LEF obstructs every layer from
-Metal1 to TopMetal2 over the whole outline, and the SoC cannot route over
-the block on any layer, the top metals included. The supply pins are TopMetal2
-straps, which the SoC joins at their west and east ends (section 8.2).
+supply grid uses TopMetal1 and TopMetal2. The LEF obstructs Metal1 to
+TopMetal1 over the whole outline and TopMetal2 over the length of the supply
+straps, so the SoC cannot route across the block on any layer. The supply pins are
+TopMetal2 straps, which the SoC joins at their west and east ends, across
+the free margin between the strap ends and the outline (section 8.2).
 
 2 Pins
 ======
@@ -276,8 +277,9 @@ listed below with how each is made and what it serves.
      - dtu.lef
      - Written from the final database with every occupied layer obstructed.
        Signal pins on the edges and layers of section 2, VDD and VSS straps
-       on TopMetal2 (section 8.2), obstructions on Metal1 to TopMetal2 over
-       the whole outline.
+       on TopMetal2 (section 8.2), obstructions on Metal1 to TopMetal1 over
+       the whole outline and on TopMetal2 around the straps, over their
+       length.
      - SoC floorplan, placement and routing
    * - Timing models
      - dtu_slow.lib, dtu_typ.lib, dtu_fast.lib
@@ -312,15 +314,15 @@ listed below with how each is made and what it serves.
 
 The corners of the timing models and parasitics are listed below. The kit has
 one set of extraction rules, so the slow and fast corners take its
-capacitance 11% up and down, the spread of sign-off's maximum and minimum RC
-corners.
+capacitance 12% up and down, the factors of sign-off's maximum and minimum
+RC corners.
 
 ====== ================= ================= ====================
 Corner Standard cells    SRAMs             Capacitance
 ====== ================= ================= ====================
-slow   slow_1p08V_125C   slow_1p08V_125C   nominal + 11%
+slow   slow_1p08V_125C   slow_1p08V_125C   nominal + 12%
 typ    typ_1p20V_25C     typ_1p20V_25C     nominal
-fast   fast_1p32V_m40C   fast_1p32V_m55C   nominal - 11%
+fast   fast_1p32V_m40C   fast_1p32V_m55C   nominal - 12%
 ====== ================= ================= ====================
 
 ``make views-check`` builds nothing. It links the LEF and each corner's
@@ -341,7 +343,10 @@ with VDD and VSS alternating. They are listed below as the LEF gives them.
 The block uses both top metals, so the SoC can join the straps only at their
 west and east ends, and it must join every strap at both. The IR drop is
 judged with feeds at those ends and nowhere else (Chiavari-DTU block
-specification, section 8).
+specification, section 8). The LEF leaves TopMetal2 free between each strap
+end and the outline, so a feed can run in from outside on that layer. The
+hand-off read-back (``make views-check``) fails if an obstruction covers a
+strap end.
 
 ============================== ======================== ========================
 Item                           VDD                      VSS
@@ -422,13 +427,11 @@ The limitations of the block and of its checks are listed below.
    A top that applies its own derates to the block's cell counts them twice,
    so it must leave that cell out of its derates, or time the block flat from
    dtu.v and the SPEF.
-3. The LEF obstructs TopMetal1 and TopMetal2, as well as Metal1 to Metal5,
-   over the whole outline, and the SoC cannot route over the block on any
-   layer. The supply straps end at the core boundary, and the obstruction
-   also covers the margin between them and the outline. The layout has no
-   TopMetal2 in that margin, but a feed that reaches a strap end from outside
-   overlaps the obstruction of the abstract, which routers and checks at the
-   SoC level can report as a short.
+3. The LEF leaves TopMetal2 free in the west and east margins, between the
+   strap ends and the outline, where the layout draws nothing on that layer.
+   Only the feeds to the strap ends need that room. An SoC that routes other
+   wires there does so over the block's TopMetal1 grid and near its edge
+   pins, and the block's parasitics do not include that coupling.
 4. Mutant 26 of the sign-off mutation check (u_wb_in.sample_live stuck at 1)
    survives the testbench. It is held to be invisible at the ports, because
    the warm-up at the start of each run masks it. This was argued and not

@@ -14,11 +14,98 @@ file mkdir $view_dir
 # ----------------------------------------------------------------------------
 # Abstract and netlists
 # ----------------------------------------------------------------------------
+# The abstract obstructs each occupied layer over the whole outline. On the
+# supply layer that would cover the margin between the outline and the strap
+# ends, where the SoC joins the straps. The block draws nothing on that layer
+# but the straps, so its obstruction is rewritten to cover the gaps between
+# the straps and the outline's north and south edges, over the length of the
+# straps only.
+proc microns {value dbu} {
+    set text [format %.3f [expr {double($value) / $dbu}]]
+    return [regsub {\.?0+$} $text ""]
+}
+
+proc open_strap_ends {path} {
+    set layer  TopMetal2
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set straps {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+                    error "views: $layer holds a shape of [$net getName], not a supply strap"
+                }
+                lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    if {[llength $straps] < 2} {
+        error "views: fewer than two straps on $layer"
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set x0 [tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 2}]]
+    set x1 [tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 3}]]
+    foreach strap $straps {
+        if {[lindex $strap 2] != $x0 || [lindex $strap 3] != $x1} {
+            error "views: the straps on $layer do not all span the same length"
+        }
+    }
+    set outline [$block getDieArea]
+    set rects {}
+    set edges [list [list - [$outline yMin]] {*}$straps [list [$outline yMax] -]]
+    foreach lower [lrange $edges 0 end-1] upper [lrange $edges 1 end] {
+        set bottom [lindex $lower 1]
+        set top    [lindex $upper 0]
+        if {$top > $bottom} {
+            lappend rects "     RECT  [lmap value [list $x0 $bottom $x1 $top] {
+                microns $value $dbu}] ;"
+        }
+    }
+
+    # The layer's rectangles in the OBS section are replaced
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set result {}
+    set section ""
+    set replaced 0
+    foreach line $lines {
+        set word [lindex [string trim $line] 0]
+        if {$word eq "OBS"} {
+            set section obs
+        } elseif {$section ne "" && $word eq "END"} {
+            set section ""
+        } elseif {$section ne "" && $word eq "LAYER"} {
+            set section [expr {[lindex [string trim $line] 1] eq $layer ? "supply" : "obs"}]
+            if {$section eq "supply"} {
+                lappend result $line {*}$rects
+                incr replaced
+                continue
+            }
+        } elseif {$section eq "supply"} {
+            continue
+        }
+        lappend result $line
+    }
+    if {$replaced != 1} {
+        error "views: $path has $replaced obstructions on $layer, expected one"
+    }
+    set file [open $path w]
+    puts -nonewline $file [join $result \n]
+    close $file
+    puts "views: $layer obstructed in [llength $rects] gaps over the length of the straps, strap ends open"
+}
+
 # Fill cells carry no logic and are left out of both netlists.
 if {$part eq "abstract"} {
     read_libraries
     read_db $build_dir/final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+    open_strap_ends $view_dir/$top.lef
     write_verilog -remove_cells $route(fill_cells) $view_dir/$top.v
     write_verilog -include_pwr_gnd -remove_cells $route(fill_cells) $view_dir/${top}_pg.v
     puts "views: $view_dir/$top.lef, $top.v, ${top}_pg.v"

@@ -274,8 +274,13 @@ if {$kind eq "abstract"} {
     # The block occupies Metal1 to Metal5 with cells and signals and both top
     # metals with its grid.
     set blocked {}
+    set supply_obstructions {}
     foreach box [$master getObstructions] {
-        dict incr blocked [[$box getTechLayer] getName]
+        set layer [[$box getTechLayer] getName]
+        dict incr blocked $layer
+        if {$layer eq $supply_layer} {
+            lappend supply_obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
         if {![dict exists $blocked $layer]} {
@@ -283,6 +288,38 @@ if {$kind eq "abstract"} {
         }
     }
     puts "views-check: $part: obstructions on [join [dict keys $blocked] {, }]"
+
+    # The SoC joins each strap at both ends, from outside the outline, so
+    # nothing on the supply layer may be obstructed between a strap end and
+    # the edge of the outline.
+    set closed 0
+    foreach name {VDD VSS} {
+        if {![dict exists $supplies $name]} {
+            continue
+        }
+        foreach box [lindex [dict get $supplies $name] 1] {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer ne $supply_layer} {
+                continue
+            }
+            foreach {end from to} [list west 0 $x0 east $x1 $width] {
+                foreach obstruction $supply_obstructions {
+                    lassign $obstruction ox0 oy0 ox1 oy1
+                    if {$ox0 < $to && $ox1 > $from && $oy0 < $y1 && $oy1 > $y0} {
+                        if {[incr closed] <= 10} {
+                            fail [format "supply pin %s: %s end of the strap at y = %.2f um lies under an obstruction on %s" \
+                                      $name $end [expr {double($y0) / $dbu}] $supply_layer]
+                        }
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {$closed > 10} {
+        fail "[expr {$closed - 10}] more strap ends under an obstruction"
+    }
+    puts "views-check: $part: [llength $supply_obstructions] obstructions on $supply_layer, $closed strap ends under one"
 
     # ------------------------------------------------------------------------
     # Pins of the netlist, the LEF and the Liberty

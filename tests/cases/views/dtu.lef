@@ -1,5 +1,7 @@
 # ============================================================================
 # dtu.lef    Small dtu abstract for the read-back faults
+#
+# Its obstruction on TopMetal2 covers the whole outline, strap ends included.
 # ============================================================================
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
