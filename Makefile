@@ -450,6 +450,34 @@ ci: check-tools
 	$(MAKE) equiv
 
 # ----------------------------------------------------------------------------
+# Stricter antenna check
+# ----------------------------------------------------------------------------
+# The kit's antenna deck, made stricter at run time so that a diode counts
+# for a layer only where the net reaches it on that layer or below, on the
+# merged GDS. Takes about 35 minutes on one core at full size. The fault
+# case is a small generated layout with one unprotected gate.
+ANTENNA_GDS    ?= $(BUILD_DIR)/final.gds
+ANTENNA_TOP    ?= $(TOP)
+ANTENNA_DIR    ?= $(CHECK_DIR)/antenna_strict
+
+.PHONY: antenna-strict antenna-strict-fault
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --work $(ANTENNA_DIR)
+
+antenna-strict-fault:
+	@mkdir -p $(CHECK_DIR)/antenna_fault
+	python3 tests/cases/antenna/bad_gate.py $(CHECK_DIR)/antenna_fault/bad_gate.gds
+	@if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(CHECK_DIR)/antenna_fault/bad_gate.gds \
+	     ANTENNA_TOP=bad_gate ANTENNA_DIR=$(CHECK_DIR)/antenna_fault/work > $(CHECK_DIR)/antenna_fault/check.log 2>&1; then \
+	  cat $(CHECK_DIR)/antenna_fault/check.log; echo "antenna-strict-fault: the check passed on the bad case"; exit 1; \
+	fi
+	@grep -F "antenna strict: Ant.b_Metal1: 1 markers" $(CHECK_DIR)/antenna_fault/check.log || \
+	  { cat $(CHECK_DIR)/antenna_fault/check.log; echo "antenna-strict-fault: the check failed without the Metal1 marker"; exit 1; }
+	@echo "antenna-strict-fault: the check failed on its fault"
+
+ci: antenna-strict-fault
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run on the final layout, then the project's own checks
@@ -477,6 +505,7 @@ own-checks:
 	$(MAKE) occ-check || echo occ-check >> $(OWN_FAILED)
 	$(MAKE) occ-check-final OCC_FINAL_DEF=$(BUILD_DIR)/final.def || echo occ-check-final >> $(OWN_FAILED)
 	$(MAKE) equiv EQUIV_DEF=$(BUILD_DIR)/final.def || echo equiv >> $(OWN_FAILED)
+	$(MAKE) antenna-strict ANTENNA_GDS=$(BUILD_DIR)/final.gds || echo antenna-strict >> $(OWN_FAILED)
 	@if [ -s $(OWN_FAILED) ]; then echo "own-checks: failed:" $$(cat $(OWN_FAILED)); exit 1; fi
 	@echo "own-checks: every own check passed"
 
