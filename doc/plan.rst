@@ -220,8 +220,8 @@ the last register of its chain in func and capture.
 
 The exceptions and disabled arcs of the three modes are listed below by
 class. The endpoint counts come from the exception table
-(``make exception-table``, a generated report) on the final layout of run r51
-(commit 42153a8), at the slow corner. Each bound and hold cut counts the
+(``make exception-table``, a generated report) on the final layout of run r52
+(commit 5c3286e), at the slow corner. Each bound and hold cut counts the
 distinct endpoints of the paths that its own from and to objects select. In
 parentheses, a disabled arc gives the scan flops that lose it, and a case
 analysis the timing checks whose data pin it holds constant. A dash marks a
@@ -230,20 +230,22 @@ mode whose constraints lack the line.
 ============ ==================== ===================== ================ ======== ======== ======== =================================
 Class        Command              From                  To               func     shift    capture  Reason
 ============ ==================== ===================== ================ ======== ======== ======== =================================
-Bound        set_max_delay 6.0    clk_core              synchronizers of 12       0        12       Gray counts of the FIFO write
-                                                        wr_gray and                                 pointer and the core events
+Bound        set_max_delay 6.0    wr_gray and evt_gray  synchronizers of 12       0        12       Gray counts of the FIFO write
+                                  registers             wr_gray and                                 pointer and the core events
                                                         evt_gray
-Bound        set_max_delay 6.0    clk_bus               synchronizers of 9        0        9        Gray count of the FIFO free
+Bound        set_max_delay 6.0    free_gray registers   synchronizers of 9        0        9        Gray count of the FIFO free
                                                         free_gray                                   pointer
-Bound        set_max_delay 6.0    clk_bus               request          2        0        2        four-phase request levels
-                                                        synchronizers
-Bound        set_max_delay 6.0    clk_core              acknowledge      2        0        2        four-phase acknowledge levels
-                                                        synchronizers
-Bound        set_max_delay 6.0    clk_bus               status           4        0        4        sequencer levels and the
-                                                        synchronizers                               snapshot request
-                                                        on tck
-Bound        set_max_delay 6.0    tck                   status ack       1        0        1        snapshot acknowledge
-                                                        synchronizer
+Bound        set_max_delay 6.0    cmd_req and           request          2        0        2        four-phase request levels
+                                  halt_act_req          synchronizers
+                                  registers
+Bound        set_max_delay 6.0    cmd_ack and act_ack   acknowledge      2        0        2        four-phase acknowledge levels
+                                  registers             synchronizers
+Bound        set_max_delay 6.0    clk_stop, stopped,    status           4        0        4        sequencer levels and the
+                                  triggered and the     synchronizers                               snapshot request
+                                  snapshot request      on tck
+                                  registers
+Bound        set_max_delay 6.0    snapshot acknowledge  status ack       1        0        1        snapshot acknowledge
+                                  register              synchronizer
 Bound        set_max_delay 6.0    cmd_code, shadows     clk_core         594      0        594      held while cmd_req is high,
                                                                                                     taken on its synchronized level
 Bound        set_max_delay 6.0    status snapshot       tck              3        0        3        held until the acknowledge,
@@ -254,8 +256,9 @@ Bound        set_max_delay 6.0    reset ports           any              37     
                                                                                                     released through synchronizers
 Bound        set_max_delay 6.0    any                   scan_out         16       \-       16       last register of each chain, in
                                                                                                     its own domain
-No hold      set_false_path -hold the eleven bounds                      same     same     same     as the bound above it
-                                  above, each alone
+No hold      set_false_path -hold the nine crossing                      same     same     same     as the bound above it
+                                  bounds above, each
+                                  alone
 Disabled arc set_disable_timing   CLK of the scan flops SCD              (18,111) \-       \-       scan data check without a
                                                                                                     scan_en condition in the kit
 Disabled arc set_disable_timing   CLK of the scan flops D                \-       (18,111) \-       functional data check without
@@ -272,28 +275,26 @@ Case         set_case_analysis 0  scan_en               \-               \-     
 ============ ==================== ===================== ================ ======== ======== ======== =================================
 
 The sign-off command counts each line of the constraints as one exception:
-22 bounds and hold cuts and 9 mode settings, 31 in all. It sums the endpoint
-counts of the bounds and hold cuts over the modes, which gives 47,438
-excepted endpoints of the 89,810 timed in the three modes. The reset bound and
-its hold cut give 44,850 of them, nearly all in shift and capture, where
-scan_mode takes each reset past its synchronizer to every flop. The command
-data give 2,376, and the other crossings and the scan outputs 212. No
-exception lies inside one clock.
+20 bounds and hold cuts and 9 mode settings, 29 in all. It sums the endpoint
+counts of the bounds and hold cuts over the modes, which gives 24,981
+excepted endpoints of the 89,810 timed in the three modes. The reset bound
+gives 22,425 of them, nearly all in shift and capture, where scan_mode takes
+each reset past its synchronizer to every flop. The command data give 2,376,
+and the other crossings and the scan outputs 180. No exception lies inside
+one clock.
 
-Fourteen of these lines are wider than their reasons, which was found on
-the layout of run r50 after the constraints of run r51 were fixed. The
-twelve synchronizer lines name the whole launching clock where the launching
-registers would do, with the same endpoints. The hold cuts from the reset
-ports and to the scan outputs cut nothing, because those ports have no input
-or output delay, so no hold check starts or ends there. They account for
-22,457 of the excepted endpoints. With the narrowed constraints, a sign-off
-run of the timing and crossing checks alone on the r50 layout passed every
-item and counted 29 exceptions and 24,981 excepted endpoints. The narrowing
-is not in the signed-off constraints and waits for the next whole run. Six
-of the nine crossing hold cuts also changed no check result when removed on
-that layout. They stay, because a crossing has no meaningful hold check, and
-the hold slack there only reflects where the insertion targets put the
-unrelated clocks. Without all nine, 14 synchronizer inputs from clk_core and
+Each line is as narrow as its reason. The synchronizer bounds start at the
+clock pins of the registers that launch each crossing, not at the whole
+launching clock. The reset ports have no input delay, and the scan outputs
+no output delay in func and capture, so no hold check starts or ends there
+and neither has a hold cut. Up to run r51 the constraints named the whole
+launching clock on the twelve synchronizer lines and cut hold from the reset
+ports and to the scan outputs: 31 exceptions and 47,438 excepted endpoints.
+On the r51 layout the narrowed lines gave the same worst slacks in the
+timing and crossing checks. Six of the nine crossing hold cuts changed no
+check result when removed on the layout of run r50. They stay, because a
+crossing has no meaningful hold check, and the hold slack there only
+reflects where the insertion targets put the unrelated clocks. Without all nine, 14 synchronizer inputs from clk_core and
 tck missed hold by up to 1.75 ns. Without the disabled arcs, setup and hold
 fail on the scan chains in every mode.
 
@@ -459,7 +460,7 @@ core. The SoC can join them only at their west and east ends, because the
 block uses both top metals, so the IR drop is judged with feeds at those two
 ends of every strap and nowhere else.
 
-The placement of the final layout of run r51 (commit 42153a8) is shown in
+The placement of the final layout of run r52 (commit 5c3286e) is shown in
 the figure below. Each standard cell takes the colour of the unit whose
 instance name it carries, as listed in the following table.
 
@@ -490,7 +491,7 @@ and must be made again when the layout changes.
    :alt: Placement of the final layout with the units marked
    :width: 100%
 
-   Placement of the final layout of run r51, coloured by unit
+   Placement of the final layout of run r52, coloured by unit
 
 9 Sizing
 ========

@@ -74,6 +74,7 @@ r48 32         sign-off     +0.493  +0.444   0.000    +0.100 26        0        
 r49 32         sign-off     +0.495  +0.832   0.000    +0.100 80        0          6.59         r49_signoff
 r50 32         sign-off     +0.474  +0.683   0.000    +0.100 68        0          6.59         r50_signoff
 r51 32         sign-off     +0.492  +0.550   0.000    +0.100 43        0          6.59         r51_signoff
+r52 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r52_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -108,11 +109,11 @@ against the routing stage's own capacity cuts
 final wires. Runs r40 to r42 route the placement then in the flow, and r43
 to r46 the whole flow from the RTL.
 
-Runs r47 to r51 are whole sign-off runs on the final layout of a commit,
+Runs r47 to r52 are whole sign-off runs on the final layout of a commit,
 each in a clean checkout. Their WNS and hold are the routing stage's worst
 over the three modes (``reports/route_timing.rpt``), and the DRC column
 gives the router's count. The sign-off command's own worst slack is in each
-record; for r51 it was +0.061 ns setup and +0.080 ns hold. The kit's DRC
-decks did not finish in r47, found no violation in r48, r50 and r51, and
-were stopped in r49. Run r51, of commit 42153a8, built its layout from an
+record; for r52 it was +0.061 ns setup and +0.079 ns hold. The kit's DRC
+decks did not finish in r47, found no violation in r48 and r50 to r52, and
+were stopped in r49. Run r52, of commit 5c3286e, built its layout from an
 empty build folder, and it is the present layout.

@@ -13,7 +13,7 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of run r51 (commit 42153a8).
+final layout of run r52 (commit 5c3286e).
 
 ## Status
 
