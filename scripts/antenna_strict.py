@@ -74,13 +74,17 @@ def main():
     args = arguments()
     if not os.path.isfile(args.gds):
         fail(f"{args.gds} is missing")
-    os.makedirs(args.work, exist_ok=True)
-    deck = derive_deck(args.work)
-    report = os.path.join(args.work, "antenna_strict.lyrdb")
-    log = os.path.join(args.work, "antenna_strict.log")
+    # The deck takes a relative report path from the GDS's folder, so every
+    # path is made absolute.
+    gds = os.path.abspath(args.gds)
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    deck = derive_deck(work)
+    report = os.path.join(work, "antenna_strict.lyrdb")
+    log = os.path.join(work, "antenna_strict.log")
     if os.path.exists(report):
         os.remove(report)
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}",
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}",
                "-rd", f"topcell={args.top}", "-rd", f"report={report}"]
     with open(log, "w") as file:
         status = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT).returncode
