@@ -505,7 +505,7 @@ own-checks:
 	$(MAKE) occ-check || echo occ-check >> $(OWN_FAILED)
 	$(MAKE) occ-check-final OCC_FINAL_DEF=$(BUILD_DIR)/final.def || echo occ-check-final >> $(OWN_FAILED)
 	$(MAKE) equiv EQUIV_DEF=$(BUILD_DIR)/final.def || echo equiv >> $(OWN_FAILED)
-	$(MAKE) antenna-strict ANTENNA_GDS=$(BUILD_DIR)/final.gds || echo antenna-strict >> $(OWN_FAILED)
+	$(if $(filter no,$(OWN_ANTENNA)),,$(MAKE) antenna-strict ANTENNA_GDS=$(BUILD_DIR)/final.gds || echo antenna-strict >> $(OWN_FAILED))
 	@if [ -s $(OWN_FAILED) ]; then echo "own-checks: failed:" $$(cat $(OWN_FAILED)); exit 1; fi
 	@echo "own-checks: every own check passed"
 
@@ -525,17 +525,28 @@ signoff: check-tools
 # ----------------------------------------------------------------------------
 # The release sign-off: the same build, the sign-off command with its release
 # bars, which compares the run's main figures with runs/signoff.csv and
-# leaves nothing open, then every own check on the same layout. Run it from
-# a clean checkout with an empty build folder.
+# leaves nothing open, then every own check on the same layout. The stricter
+# antenna check, the longest own check, runs on one core beside the sign-off
+# command, and its result joins the other own checks'. Run it from a clean
+# checkout with an empty build folder.
+ANTENNA_LOG    := $(SIGNOFF_DIR)/antenna_strict.log
+ANTENNA_STATUS := $(SIGNOFF_DIR)/antenna_strict.status
+
 .PHONY: release
 release: check-tools
 	$(MAKE) gds views picture unit-picture
 	$(MAKE) ir-sources
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(OWN_FAILED)
-	signoff run signoff/dtu.toml --release --out $(SIGNOFF_DIR)/release; echo $$? > $(SIGNOFF_DIR)/release.status
-	$(MAKE) own-checks || true
+	@rm -f $(OWN_FAILED) $(ANTENNA_LOG) $(ANTENNA_STATUS)
+	( $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(BUILD_DIR)/final.gds > $(ANTENNA_LOG) 2>&1; \
+	  echo $$? > $(ANTENNA_STATUS) ) & \
+	signoff run signoff/dtu.toml --release --out $(SIGNOFF_DIR)/release; echo $$? > $(SIGNOFF_DIR)/release.status; \
+	wait
+	$(MAKE) own-checks OWN_ANTENNA=no || true
+	@tail -n 2 $(ANTENNA_LOG)
+	@test "$$(cat $(ANTENNA_STATUS))" = 0 || echo antenna-strict >> $(OWN_FAILED)
 	@test "$$(cat $(SIGNOFF_DIR)/release.status)" = 0 || echo "release: the sign-off command failed"
+	@if [ -s $(OWN_FAILED) ]; then echo "release: own checks failed:" $$(cat $(OWN_FAILED)); fi
 	@test "$$(cat $(SIGNOFF_DIR)/release.status)" = 0 && test ! -s $(OWN_FAILED)
 
 clean:

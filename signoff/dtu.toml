@@ -175,13 +175,15 @@ command = "make -o build/dtu/5_route.def ci-route"
 says    = "FAIL  unrouted: 1 of "
 needs   = ["build/dtu/5_route.def"]
 
-# A leaf-feeding buffer of the clk_core tree, two stages above a comparator
-# flop, becomes the weakest buffer of the kit.
+# The leaf buffer of the clk_core tree that clocks a comparator flop becomes
+# the weakest buffer of the kit. (One stage higher, on the layout of run
+# r52, the weak buffer drove only leaf buffers and stayed within every
+# target, so the fault no longer failed the check.)
 [[fault]]
 name    = "clock_tree_weak_buffer"
-build   = "python3 tests/faults/damage_def.py build/dtu/final.def swap 'u_core.g_cmp[0].u_cmp.match$_DFF_PN0_:CLK' sg13g2_buf_1 --up 1"
+build   = "python3 tests/faults/damage_def.py build/dtu/final.def swap 'u_core.g_cmp[0].u_cmp.match$_DFF_PN0_:CLK' sg13g2_buf_1 --up 0"
 command = "make -o build/dtu/final.def clock-report CLOCK_DEF=build/dtu/final.def CLOCK_SPEF=build/dtu/views/dtu_{corner}.spef CLOCK_REPORT_FILE=build/dtu/checks/clock_tree.rpt"
-says    = "func slow: clk_core skew"
+says    = "func slow: clk_core has 9 clock pins over the clock-path slew limit"
 needs   = ["build/dtu/final.def", "build/dtu/views/dtu_slow.spef", "build/dtu/views/dtu_typ.spef", "build/dtu/views/dtu_fast.spef"]
 release = true
 
