@@ -569,7 +569,12 @@ are listed below. The figures come from two fault runs of commit 065e3a2
 (``signoff run --only faults``). The clock report and the equivalence check
 plant theirs only at a release, so they were planted in the second run with
 their release flag cleared, because the command refuses ``--release``
-together with ``--only``.
+together with ``--only``. The clock report's fault first swapped the buffer
+one stage higher. On the layout of run r52 that buffer drives only leaf
+buffers, and the release run r53 found the check passing with it in place,
+so the fault now weakens the leaf buffer itself. Its row gives the
+damaged input run by hand on the r53 layout (``make clock-report`` on the
+damaged DEF with the views' SPEF); the release run r54 planted it again.
 
 .. list-table::
    :header-rows: 1
@@ -590,10 +595,11 @@ together with ``--only``.
      - FAIL unrouted: 1 of 130492 nets with two or more pins have no wire
      - 6
    * - clock-report
-     - final DEF, clk_core buffer two stages above
-       u_core.g_cmp[0].u_cmp.match swapped for sg13g2_buf_1
-     - func slow: clk_core skew 0.834 ns over 0.600
-     - 225
+     - final DEF, the clk_core leaf buffer of u_core.g_cmp[0].u_cmp.match
+       swapped for sg13g2_buf_1
+     - func slow: clk_core has 9 clock pins over the clock-path slew limit
+       0.175, worst 0.604 (run r53 layout, see below)
+     - 237
    * - scan-shift
      - final DEF, SCD of u_core_link.g_shadow[2].mask[2] (chain 7) cut
      - SCAN SHIFT FAIL chains=16 edges=2420 errors=1289

@@ -75,6 +75,7 @@ r49 32         sign-off     +0.495  +0.832   0.000    +0.100 80        0        
 r50 32         sign-off     +0.474  +0.683   0.000    +0.100 68        0          6.59         r50_signoff
 r51 32         sign-off     +0.492  +0.550   0.000    +0.100 43        0          6.59         r51_signoff
 r52 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r52_signoff
+r53 32         release      +0.483  +0.550   0.000    +0.100 43        0          6.59         r53_release
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -117,3 +118,9 @@ record; for r52 it was +0.061 ns setup and +0.079 ns hold. The kit's DRC
 decks did not finish in r47, found no violation in r48 and r50 to r52, and
 were stopped in r49. Run r52, of commit 5c3286e, built its layout from an
 empty build folder, and it is the present layout.
+
+Runs r53 and later are release sign-off runs (``make release``), each in a
+clean checkout with an empty build folder. They rebuild the layout of r52
+byte for byte, so their routing figures are r52's, and their DRC runs the
+kit's main rules only. Run r53 failed on one planted fault, whose damage
+was too weak for the new layout (r53_release).
