@@ -112,7 +112,8 @@ top-level testbench (``test=NAME``) or make targets.
        0.5 ns ahead of them.
      - ``make clock-report`` on the final layout with extracted parasitics:
        every read register 0.40 to 0.50 ns after its SRAM at the slow corner,
-       after the clock trim of the routing stage (runs/r51). The whole
+       after the clock trim of the routing stage (runs/r52, and the release
+       run r54). The whole
        sign-off run times the read paths with extracted parasitics.
    * - R10
      - Raising N_BUS_CMP towards 110,000 cells pushes the 55% outline over

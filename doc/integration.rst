@@ -249,8 +249,9 @@ not expect a value to cross between clocks in one capture.
 8 Hand-off
 ==========
 
-The views and figures of this section belong to the layout that sign-off run
-r51 checked, at commit 42153a8.
+The views and figures of this section belong to release 1.0, the layout that
+the release sign-off run r54 checked, at commit 8163e92 (Chiavari-DTU
+release notes).
 
 8.1 Views
 ---------
@@ -385,8 +386,8 @@ Count the timing models' derates once                              8.5
 8.4 Figures
 -----------
 
-The figures of the layout are listed below. They come from sign-off run r51
-of commit 42153a8 (runs/r51_signoff.rst). Clock
+The figures of the layout are listed below. They come from the release
+sign-off run r54 of commit 8163e92 (runs/r54_release.rst). Clock
 figures are at the slow corner in func, and those of scan_clk in shift.
 Insertion is the mean over the domain's sinks and skew the spread between
 its earliest and latest sink, both from the clock pin and without the
@@ -395,22 +396,22 @@ derates.
 ========================================== ================ =======================
 Figure                                     Limit            Measured
 ========================================== ================ =======================
-Insertion, clk_bus                         section 3        3.018 ns (r51)
-Insertion, clk_core                        section 3        2.735 ns (r51)
-Insertion, tck                             none             1.076 ns (r51)
-Insertion, scan_clk                        none             3.023 ns (r51)
-Skew, clk_bus                              section 3        0.569 ns (r51)
-Skew, clk_core                             section 3        0.149 ns (r51)
-Skew, tck                                  section 3        0.026 ns (r51)
-Skew, scan_clk                             section 3        0.569 ns (r51)
-Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.422 to 0.468 ns (r51)
-Clock-path slew, slow corner               0.175 ns         0.170 ns (r51)
-Register clock-pin slew, typical corner    0.150 ns         0.083 ns (r51)
-Setup slack, worst mode and corner         0                +0.061 ns (r51)
-Hold slack, worst mode and corner          0                +0.079 ns (r51)
-Synthesized cells (N_BUS_CMP = 32)         none             94,065 (r51)
-Synthesized cells without buffers          none             80,490 (r51)
-Instances of dtu.v, 12 SRAMs included      none             127,776 (r51)
+Insertion, clk_bus                         section 3        3.026 ns (r54)
+Insertion, clk_core                        section 3        2.740 ns (r54)
+Insertion, tck                             none             1.077 ns (r54)
+Insertion, scan_clk                        none             3.031 ns (r54)
+Skew, clk_bus                              section 3        0.565 ns (r54)
+Skew, clk_core                             section 3        0.149 ns (r54)
+Skew, tck                                  section 3        0.026 ns (r54)
+Skew, scan_clk                             section 3        0.565 ns (r54)
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.416 to 0.469 ns (r54)
+Clock-path slew, slow corner               0.175 ns         0.171 ns (r54)
+Register clock-pin slew, typical corner    0.150 ns         0.083 ns (r54)
+Setup slack, worst mode and corner         0                +0.061 ns (r54)
+Hold slack, worst mode and corner          0                +0.079 ns (r54)
+Synthesized cells (N_BUS_CMP = 32)         none             94,065 (r54)
+Synthesized cells without buffers          none             80,490 (r54)
+Instances of dtu.v, 12 SRAMs included      none             127,776 (r54)
 Static IR drop                             section 8.2      section 8.2
 ========================================== ================ =======================
 
@@ -436,11 +437,13 @@ The limitations of the block and of its checks are listed below.
    survives the testbench. It is held to be invisible at the ports, because
    the warm-up at the start of each run masks it. This was argued and not
    proved.
-5. The kit's stricter antenna deck was not run.
-6. The clock controller checks and the TAP capture simulation run without
+5. The clock controller checks and the TAP capture simulation run without
    delays. They show the order of edges, but not glitches or races from real
    delays at the controllers' gates and muxes, which only the timing of the
    enables covers.
-7. The three cases of the TAP capture check do not tell the gates ahead of
+6. The three cases of the TAP capture check do not tell the gates ahead of
    u_tap.state[1] and u_tap.state[2] from their duals, and a swap of either
    gate passes the check.
+7. The kit's density rules were not run on the block. The block carries no
+   metal or active fill, so the SoC's fill and its density check cover the
+   block's area.

@@ -76,6 +76,7 @@ r50 32         sign-off     +0.474  +0.683   0.000    +0.100 68        0        
 r51 32         sign-off     +0.492  +0.550   0.000    +0.100 43        0          6.59         r51_signoff
 r52 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r52_signoff
 r53 32         release      +0.483  +0.550   0.000    +0.100 43        0          6.59         r53_release
+r54 32         release      +0.483  +0.550   0.000    +0.100 43        0          6.59         r54_release
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -123,4 +124,5 @@ Runs r53 and later are release sign-off runs (``make release``), each in a
 clean checkout with an empty build folder. They rebuild the layout of r52
 byte for byte, so their routing figures are r52's, and their DRC runs the
 kit's main rules only. Run r53 failed on one planted fault, whose damage
-was too weak for the new layout (r53_release).
+was too weak for the new layout (r53_release). Run r54, of commit 8163e92,
+is the release run of release 1.0 and ended SIGNOFF PASS (r54_release).

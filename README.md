@@ -17,46 +17,50 @@ final layout of run r52 (commit 5c3286e).
 
 ## Status
 
+**Release 1.0.** The block is released to chip integration at commit
+8163e92, whose layout the release sign-off run r54 checked: `make release`
+in a clean checkout of that commit with an empty build folder ended
+**SIGNOFF PASS** under the sign-off command's release bars, with its
+figures compared against the record in runs/signoff.csv and nothing open,
+and every own check then passed on the same layout (runs/r54_release.rst).
+The release bars leave out the kit's extra DRC rules on a block of over
+10,000 cells. They passed, with no violation, on the same layout in the
+whole sign-off run r52 of commit 5c3286e (runs/r52_signoff.rst), whose
+final DEF the release run rebuilt byte for byte. A first release run, r53
+of commit c7c077e, ended SIGNOFF FAIL on one planted fault: the weakened
+clock-tree buffer of the clock report's fault drove only leaf buffers on
+the released layout and broke no target, so commit 8163e92 weakens the leaf buffer
+itself (runs/r53_release.rst). doc/release.rst lists what release 1.0
+contains, its figures and its open points. The commits after 8163e92 change
+documents and run records only.
+
 The RTL is frozen at 32 bus comparators, with the outline fixed at 55%
 starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x 2,430.54 um
-(6.59 mm2), which the specification's limits now pin. One RTL change followed
+(6.59 mm2), which the specification's limits pin. One RTL change followed
 the freeze, the reset bypass cell of commit 5d371a2, whose reason the run r48
 gave (doc/plan.rst, section 10). The block has 94,065 synthesized cells at
 N_BUS_CMP = 32, the top of its range (80,490 without buffers), and 18,111 scan
 flops on 16 chains. The 110,000 cells of the statement of work were an
 estimate that the full function does not reach.
 
-The whole sign-off run r51, `make signoff` in a clean checkout of commit
-42153a8 with an empty build folder, ended **SIGNOFF PASS**
-(runs/r51_signoff.rst): all 30 checks that apply passed, DRC with the
-kit's main and extra rules, LVS and the 13 planted faults among them. Of
-the own checks that followed, all passed but the read-back of the hand-off
-views, whose own parser did not accept the clock report's line for the
-parasitics of each corner. Commit 81b4242 mends the check, and
-`make own-checks` at commit 06098f9 then passed every own check on the same
-build. The run recorded its figures in runs/signoff.csv. A fresh clone of
-the same commit passed CI (`make ci`) in 28 minutes. The commits after 42153a8 change documents, the pictures of its
-layout and the record, the view read-back's parser and the make target of
-the own checks, and add the exception-table report
-(`make exception-table`); they change neither the design nor the flow.
+A fresh clone of commit 8163e92 passed CI (`make ci`) in 33 minutes, beside the release run.
 
-Closed in this revision:
+Closed for the release, since run r51:
 
-* Every mode's constraints limit clock-path slew to 0.175 ns, and the clock
-  report reads every pin of the clock network in every mode at the slow,
-  typical and fast corners, each with its own RC. The trees are trimmed on
-  the routed layout at the slow corner's maximum RC.
-* The setup miss of 2.5 ps that the maximum RC showed on one comparator path
-  is closed by a scripted sizing ECO in the route stage.
-* Mutants 24 and 104 are caught by new tests (`test=clock_select`,
-  `test=halt_reset`).
-* The qualified-data crossings have testbench assertions (`make cdc-checks`)
-  and the control-bit bound a proof (`make occ-proof`).
-* The plan lists every timing exception with its endpoints (section 5.3).
-* Every own check is seen to fail on a bad input (faults in
-  `signoff/dtu.toml`, the view read-back case in CI).
-* The hand-off views are built by `make views` and read back by
-  `make views-check`, and the integration notes have a hand-off section.
+* The timing exceptions are as narrow as their reasons: the synchronizer
+  bounds start at the launching registers, and no hold cut stands where no
+  hold check exists. 29 exceptions cover 24,981 excepted endpoints, from 31
+  over 47,438 (doc/plan.rst, section 5.3).
+* The slow and fast parasitics of the hand-off views, the clock trim and
+  the setup ECO use the capacitance factors of the sign-off RC corners
+  (1.12 and 0.88).
+* The LEF abstract leaves TopMetal2 free between each strap end and the
+  outline, so the SoC can feed every strap from outside. The view read-back
+  fails on a strap end under an obstruction.
+* The kit's antenna deck, made stricter so that a diode counts only where a
+  layer reaches it, runs on the merged GDS as an own check
+  (`make antenna-strict`) and found no marker.
+* `make release` runs the release sign-off and every own check.
 
 `signoff/pending` lists no open item. Open points that the sign-off command
 does not judge:
@@ -66,48 +70,46 @@ does not judge:
   held to be invisible at the ports, because the run-start warm-up keeps the
   sequencer from acting on the one cycle where the mutant differs; that was
   argued from the RTL, not proved.
-* The constraints name the whole launching clock on twelve synchronizer
-  lines, and cut hold from the reset ports and to the scan outputs, where no
-  hold check exists. The narrowing (29 exceptions, 24,981 excepted
-  endpoints) passed the timing and crossing checks on the r50 layout but is
-  not in the signed-off constraints (doc/plan.rst, section 5.3).
-* The LEF abstract obstructs every layer over the whole outline, TopMetal2
-  above the strap ends included, so a feed of the SoC that reaches a strap
-  end overlaps an obstruction (doc/integration.rst, section 8.5).
 * Neither the timer's slew check (report_check_types) nor the sign-off
   command's electrical check reported a clock pin at 0.1775 ns against the
   constraints' clock-path limit of 0.175 ns on the r50 layout. The clock
   report (`make clock-report`) is therefore the only check of that limit.
 * The TAP capture simulation does not tell the gates ahead of u_tap.state[1]
   and u_tap.state[2] from their duals.
-* The kit's stricter antenna deck was not run.
 * The controller checks and the TAP capture simulation run without delays.
-* Release 1.0 (hand-off notes as released, release notes and a release
-  sign-off run) is not done.
+* The LEF leaves TopMetal2 free in the west and east margins of the outline.
+  SoC wires other than the strap feeds there are not in the block's
+  parasitics (doc/integration.rst, section 8.5).
+* The kit's density rules were not run: the sign-off configuration does not
+  ask for them, and the block carries no metal or active fill. Fill and
+  density are left to the SoC (doc/integration.rst, section 8.5).
+* No ATPG pattern set or fault coverage figure was made. The shift and TAP
+  capture simulations check the chains and the capture path only.
 
 The targets and the measured results are listed below. Every figure comes
-from run r51 of commit 42153a8: the whole sign-off run, and the project's own
-checks as `make own-checks` (commit 06098f9) ran them on the same build.
+from the release run r54 of commit 8163e92: the sign-off command with its
+release bars, and the project's own checks on the same build.
 
-| Target | Specification | Measured (r51) | Status |
+| Target | Specification | Measured (r54) | Status |
 |---|---|---|---|
 | Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.061 ns (func and capture, slow), worst hold +0.079 ns (fast) | met |
 | At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
 | Uncertainty, derates, port budgets | 3% setup, 50 ps hold, 5% OCV | sign-off sdc check | met |
 | Trace throughput | >= 17 Gb/s | 17.07 Gb/s (test=workload) | met |
 | Retire-port match to halt request | <= 5 clk_core cycles | 3 cycles (test=workload) | met |
-| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.018 ns | met |
-| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.735 ns | met |
-| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.569 ns, clk_core 0.149 ns, tck 0.026 ns (slow, the worst corner) | met |
-| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.422 to 0.468 ns | met |
-| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.170 ns at slow (worst pin) | met |
+| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.026 ns | met |
+| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.740 ns | met |
+| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.565 ns, clk_core 0.149 ns, tck 0.026 ns (slow, the worst corner) | met |
+| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.416 to 0.469 ns | met |
+| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.171 ns at slow (worst pin) | met |
 | Register clock-pin slew | <= 0.150 ns at typical | 0.083 ns | met |
 | Full scan and clock gating | every flop on 16 chains | 18,111 scan flops, chains of 1,132 to 1,133; shift and TAP capture simulations pass | met |
 | Outline | rectangle, 55% start, < 7 mm2 | 0.55 at the freeze, 6.59 mm2 (2,712.48 x 2,430.54 um) | met |
 | Signal layers | Metal1 to Metal5 | route check and sign-off routing | met |
 | Static IR drop | <= 2% per rail | 0.199% VDD, 0.170% VSS, fed only at the strap ends | met |
 | TM2.bR | 5 um beside wide TopMetal2 | no TopMetal2 line wider than 5 um beside another (`make tm2-check`) | met |
-| DRC and LVS | no violation | 0 (main and extra rules), LVS clean | met |
+| DRC and LVS | no violation | 0 with the main rules and LVS clean (r54), 0 with the extra rules (r52, same layout) | met |
+| Antenna, stricter deck | no marker | 0 (`make antenna-strict`) | met |
 | Controller checks | exact pulses, no edge in shift | pass alone, in the final netlist and as a proof (`make occ-check`, `occ-check-final`, `occ-proof`) | met |
 | Four-state reset check | no control output unknown after reset | pass on RTL and netlist (`make reset-check`) | met |
 | Crossing data stable while read | assertion or proof | assertions pass in every testbench run (`make cdc-checks`), control bits proved (`make occ-proof`) | met |
@@ -120,7 +122,8 @@ checks as `make own-checks` (commit 06098f9) ran them on the same build.
 |---|---|
 | `doc/plan.rst` | block specification: units, pipelines, memories, clocks, clock trees, test modes, floorplan, sizes, RTL freeze |
 | `doc/interface.rst` | ports, registers, records and behaviour at the ports |
-| `doc/integration.rst` | pins, supplies, clocks, resets, test modes and the tester protocol |
+| `doc/integration.rst` | pins, supplies, clocks, resets, test modes, the tester protocol and the hand-off views |
+| `doc/release.rst` | release 1.0: contents, sign-off runs, figures and open points |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/README.rst` | table of layout runs and their records |
 | `tools/README.rst` | the programs that run each step, with their versions |
@@ -144,9 +147,11 @@ check, the route check, the controller checks on the routed netlist, the
 clock-tree measurement, the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
-to the RTL. `make signoff` rebuilds the layout to GDS and the hand-off views,
-runs the whole sign-off and then every own check on the final layout, and
-fails at the end if any of them failed.
+to the RTL, and the stricter antenna check on a bad case. `make signoff`
+rebuilds the layout to GDS and the hand-off views, runs the whole sign-off
+and then every own check on the final layout, and fails at the end if any
+of them failed. `make release` does the same with the sign-off command's
+release bars.
 
 | Target | Result |
 |---|---|
@@ -167,6 +172,9 @@ fails at the end if any of them failed.
 | `make tm2-check` | TopMetal2 wide-line spacing (TM2.bR) |
 | `make ir-sources` | supply feed points of the IR check, compared with `signoff/dtu.sources.toml` |
 | `make equiv` | equivalence of the last layout netlist to the RTL |
+| `make antenna-strict`, `antenna-strict-fault` | the kit's antenna deck without whole-net diode credit on the merged GDS, and the same on a bad case |
+| `make own-checks` | every own check on the built layout |
 | `make signoff` | the whole sign-off and every own check on the final layout |
+| `make release` | the release sign-off and every own check on the final layout |
 
 `build/` holds every result and is not kept in the repository.
