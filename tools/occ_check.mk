@@ -64,9 +64,9 @@ occ-check-bus occ-check-core: occ-check-%: $(OCC_NETLIST) $(OCC_TB)
 # ============================================================================
 
 # The Makefile includes this file ahead of its own build paths, so the
-# defaults spell them out.
-OCC_FINAL_DEF     ?= build/dtu/5_route.def
-OCC_FINAL_DIR     := build/dtu/checks/occ_final
+# defaults are expanded only where they are used.
+OCC_FINAL_DEF     ?= $(LAST_DEF)
+OCC_FINAL_DIR      = $(BUILD_DIR)/checks/occ_final
 OCC_FINAL_THREADS := 4
 OCC_FINAL_TIMEOUT := 300
 

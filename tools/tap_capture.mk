@@ -2,9 +2,9 @@
 # tap_capture.mk    Scan capture of the TAP on the layout netlist
 # ============================================================================
 
-TAP_DEF        ?= build/dtu/5_route.def
-TAP_REPORT     ?= build/dtu/reports/scan_chains.rpt
-TAP_DIR        ?= build/dtu/checks/tap_capture
+TAP_DEF        ?= $(LAST_DEF)
+TAP_REPORT     ?= $(BUILD_DIR)/reports/scan_chains.rpt
+TAP_DIR        ?= $(BUILD_DIR)/checks/tap_capture
 TAP_THREADS    ?= 4
 TAP_TIMEOUT_S  ?= 300
 
