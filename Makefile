@@ -13,19 +13,43 @@ SHELL          := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP            := dtu
-BUILD_DIR      := build/$(TOP)
-RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
-SDC_FILE       ?= constraints/func.sdc
-SDC_FILES       = $(sort $(wildcard $(dir $(SDC_FILE))*.sdc))
 N_BUS_CMP      ?=
+
+# BLOCK selects what is built: dtu, release 1.0's flow from the RTL, or an
+# ECO of it (dtu_eco1, release 1.1), which patches a copy of the sources in
+# its own build folder and edits 1.0's final database.
+RELEASE_BLOCK  := dtu
+ECO_BLOCKS     := dtu_eco1
+BLOCK          ?= $(RELEASE_BLOCK)
+BUILD_DIR      := build/$(BLOCK)
+
+ifeq ($(BLOCK),$(RELEASE_BLOCK))
+SOURCE_DIR     :=
 SIGNOFF_DIR    := build/signoff
+else ifneq ($(filter $(BLOCK),$(ECO_BLOCKS)),)
+SOURCE_DIR     := $(BUILD_DIR)/src/
+SIGNOFF_DIR    := build/signoff/$(BLOCK)
+else
+$(error BLOCK=$(BLOCK) is neither $(RELEASE_BLOCK) nor one of $(ECO_BLOCKS))
+endif
+
+RTL_FILES      := $(sort $(wildcard $(SOURCE_DIR)rtl/*.sv))
+SDC_FILE       := $(SOURCE_DIR)constraints/func.sdc
+SDC_FILES       = $(sort $(wildcard $(dir $(SDC_FILE))*.sdc))
+DESIGN_JSON    := $(SOURCE_DIR)design.json
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+PICTURE        := doc/$(subst $(RELEASE_BLOCK),layout,$(BLOCK)).png
 
 STAMP_DIR      := $(BUILD_DIR)/stamps
 LOG_DIR        := $(BUILD_DIR)/logs
 NETLIST        := $(BUILD_DIR)/synth/$(TOP).v
 
 # Layout stage that the checks read, the last one that the flow builds
+ifeq ($(BLOCK),$(RELEASE_BLOCK))
 LAST_DEF       ?= $(BUILD_DIR)/5_route.def
+else
+LAST_DEF       ?= $(BUILD_DIR)/final.def
+endif
 CHECK_DIR      := $(BUILD_DIR)/checks
 
 export TOP BUILD_DIR SDC_FILE NETLIST N_BUS_CMP
@@ -47,7 +71,7 @@ cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
 finish:    $(BUILD_DIR)/final.odb
 gds:       $(BUILD_DIR)/final.gds
-picture:   doc/layout.png
+picture:   $(PICTURE)
 
 VIEW_DIR       := $(BUILD_DIR)/views
 VIEW_CORNERS   := slow typ fast
@@ -73,6 +97,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
+ifeq ($(BLOCK),$(RELEASE_BLOCK))
 $(STAMP_DIR)/synth.sha: FORCE
 	$(call write_stamp,sha256sum $(RTL_FILES) $(SDC_FILES) tools/synth.tcl; echo "N_BUS_CMP=$(N_BUS_CMP)"; $(SYNTH) --version)
 
@@ -93,6 +118,7 @@ $(STAMP_DIR)/route.sha: FORCE
 
 $(STAMP_DIR)/finish.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
+endif
 
 $(STAMP_DIR)/views.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(SDC_FILES) flow/common.tcl flow/views.tcl; $(call settings,common finish); $(PNR) --version)
@@ -106,6 +132,7 @@ $(STAMP_DIR)/picture.sha: FORCE
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+ifeq ($(BLOCK),$(RELEASE_BLOCK))
 $(NETLIST): $(STAMP_DIR)/synth.sha
 	@mkdir -p $(@D) $(LOG_DIR)
 	SYNTH_DIR=$(@D) $(SYNTH_CMD) > $(LOG_DIR)/synth.log 2>&1 || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
@@ -140,6 +167,22 @@ $(BUILD_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 	@mkdir -p $(LOG_DIR)
 	$(PNR_CMD) flow/finish.tcl > $(LOG_DIR)/finish.log 2>&1 || { tail -30 $(LOG_DIR)/finish.log; exit 1; }
 
+# The stamps of later stages hash the DEF of the stage before.
+$(BUILD_DIR)/1_floorplan.def: $(BUILD_DIR)/1_floorplan.odb
+$(BUILD_DIR)/2_pdn.def: $(BUILD_DIR)/2_pdn.odb
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/5_route.def: $(BUILD_DIR)/5_route.odb
+$(STAMP_DIR)/floorplan.sha: | $(NETLIST)
+$(STAMP_DIR)/pdn.sha: | $(BUILD_DIR)/1_floorplan.odb
+$(STAMP_DIR)/place.sha: | $(BUILD_DIR)/2_pdn.odb
+$(STAMP_DIR)/cts.sha: | $(BUILD_DIR)/3_place.odb
+$(STAMP_DIR)/route.sha: | $(BUILD_DIR)/4_cts.odb
+$(STAMP_DIR)/finish.sha: | $(BUILD_DIR)/5_route.odb
+else
+include eco/eco.mk
+endif
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -173,26 +216,15 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(LOG_DIR)/gds.log
 
-doc/layout.png: $(STAMP_DIR)/picture.sha
+$(PICTURE): $(STAMP_DIR)/picture.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_FILE=$@ \
 	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@tail -n 1 $(LOG_DIR)/picture.log
 
-# The stamps of later stages hash the DEF of the stage before.
-$(BUILD_DIR)/1_floorplan.def: $(BUILD_DIR)/1_floorplan.odb
-$(BUILD_DIR)/2_pdn.def: $(BUILD_DIR)/2_pdn.odb
-$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
-$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
-$(BUILD_DIR)/5_route.def: $(BUILD_DIR)/5_route.odb
+# Later stamps hash the final DEF and parasitics.
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
-$(STAMP_DIR)/floorplan.sha: | $(NETLIST)
-$(STAMP_DIR)/pdn.sha: | $(BUILD_DIR)/1_floorplan.odb
-$(STAMP_DIR)/place.sha: | $(BUILD_DIR)/2_pdn.odb
-$(STAMP_DIR)/cts.sha: | $(BUILD_DIR)/3_place.odb
-$(STAMP_DIR)/route.sha: | $(BUILD_DIR)/4_cts.odb
-$(STAMP_DIR)/finish.sha: | $(BUILD_DIR)/5_route.odb
 $(STAMP_DIR)/views.sha: | $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/gds.sha: | $(BUILD_DIR)/final.odb
 $(STAMP_DIR)/picture.sha: | $(BUILD_DIR)/final.odb
@@ -289,10 +321,10 @@ early: $(BUILD_DIR)/3_place.def
 # Fails on an unrouted net or a signal above Metal5, and on a router
 # violation or negative slack in any mode and corner that signoff/pending
 # does not list.
-ci-route: $(BUILD_DIR)/5_route.def
-	python3 scripts/route_check.py --def $(BUILD_DIR)/5_route.def \
+ci-route: $(LAST_DEF)
+	python3 scripts/route_check.py --def $(LAST_DEF) \
 	  --drc $(BUILD_DIR)/reports/route_drc.rpt --timing $(BUILD_DIR)/reports/route_timing.rpt \
-	  --pending signoff/pending --block $(TOP)
+	  --pending signoff/pending --block $(BLOCK)
 
 # ----------------------------------------------------------------------------
 # Clock trees against their targets
@@ -358,12 +390,12 @@ reset-check: $(RESET_NETLIST)
 # data bound into the RTL. The sign-off bench may not reach inside the
 # design, so they run here.
 CDC_DIR        := $(CHECK_DIR)/cdc_checks
-CDC_CHECKS     := tb/dtu_tb_cdc_checks.sv
+CDC_CHECKS     := $(SOURCE_DIR)tb/dtu_tb_cdc_checks.sv
 
 cdc-checks:
 	@rm -rf $(CDC_DIR) && mkdir -p $(CDC_DIR)
-	python3 scripts/bench_files.py design.json $(CDC_CHECKS) > $(CDC_DIR)/bench.f
-	python3 scripts/bench_files.py design.json --plusargs > $(CDC_DIR)/runs.txt
+	python3 scripts/bench_files.py $(DESIGN_JSON) $(CDC_CHECKS) > $(CDC_DIR)/bench.f
+	python3 scripts/bench_files.py $(DESIGN_JSON) --plusargs > $(CDC_DIR)/runs.txt
 	@failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/_/g' -e 's/[+=]/-/g'); \
@@ -484,15 +516,31 @@ ci: antenna-strict-fault
 # of what the command does not measure. Every check runs, and the target
 # fails at the end if any of them failed. The run records its main figures
 # in runs/signoff.csv, which is committed with the layout's run record.
-# Takes about an hour and a half, most of it in the DRC decks. make
-# own-checks runs the own checks alone on the built layout.
+# Takes about an hour and a half a block, most of it in the DRC decks. make
+# signoff does this for the release block and then for each ECO block, make
+# signoff-block for BLOCK alone, and make own-checks runs the own checks
+# alone on the built layout.
 OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
+
+# An ECO block keeps the release's floorplan and grid, so its placed layout
+# is checked against the release's floorplan, and the supply feed points are
+# the release's.
+ifeq ($(BLOCK),$(RELEASE_BLOCK))
+HANDOFF        := gds views picture unit-picture
+GRID_CHECK     := ir-sources
+FLOORPLAN_CHECK = $(MAKE) check-floorplan
+else
+HANDOFF        := gds views picture
+GRID_CHECK     :=
+FLOORPLAN_CHECK = PLACED_DEF=$(BUILD_DIR)/final.def FLOORPLAN_DEF=build/$(RELEASE_BLOCK)/1_floorplan.def \
+                  $(MAKE) check-floorplan
+endif
 
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED)
-	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
+	$(FLOORPLAN_CHECK) || echo check-floorplan >> $(OWN_FAILED)
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_{corner}.spef \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
 	$(MAKE) views-check || echo views-check >> $(OWN_FAILED)
@@ -509,13 +557,21 @@ own-checks:
 	@if [ -s $(OWN_FAILED) ]; then echo "own-checks: failed:" $$(cat $(OWN_FAILED)); exit 1; fi
 	@echo "own-checks: every own check passed"
 
-.PHONY: signoff
+.PHONY: signoff signoff-block
 signoff: check-tools
-	$(MAKE) gds views picture unit-picture
-	$(MAKE) ir-sources
+	@rm -f build/signoff.failed
+	$(MAKE) signoff-block BLOCK=$(RELEASE_BLOCK) || echo $(RELEASE_BLOCK) >> build/signoff.failed
+	@for block in $(ECO_BLOCKS); do \
+	  $(MAKE) signoff-block BLOCK=$$block || echo $$block >> build/signoff.failed; \
+	done
+	@if [ -s build/signoff.failed ]; then echo "signoff: failed:" $$(cat build/signoff.failed); exit 1; fi
+	@echo "signoff: every block signed off"
+
+signoff-block: check-tools
+	$(MAKE) $(HANDOFF) $(GRID_CHECK)
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED)
-	signoff run signoff/dtu.toml --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
 	$(MAKE) own-checks || true
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || echo "signoff: the sign-off command failed"
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 && test ! -s $(OWN_FAILED)
@@ -532,15 +588,20 @@ signoff: check-tools
 ANTENNA_LOG    := $(SIGNOFF_DIR)/antenna_strict.log
 ANTENNA_STATUS := $(SIGNOFF_DIR)/antenna_strict.status
 
-.PHONY: release
-release: check-tools
-	$(MAKE) gds views picture unit-picture
-	$(MAKE) ir-sources
+.PHONY: release release-eco1 release-block
+release:
+	$(MAKE) release-block BLOCK=$(RELEASE_BLOCK)
+
+release-eco1:
+	$(MAKE) release-block BLOCK=dtu_eco1
+
+release-block: check-tools
+	$(MAKE) $(HANDOFF) $(GRID_CHECK)
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED) $(ANTENNA_LOG) $(ANTENNA_STATUS)
 	( $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(BUILD_DIR)/final.gds > $(ANTENNA_LOG) 2>&1; \
 	  echo $$? > $(ANTENNA_STATUS) ) & \
-	signoff run signoff/dtu.toml --release --out $(SIGNOFF_DIR)/release; echo $$? > $(SIGNOFF_DIR)/release.status; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release; echo $$? > $(SIGNOFF_DIR)/release.status; \
 	wait
 	$(MAKE) own-checks OWN_ANTENNA=no || true
 	@tail -n 2 $(ANTENNA_LOG)

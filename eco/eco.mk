@@ -1,0 +1,65 @@
+# ============================================================================
+# eco.mk    ECO blocks from patched sources and the release database
+# ============================================================================
+
+# An ECO block never edits the release's sources or scripts. Its patches are
+# applied to a copy of the source tree in its build folder, the copy's own
+# synthesis script maps the patched RTL, and the ECO stage edits a copy of the
+# release's final database to match that netlist.
+ECO_DIR        := eco/$(BLOCK)
+ECO_PATCHES    := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_TREE       := design.json rtl constraints model tb tools
+ECO_START      := build/$(RELEASE_BLOCK)/final.odb
+SOURCE_MARK    := $(BUILD_DIR)/src/.patched
+
+# ----------------------------------------------------------------------------
+# Patched source tree
+# ----------------------------------------------------------------------------
+$(STAMP_DIR)/source.sha: FORCE
+	$(call write_stamp,sha256sum $$(find $(ECO_TREE) -type f | sort) $(ECO_PATCHES))
+
+$(SOURCE_MARK): $(STAMP_DIR)/source.sha
+	rm -rf $(BUILD_DIR)/src && mkdir -p $(BUILD_DIR)/src
+	cp -r $(ECO_TREE) $(BUILD_DIR)/src/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(BUILD_DIR)/src -p1 -F0 --batch --no-backup-if-mismatch -s < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+source: $(SOURCE_MARK)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# Runs inside the copy, with the copy's synthesis script and constraints.
+$(STAMP_DIR)/synth.sha: FORCE | $(SOURCE_MARK)
+	$(call write_stamp,cd $(BUILD_DIR)/src && sha256sum rtl/*.sv constraints/*.sdc tools/synth.tcl; echo "N_BUS_CMP=$(N_BUS_CMP)"; $(SYNTH) --version)
+
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@mkdir -p $(@D) $(LOG_DIR)
+	cd $(BUILD_DIR)/src && RTL_FILES="$$(ls rtl/*.sv)" SDC_FILE=constraints/func.sdc SYNTH_DIR=../synth \
+	  $(SYNTH_CMD) > ../logs/synth.log 2>&1 || { tail -30 ../logs/synth.log; exit 1; }
+	@cat $(@D)/counts.rpt
+
+# ----------------------------------------------------------------------------
+# ECO stage on the release's final database
+# ----------------------------------------------------------------------------
+$(ECO_START) $(ECO_START:.odb=.def): FORCE
+	@$(MAKE) --no-print-directory BLOCK=$(RELEASE_BLOCK) finish
+
+$(STAMP_DIR)/eco.sha: FORCE | $(ECO_START) $(NETLIST)
+	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt flow/common.tcl flow/eco.tcl; $(call settings,common route finish eco); $(PNR) --version)
+
+$(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco.sha
+	@mkdir -p $(LOG_DIR)
+	ECO_START=$(ECO_START) ECO_NETLIST=$(NETLIST) ECO_CHANGED=$(ECO_DIR)/changed.txt \
+	  $(PNR_CMD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/eco.rpt
+
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+eco: $(BUILD_DIR)/final.odb
+
+.PHONY: source eco
