@@ -104,15 +104,17 @@ trace buffer's contents survive every reset.
 Reset       Clears                                       Leaves unchanged
 =========== ============================================ =============================================
 rst_bus_n   every register of section 5, the sequencer,   core_halt_req, the core comparators'
-            the timestamp, the trace pointers, evt_irq,   working configuration, the TAP and its IR,
-            evt_clk_stop_req, the FIFO (both sides),      the trace buffer contents
-            the core event count (both sides), a core
-            command or halt action in flight
+            the timestamp, the trace pointers, evt_irq,   working configuration, the drop count of
+            evt_clk_stop_req, the FIFO (both sides),      the markers, the TAP and its IR, the trace
+            the core event count (both sides), the        buffer contents
+            dropped-record count (both sides) and
+            CORE_DROPPED, a core command or halt action
+            in flight
 rst_core_n  the core comparators' working configuration   the sequencer, its state and counter, the
-            (all disabled), core_halt_req, the core       core event count, every register of
-            timestamp, the drop count, the FIFO (both     section 5, the trace buffer, evt_irq,
-            sides), a core command or halt action in      evt_clk_stop_req
-            flight
+            (all disabled), core_halt_req, the core       core event count, the dropped-record count,
+            timestamp, the drop count of the markers,     every register of section 5 (CORE_DROPPED
+            the FIFO (both sides), a core command or      included), the trace buffer, evt_irq,
+            halt action in flight                         evt_clk_stop_req
 tap_trst_n  the TAP controller (Test-Logic-Reset, IR =    everything else
             IDCODE, DUMP_SEL = 0), dump_shift, the tck
             side of the status crossing
@@ -156,6 +158,7 @@ Crossing                        Direction    Scheme
 FIFO write and read pointers    both         9-bit Gray counts, two-flop synchronizers
 FIFO records                    core to bus  qualified by the synchronized write pointer
 Core event count                core to bus  3-bit Gray count, two-flop synchronizer
+Dropped-record count            core to bus  3-bit Gray count, two-flop synchronizer
 Core configuration              bus to core  qualified by a request and acknowledge handshake
 Core command (apply, clear)     bus to core  level request with acknowledge
 Halt action                     bus to core  level request with acknowledge
@@ -270,11 +273,12 @@ The control and status registers are listed below.
 ======= ============ ====== ==========================================================================
 Offset  Name         Access Fields
 ======= ============ ====== ==========================================================================
-0x000   ID           RO     [31:16] 0x4454, [15:8] version 0x01, [7:0] N_BUS_CMP
+0x000   ID           RO     [31:16] 0x4454, [15:8] version (below), [7:0] N_BUS_CMP
 0x004   CTRL         RW     [0] ENABLE, [1] CORE_TRACE, [2] HALT_EN, [3] CLK_STOP_EN, [5:4] QUAL,
                             [6] GROUP_AUTO, [11:8] GROUP, [18:16] FINAL_STATE
 0x008   STATUS       RO     [2:0] STATE, [3] TRIGGERED, [4] STOPPED, [5] WRAPPED, [6] CORE_BUSY,
-                            [7] HALT_PENDING, [8] CLK_STOP (evt_clk_stop_req), [9] IRQ (evt_irq)
+                            [7] HALT_PENDING, [8] CLK_STOP (evt_clk_stop_req), [9] IRQ (evt_irq),
+                            [10] CORE_DROPPED (release 1.1, reads 0 in release 1.0)
 0x00C   IRQ_CLEAR    WO     [0] write 1 to clear evt_irq (reads as 0)
 0x010   POST_COUNT   RW     [10:0] records written after the trigger
 0x014   POST_LIMIT   RW     [23:0] clk_bus cycles after the trigger before the trace stops, 0 is no limit
@@ -296,6 +300,34 @@ A CTRL write whose data phase ends at clk_bus edge W starts a run with the
 sample captured at edge W+2, which carries timestamp 0. Writing ENABLE 0, and
 a change of any other field, applies from the sample captured at edge W-2,
 because that sample reaches the packer four cycles later.
+
+STATUS.CORE_DROPPED is 1 once the core side has dropped a core record
+(section 6) since the run started. A run start clears it. It then stays 0
+until a drop is seen and holds 1 until the next run start, also after the
+trace stops and while ENABLE is 0. rst_bus_n clears it, and until the first
+run after the reset it shows the drops since the reset. rst_core_n alone
+leaves it unchanged.
+
+The core side counts dropped records in a 3-bit Gray count, which crosses
+into clk_bus through two flops. A run start, at edge W+1 of its CTRL write,
+takes the synchronized count, and CORE_DROPPED is set at any later edge at
+which the synchronized count differs from the one taken. A drop counted at a
+clk_core edge before clk_bus edge W-1 belongs to the earlier run, and one
+counted at W-1 or later belongs to the new run, where a clk_core edge that
+coincides with W-1 counts as later. CORE_DROPPED is 1 from the third
+clk_bus edge after the clk_core edge that counts the drop, and here too a
+coinciding clk_bus edge counts as later.
+
+The ID register gives the release of the unit in its version field.
+Release 1.1 adds CORE_DROPPED and the dropped-record count, and changes
+nothing else at the ports or in the register map.
+
+======= =======
+Release Version
+======= =======
+1.0     0x01
+1.1     0x02
+======= =======
 
 5.3 Sequencer
 -------------
@@ -454,6 +486,16 @@ leave the FIFO two or three clk_core edges late, so a record that arrives just
 after the FIFO has become not full may be stored or dropped, depending on the
 phase of the clocks. Every dropped record is counted in a marker.
 
+In release 1.1 every dropped record is also counted in the dropped-record
+count, which sets STATUS.CORE_DROPPED (section 5.2). At most two records are
+dropped in one clk_core cycle, when the FIFO refuses a record and the next
+one meets the outstanding drops, and the count then advances by two. A marker that the FIFO
+refuses is not a dropped record. The count is cleared by rst_bus_n only, so a
+core reset alone neither sets nor clears CORE_DROPPED. While the trace is
+stopped the packer empties the FIFO without writing, and because a core
+record can arrive in every clk_core cycle the FIFO may still fill. Such drops
+set CORE_DROPPED too.
+
 Writing CORE_CMD.APPLY copies all 24 shadow registers to the core side. The
 copy takes effect between two retire beats, so every beat is compared either
 with the complete old or the complete new configuration. CORE_BUSY is 1 from
@@ -564,9 +606,15 @@ IRQ_CLEAR and a trigger together           evt_irq stays set.
 Stop and ENABLE 0 together                 evt_clk_stop_req is low from the second clk_bus edge after the
                                            write. It may have risen in the cycles before, or not at all.
 rst_bus_n alone                            Section 3.2. The core side keeps running and core_halt_req
-                                           holds. The FIFO empties.
+                                           holds. The FIFO empties. CORE_DROPPED and the dropped-record
+                                           count clear, and drops after the reset set CORE_DROPPED again.
 rst_core_n alone                           Section 3.2. The sequencer, its counter and every register hold.
-                                           No core event, halt or FIFO record results.
+                                           No core event, halt, FIFO record or drop results, and
+                                           CORE_DROPPED holds.
+rst_bus_n and rst_core_n together          Both sides clear. CORE_DROPPED reads 0 until a drop after the
+                                           release.
+Drop while a run starts                    Counted in the new run from clk_bus edge W-1 of the CTRL write
+                                           on (section 5.2).
 tap_trst_n alone                           Only the TAP and the tck side of the status crossing reset.
 AHB transfer during or just after a reset  Held with hreadyout low, then performed (section 3.2).
 ========================================== ==================================================================
