@@ -126,8 +126,10 @@ $(STAMP_DIR)/views.sha: FORCE
 $(STAMP_DIR)/gds.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/merge_gds.py; klayout -v)
 
+ifeq ($(BLOCK),$(RELEASE_BLOCK))
 $(STAMP_DIR)/picture.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def scripts/layout_picture.tcl; openroad -version)
+endif
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -216,11 +218,13 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(LOG_DIR)/gds.log
 
+ifeq ($(BLOCK),$(RELEASE_BLOCK))
 $(PICTURE): $(STAMP_DIR)/picture.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_FILE=$@ \
 	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@tail -n 1 $(LOG_DIR)/picture.log
+endif
 
 # Later stamps hash the final DEF and parasitics.
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
@@ -271,6 +275,10 @@ views-check:
 # whose SDC names a port that the netlist does not have. Each part must fail
 # on it and print the fault.
 comma          := ,
+define newline
+
+
+endef
 
 define views_fault
 	@log=$(CHECK_DIR)/views_fault/$(subst :,.,$(1)).log; mkdir -p $(CHECK_DIR)/views_fault; \
@@ -480,6 +488,18 @@ ci: check-tools
 	$(MAKE) occ-proof
 	$(MAKE) tm2-check
 	$(MAKE) equiv
+	$(foreach block,$(ECO_BLOCKS),$(MAKE) ci-eco BLOCK=$(block)$(newline))
+
+# An ECO block: its lock, patched bench and model, the ECO stage on the
+# release's routed database through detailed routing, the route check, and
+# the sign-off command's crossing and frozen-layout checks.
+.PHONY: ci-eco
+ci-eco: check-tools
+	$(MAKE) source
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci
+	$(MAKE) eco
+	$(MAKE) ci-route
+	signoff run $(SIGNOFF_CONFIG) --only crossings,frozen --out $(SIGNOFF_DIR)/ci_layout
 
 # ----------------------------------------------------------------------------
 # Stricter antenna check

@@ -63,3 +63,15 @@ $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 eco: $(BUILD_DIR)/final.odb
 
 .PHONY: source eco
+
+# ----------------------------------------------------------------------------
+# Layout picture with the ECO's cells marked
+# ----------------------------------------------------------------------------
+$(STAMP_DIR)/picture.sha: FORCE
+	$(call write_stamp,sha256sum $(BUILD_DIR)/final.def $(ECO_START:.odb=.def) scripts/eco_picture.py; klayout -v)
+
+$(PICTURE): $(STAMP_DIR)/picture.sha
+	@mkdir -p $(LOG_DIR)
+	klayout -zz -r scripts/eco_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd start_def=$(ECO_START:.odb=.def) \
+	  -rd picture_file=$@ > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@tail -n 2 $(LOG_DIR)/picture.log
