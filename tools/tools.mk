@@ -16,6 +16,7 @@ EQUIV          := eqcheck
 THREADS        ?= 8
 SYNTH_CMD       = $(SYNTH) tools/synth.tcl
 PNR_CMD         = $(PNR) -no_splash -no_init -threads $(THREADS) -exit
+PNR_SERIAL_CMD  = $(PNR) -no_splash -no_init -threads 1 -exit
 PNR_HOOKS      := $(CURDIR)/tools/hooks
 TOOL_VERSIONS   = $(SYNTH) --version; $(PNR) --version
 
