@@ -316,8 +316,13 @@ doc/units.png: $(STAMP_DIR)/unit_picture.sha
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan: $(BUILD_DIR)/3_place.def
-	openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+PLACED_DEF     ?= $(BUILD_DIR)/3_place.def
+FLOORPLAN_DEF  ?= $(BUILD_DIR)/1_floorplan.def
+CHAIN_SPREAD   ?= 1
+
+check-floorplan: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHAIN_SPREAD=$(CHAIN_SPREAD) \
+	  $(PNR_SERIAL_CMD) scripts/check_floorplan.tcl
 
 early: $(BUILD_DIR)/3_place.def
 	@test -f signoff/dtu.toml || { echo "early: signoff/dtu.toml is missing"; exit 1; }
@@ -542,25 +547,21 @@ ci: antenna-strict-fault
 # alone on the built layout.
 OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
 
-# An ECO block keeps the release's floorplan and grid, so its placed layout
-# is checked against the release's floorplan, and the supply feed points are
-# the release's.
+# An ECO block keeps the release's grid, so the supply feed points are the
+# release's.
 ifeq ($(BLOCK),$(RELEASE_BLOCK))
 HANDOFF        := gds views picture unit-picture
 GRID_CHECK     := ir-sources
-FLOORPLAN_CHECK = $(MAKE) check-floorplan
 else
 HANDOFF        := gds views picture
 GRID_CHECK     :=
-FLOORPLAN_CHECK = PLACED_DEF=$(BUILD_DIR)/final.def FLOORPLAN_DEF=build/$(RELEASE_BLOCK)/1_floorplan.def \
-                  $(MAKE) check-floorplan
 endif
 
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(OWN_FAILED)
-	$(FLOORPLAN_CHECK) || echo check-floorplan >> $(OWN_FAILED)
+	$(MAKE) check-floorplan || echo check-floorplan >> $(OWN_FAILED)
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_{corner}.spef \
 	  CLOCK_REPORT_FILE=$(VIEW_DIR)/$(TOP)_clock_tree.rpt || echo clock-report >> $(OWN_FAILED)
 	$(MAKE) views-check || echo views-check >> $(OWN_FAILED)

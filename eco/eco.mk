@@ -12,6 +12,12 @@ ECO_TREE       := design.json rtl constraints model tb tools
 ECO_START      := build/$(RELEASE_BLOCK)/final.odb
 SOURCE_MARK    := $(BUILD_DIR)/src/.patched
 
+# The floorplan check reads the ECO's final layout against the release's
+# floorplan, and allows the chains the ECO's spread of two cells.
+PLACED_DEF     := $(BUILD_DIR)/final.def
+FLOORPLAN_DEF  := build/$(RELEASE_BLOCK)/1_floorplan.def
+CHAIN_SPREAD   := 2
+
 # ----------------------------------------------------------------------------
 # Patched source tree
 # ----------------------------------------------------------------------------

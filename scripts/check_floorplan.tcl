@@ -116,8 +116,12 @@ close $text
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set die_area  [expr {[um [$die dx]] * [um [$die dy]]}]
+# Fill carries no logic and is left out of the placed figure.
 set placed_area 0.0
 foreach inst [concat $cells $macros] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
     set placed_area [expr {$placed_area + [dict get $area_of [[$inst getMaster] getName]]}]
 }
 set start_util  [expr {$start_area / $core_area}]
@@ -376,8 +380,10 @@ proc is_scan_flop {inst} {
     return [expr {[[$inst getMaster] getName] in $::scan_masters}]
 }
 
+# Repair's delay cells on scan paths pass the data as buffers do.
 proc is_buffer {inst} {
-    return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+    set master [[$inst getMaster] getName]
+    return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}]
 }
 
 proc driver_of {net} {
@@ -480,6 +486,9 @@ proc scan_sinks {net} {
     return $found
 }
 
+# Chains differ by one cell at most after stitching. An ECO may add up to
+# its own spread.
+set chain_spread [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
 set errors 0
 set on_chain 0
 set lengths {}
@@ -565,7 +574,7 @@ if {$on_chain != $scan_flops} {
 if {[llength $lengths] > 0} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest  [tcl::mathfunc::max {*}$lengths]
-    if {$longest - $shortest > 1} {
+    if {$longest - $shortest > $chain_spread} {
         fail chains "chains are unbalanced, $shortest to $longest cells"
         incr errors
     }
@@ -577,29 +586,41 @@ if {$errors == 0} {
 # ----------------------------------------------------------------------------
 # Routing layers and TopMetal2 spacing
 # ----------------------------------------------------------------------------
+# Signal wiring is read from the DEF text, since not every reader of the
+# database gives a wire's shapes.
 set errors 0
 set wired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+set text [open $placed_def r]
+set in_nets 0
+set net_name ""
+set reported {}
+while {[gets $text line] >= 0} {
+    if {[regexp {^NETS\s} $line]} {
+        set in_nets 1
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {!$in_nets} {
         continue
     }
-    incr wired
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
+    if {[string match "END NETS*" $line]} {
+        break
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> net_name]} {
+        set routed 0
+    }
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+        if {!$routed} {
+            set routed 1
+            incr wired
         }
-        set layer [[$shape getTechLayer] getName]
-        if {$layer ni $layers} {
-            fail layers "net [plain [$net getName]] is routed on $layer"
+        if {$layer ni $layers && $net_name ni $reported} {
+            fail layers "net [plain $net_name] is routed on $layer"
+            lappend reported $net_name
             incr errors
-            break
         }
     }
 }
+close $text
 
 # TM2.bR: lines over 5 um wide keep 5 um from a neighbour that runs beside
 # them for over 50 um.

@@ -8,7 +8,8 @@ source $root/flow/settings.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/dtu"}]
 set tree_def  [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build_dir/4_cts.def"}]
 set tree_spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "[file rootname $tree_def]_slow.spef"}]
-set sdc_dir   $root/constraints
+set sdc_dir   [expr {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""
+                   ? [file dirname [file normalize $::env(SDC_FILE)]] : "$root/constraints"}]
 
 set modes   {func shift capture}
 set corners {
@@ -447,6 +448,11 @@ if {![file exists $tree_def]} {
     exit 2
 }
 
+# Each mode and corner runs in a process of its own, started from the
+# program that runs this script. The layout tool times the clock muxes
+# slightly differently from OpenROAD, and one report must not mix the two.
+set run_cmd [list [info nameofexecutable] -no_splash -no_init -threads 1 -exit]
+
 set work [file join $build_dir clock_report]
 file mkdir $work [file join $build_dir reports]
 set results {}
@@ -464,7 +470,7 @@ foreach mode $modes {
         set ::env(CLOCK_DEF)           [file normalize $tree_def]
         set ::env(CLOCK_SPEF)          [file normalize $tree_spef]
         set ::env(BUILD_DIR)           [file normalize $build_dir]
-        set pipe [open [list | openroad -no_splash -no_init -threads 1 -exit [info script] >& $log] w]
+        set pipe [open [list | {*}$run_cmd [info script] >& $log] w]
         lappend running [list $pipe $out $log $mode $corner]
     }
     foreach run $running {

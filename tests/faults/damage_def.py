@@ -177,6 +177,20 @@ def unroute(lines, net):
     return kept, True
 
 
+# The first plain wire segment on one layer moves to another.
+def relayer(lines, net, layer_from, layer_to):
+    if plain(lines[0].split()[1]) != net:
+        return lines, False
+    segment = re.compile(rf"((?:ROUTED|NEW)\s+){layer_from}(\s+\(\s*\S+\s+\S+\s*\)\s+\(\s*\S+\s+\S+\s*\)\s*$)")
+    for index, line in enumerate(lines):
+        found = segment.search(line)
+        if found:
+            print(f"damage: net {net} has a {layer_from} segment on {layer_to}")
+            edited = line[:found.start()] + found.group(1) + layer_to + found.group(2) + line[found.end():]
+            return lines[:index] + [edited] + lines[index + 1:], True
+    fail(f"net {net} has no plain segment on {layer_from}")
+
+
 def def_units(path):
     with open(path) as source:
         for line in source:
@@ -211,6 +225,10 @@ def main():
     command.add_argument("pin")
     command = action.add_parser("unroute", help="remove the wiring of a net, or of the net on INSTANCE:PIN")
     command.add_argument("target")
+    command = action.add_parser("relayer", help="move a wire segment of a net, or of the net on INSTANCE:PIN, to another layer")
+    command.add_argument("target")
+    command.add_argument("layer_from")
+    command.add_argument("layer_to")
     args = parser.parse_args()
 
     layout = Layout(args.def_file) if ":" in getattr(args, "target", "") or args.action == "dual" else None
@@ -229,9 +247,12 @@ def main():
     elif args.action == "unroute":
         net = layout.net(args.target) if layout else args.target
         edit = lambda lines: unroute(lines, net)
+    elif args.action == "relayer":
+        net = layout.net(args.target) if layout else args.target
+        edit = lambda lines: relayer(lines, net, args.layer_from, args.layer_to)
     else:
         edit = lambda lines: cut(lines, args.instance, args.pin)
-    edited = "NETS" if args.action in ("cut", "unroute") else "COMPONENTS"
+    edited = "NETS" if args.action in ("cut", "unroute", "relayer") else "COMPONENTS"
 
     done = 0
     temporary = args.def_file + ".damaged"
