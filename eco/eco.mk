@@ -56,13 +56,13 @@ $(ECO_START) $(ECO_START:.odb=.def): FORCE
 	@$(MAKE) --no-print-directory BLOCK=$(RELEASE_BLOCK) finish
 
 $(STAMP_DIR)/eco.sha: FORCE | $(ECO_START) $(NETLIST)
-	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt flow/common.tcl flow/eco.tcl; $(call settings,common route finish eco); $(PNR) --version)
+	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt flow/common.tcl flow/eco.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common route finish eco); $(PNR) --version)
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco.sha
 	@mkdir -p $(LOG_DIR)
 	ECO_START=$(ECO_START) ECO_NETLIST=$(NETLIST) ECO_CHANGED=$(ECO_DIR)/changed.txt \
 	  $(PNR_CMD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
-	@cat $(BUILD_DIR)/reports/eco.rpt
+	@sed -n 3,13p $(BUILD_DIR)/reports/eco.rpt
 
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 

@@ -214,3 +214,26 @@ set finish(view_rc) {
     typ                      1.00
     fast                     0.88
 }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Cells and nets that the ECO adds take the prefix, and the thread count is
+# pinned so that a rerun gives the same layout.
+set eco(prefix)              eco1
+set eco(threads)             8
+# A new register joins the nearest clock, reset or scan-enable leaf within
+# this reach (um) that has room under the fanout limit. The ungated clock
+# leaves near the new registers are full, and those with room lie 170 to
+# 260 um away.
+set eco(leaf_reach)          300.0
+# A release net whose new loads lie further than this (um) from its driver
+# drives them through a buffer of its own.
+set eco(isolate_reach)       50.0
+set eco(isolate_buffer)      sg13g2_buf_2
+# New links longer than this (um) keep double spacing to their neighbours.
+set eco(spaced_length)       1000.0
+# Chains may differ by this many cells at most.
+set eco(chain_spread)        2
+# Rounds of antenna repair and detailed routing before the stage gives up
+set eco(route_rounds)        4
