@@ -450,11 +450,100 @@ foreach cell $new_registers {
     }
 }
 
-# Copies of the cone gates
+# Cone gates
+# A cone gate that the layout already has, the same function on the same
+# input nets, is shared and not copied. Synthesis of the patched RTL gives
+# the unchanged part of a cone new names, and copying it whole added a gate
+# and a net for each. Gates are resolved from their inputs up, so a shared
+# gate's own inputs are shared first.
 set copies {}
-foreach cell $cone_gates {
+set shared {}
+proc family {master_name} {
+    return [regsub {_\d+$} $master_name {}]
+}
+
+proc signal_root {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc buffered_nets {root} {
+    set nets [list $root]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                set onward [[$inst findITerm X] getNet]
+                if {$onward ne "NULL"} {
+                    lappend nets $onward
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc cone_gate {cell} {
+    global copies shared netlist_master netlist_pins block db prefix count
+    if {[dict exists $copies $cell]} {
+        return [dict get $copies $cell]
+    }
+    set outputs [output_pins $netlist_master($cell)]
+    set inputs {}
+    foreach {pin net} $netlist_pins($cell) {
+        if {$pin ni $outputs} {
+            lappend inputs $pin [layout_net $net]
+        }
+    }
+
+    # Same family, every input pin on the same signal. Repair of the release
+    # buffered many nets, so a signal is its net ahead of any buffers.
+    set twin NULL
+    if {[llength $inputs]} {
+        lassign $inputs first_pin first_net
+        set loads {}
+        foreach net [buffered_nets [signal_root $first_net]] {
+            lappend loads {*}[$net getITerms]
+        }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] ne $first_pin || [is_new $inst]
+                || [family [[$inst getMaster] getName]] ne [family $netlist_master($cell)]} {
+                continue
+            }
+            set same 1
+            foreach {pin net} $inputs {
+                set other [$inst findITerm $pin]
+                if {$other eq "NULL" || [$other getNet] eq "NULL"
+                    || [signal_root [$other getNet]] ne [signal_root $net]} {
+                    set same 0
+                    break
+                }
+            }
+            if {$same} {
+                set twin $inst
+                break
+            }
+        }
+    }
+    if {$twin ne "NULL"} {
+        dict set copies $cell $twin
+        dict set shared $cell [$twin getName]
+        return $twin
+    }
+
     incr count
-    dict set copies $cell [odb::dbInst_create $block [$db findMaster $netlist_master($cell)] ${prefix}_cell_$count]
+    set inst [odb::dbInst_create $block [$db findMaster $netlist_master($cell)] ${prefix}_cell_$count]
+    foreach {pin net} $inputs {
+        [$inst findITerm $pin] connect $net
+    }
+    dict set copies $cell $inst
+    return $inst
 }
 
 # Layout net of a cone input or of a cone gate's output. An input port is
@@ -469,7 +558,7 @@ proc layout_net {net} {
     switch [lindex $source 0] {
         gate {
             lassign $source - cell pin
-            set result [output_net [dict get $copies $cell] $pin]
+            set result [output_net [cone_gate $cell] $pin]
         }
         cell {
             lassign $source - cell pin
@@ -505,14 +594,9 @@ proc layout_net {net} {
 }
 
 foreach cell $cone_gates {
-    set inst [dict get $copies $cell]
-    set outputs [output_pins $netlist_master($cell)]
-    foreach {pin net} $netlist_pins($cell) {
-        if {$pin ni $outputs} {
-            [$inst findITerm $pin] connect [layout_net $net]
-        }
-    }
+    cone_gate $cell
 }
+puts "eco: [dict size $shared] cone gates shared with the layout, [expr {[dict size $copies] - [dict size $shared]}] copied"
 
 # Data pins of the new registers. The reset pin is joined to a leaf of its
 # tree later, once the register is placed.
@@ -921,23 +1005,29 @@ dict for {chain members} $chain_members {
         set domain [expr {[llength $domains] == 1 ? $domains : [layout_domain $inst]}]
         lappend places [list $member $domain [location_um $inst]]
     }
+    dict set chain_places $chain $places
     foreach cell $scan_registers {
         set domain [dict get $scan_domain $cell]
         set where [location_um [find_inst $cell]]
         set ranked {}
+        set index 0
         foreach item $places {
             lassign $item member member_domain spot
             if {$member_domain eq $domain} {
-                lappend ranked [list [distance $where $spot] $member $spot]
+                lappend ranked [list [distance $where $spot] $member $spot $index]
             }
+            incr index
         }
         if {![llength $ranked]} {
             continue
         }
         set best {}
         foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
-            lassign $item gap member spot
-            set before [lindex [scan_source [find_inst $member]] 1]
+            lassign $item gap member spot index
+            lassign [scan_source [find_inst $member]] source before
+            if {$index > 0 && $source ne [lindex $members $index-1] && ![string match scan_lockup_* $source]} {
+                continue
+            }
             set cost [expr {$gap + [distance $before $where] - [distance $before $spot]}]
             if {![llength $best] || $cost < [lindex $best 0]} {
                 set best [list $cost $member]
@@ -965,43 +1055,6 @@ foreach cell $scan_registers {
     }
     dict set choice $cell [lindex $best 0]
     dict incr lengths [lindex $best 0]
-}
-
-# Balance
-proc spread {lengths} {
-    set values [dict values $lengths]
-    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-}
-
-# Registers move from chains at least two over the shortest to a shortest
-# one, the longest first and at the least extra detour.
-while {[spread $lengths] > $eco(chain_spread)} {
-    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
-    set move {}
-    dict for {cell chain} $choice {
-        set from [dict get $lengths $chain]
-        if {$from < $shortest + 2} {
-            continue
-        }
-        set here [lindex [dict get $options $cell $chain] 0]
-        dict for {target option} [dict get $options $cell] {
-            if {[dict get $lengths $target] != $shortest} {
-                continue
-            }
-            set extra [expr {[lindex $option 0] - $here}]
-            if {![llength $move] || $from > [lindex $move 0]
-                || ($from == [lindex $move 0] && $extra < [lindex $move 1])} {
-                set move [list $from $extra $cell $target]
-            }
-        }
-    }
-    if {![llength $move]} {
-        error "eco: the new registers cannot join the chains within a spread of $eco(chain_spread): $lengths"
-    }
-    lassign $move from extra cell target
-    dict incr lengths [dict get $choice $cell] -1
-    dict incr lengths $target
-    dict set choice $cell $target
 }
 
 # Stitching
@@ -1039,6 +1092,239 @@ foreach cell $scan_registers {
     puts [format "eco: %s on chain %d ahead of %s, %.0f um of extra scan wire" \
               $cell $chain $member [lindex [dict get $options $cell $chain] 0]]
 }
+
+# Balance
+# The chains are spans of one space-filling curve, so each new register
+# stays on its cheapest chain and the chains then pass members along to
+# their neighbours until they are within the spread. A handoff changes three
+# short links, where balancing by new registers sent ten links across the
+# die.
+proc spread {lengths} {
+    set values [dict values $lengths]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Members whose links are already changed take no part
+set used {}
+dict for {chain cells} $stitched {
+    foreach cell $cells {
+        set members [dict get $chain_members $chain]
+        set position [lsearch -exact $members [plain_name $cell]]
+        foreach item [lrange $members [expr {max(0, $position - 1)}] [expr {$position + 1}]] {
+            dict set used $item 1
+        }
+    }
+}
+
+# Handoff candidates
+# A member between two others of a one-domain chain goes in ahead of a
+# member of the same domain on another chain within reach. Its own Q must
+# feed the next member directly, so that no hold buffer is left driving
+# nothing.
+set reach 40.0
+set bins {}
+set spot_of {}
+dict for {chain places} $chain_places {
+    lassign [dict get $chain_head $chain] length lockups domains
+    if {[llength $domains] != 1 || $lockups} {
+        continue
+    }
+    foreach item $places {
+        lassign $item member domain spot
+        lassign $spot x y
+        dict set spot_of $member $spot
+        dict lappend bins [list [expr {int($x / $reach)}] [expr {int($y / $reach)}]] [list $chain $member]
+    }
+}
+
+set position_of {}
+dict for {chain members} $chain_members {
+    set index 0
+    foreach member $members {
+        dict set position_of $member $index
+        incr index
+    }
+}
+
+set candidates {}
+dict for {chain places} $chain_places {
+    if {![dict exists $spot_of [lindex $places 0 0]]} {
+        continue
+    }
+    set domains [lindex [dict get $chain_head $chain] 2]
+    set members [dict get $chain_members $chain]
+    for {set position 1} {$position < [llength $members] - 1} {incr position} {
+        lassign [lrange $members $position-1 $position+1] before member after
+        if {[dict exists $used $member] || ![dict exists $spot_of $member] || ![dict exists $spot_of $before] || ![dict exists $spot_of $after]} {
+            continue
+        }
+        set inst [find_inst $member]
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] ne [[[find_inst $after] findITerm SCD] getNet]} {
+            continue
+        }
+        set spot [dict get $spot_of $member]
+        set closed [distance [dict get $spot_of $before] [dict get $spot_of $after]]
+        lassign $spot x y
+        set column [expr {int($x / $reach)}]
+        set row    [expr {int($y / $reach)}]
+        foreach i [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+            foreach j [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+                if {![dict exists $bins [list $i $j]]} {
+                    continue
+                }
+                foreach item [dict get $bins [list $i $j]] {
+                    lassign $item target ahead
+                    if {$target == $chain || [lindex [dict get $chain_head $target] 2] ne $domains
+                        || [distance $spot [dict get $spot_of $ahead]] > $reach} {
+                        continue
+                    }
+                    set index [dict get $position_of $ahead]
+                    if {$index < 1} {
+                        continue
+                    }
+                    set previous [lindex [dict get $chain_members $target] $index-1]
+                    if {![dict exists $spot_of $previous]} {
+                        continue
+                    }
+                    set cost [expr {$closed + [distance [dict get $spot_of $previous] $spot]
+                                    + [distance $spot [dict get $spot_of $ahead]]}]
+                    dict lappend candidates [list $chain $target] [list $cost $before $member $after $previous $ahead]
+                }
+            }
+        }
+    }
+}
+dict for {pair items} $candidates {
+    dict set candidates $pair [lsort -real -index 0 $items]
+}
+
+# Cheapest handoff still open from one chain to another, or an empty list
+proc open_handoff {pair} {
+    global candidates used
+    if {![dict exists $candidates $pair]} {
+        return {}
+    }
+    foreach item [dict get $candidates $pair] {
+        set free 1
+        foreach member [lrange $item 1 end] {
+            if {[dict exists $used $member]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            return $item
+        }
+    }
+    return {}
+}
+
+# Cheapest path of handoffs between two chains
+proc handoff_path {from to} {
+    global lengths
+    set cost [dict create $from 0.0]
+    set back {}
+    set open [list $from]
+    set done {}
+    while {[llength $open]} {
+        set chain [lindex [lsort -real -index 1 [lmap c $open {list $c [dict get $cost $c]}]] 0 0]
+        set open [lsearch -all -inline -not -exact $open $chain]
+        dict set done $chain 1
+        if {$chain == $to} {
+            break
+        }
+        foreach target [dict keys $lengths] {
+            if {[dict exists $done $target]} {
+                continue
+            }
+            set item [open_handoff [list $chain $target]]
+            if {![llength $item]} {
+                continue
+            }
+            set total [expr {[dict get $cost $chain] + [lindex $item 0]}]
+            if {![dict exists $cost $target] || $total < [dict get $cost $target]} {
+                if {![dict exists $cost $target]} {
+                    lappend open $target
+                }
+                dict set cost $target $total
+                dict set back $target $chain
+            }
+        }
+    }
+    if {![dict exists $done $to]} {
+        return {}
+    }
+    set path [list $to]
+    while {[lindex $path 0] != $from} {
+        set path [linsert $path 0 [dict get $back [lindex $path 0]]]
+    }
+    return $path
+}
+
+# Handoff of one member, with its links and the chain report's order
+set handoffs 0
+proc hand_off {chain target item} {
+    global chain_members lengths used handoffs
+    lassign $item cost before member after previous ahead
+    set inst [find_inst $member]
+    set next [[find_inst $after] findITerm SCD]
+    set data [[$inst findITerm SCD] getNet]
+    $next disconnect
+    $next connect $data
+
+    set into [[find_inst $ahead] findITerm SCD]
+    set feed [$into getNet]
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $feed
+    $into disconnect
+    $into connect [[$inst findITerm Q] getNet]
+
+    set members [dict get $chain_members $chain]
+    dict set chain_members $chain [lsearch -all -inline -not -exact $members $member]
+    set members [dict get $chain_members $target]
+    dict set chain_members $target [linsert $members [lsearch -exact $members $ahead] $member]
+    dict incr lengths $chain -1
+    dict incr lengths $target
+    foreach name [lrange $item 1 end] {
+        dict set used $name 1
+    }
+    incr handoffs
+    puts [format "eco: %s handed from chain %d to chain %d ahead of %s, %.0f um of links" \
+              $member $chain $target $ahead $cost]
+}
+
+# The longest chain that can give, two or more over the shortest, gives
+# along the cheapest path to the shortest. A chain of several domains, with
+# its lockups, neither gives nor takes.
+while {[spread $lengths] > $eco(chain_spread)} {
+    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+    set to [lindex [dict keys [dict filter $lengths value $shortest]] 0]
+    set path {}
+    foreach item [lsort -integer -decreasing -index 1 [lmap {chain length} $lengths {list $chain $length}]] {
+        lassign $item from length
+        if {$length < $shortest + 2} {
+            break
+        }
+        set path [handoff_path $from $to]
+        if {[llength $path]} {
+            break
+        }
+    }
+    if {![llength $path]} {
+        error "eco: no handoff path balances the chains within a spread of $eco(chain_spread): $lengths"
+    }
+    set chain [lindex $path 0]
+    foreach target [lrange $path 1 end] {
+        set item [open_handoff [list $chain $target]]
+        if {![llength $item]} {
+            break
+        }
+        hand_off $chain $target $item
+        set chain $target
+    }
+}
+puts "eco: $handoffs members handed to neighbouring chains"
 
 # Chain report, in the format of the placement stage
 set report [open $build_dir/reports/scan_chains.rpt w]
@@ -1264,36 +1550,34 @@ proc lost_pins {net} {
     return [lmap pin [dict get $start_nets [$net getName]] {expr {$pin in $now ? [continue] : $pin}}]
 }
 
-# Long new links
-# The balanced chains send some new scan links across the die. One of them,
-# routed beside a gated clock net of the comparator array, slowed that net
-# by 5 ps, past the clock-path slew limit. New nets, and release nets that
-# lost pins, keep double spacing where they are longer than the set length.
+# Long new scan links
+# A scan link across the die, routed beside a gated clock net of the
+# comparator array, once slowed that net by 5 ps, past the clock-path slew
+# limit. Scan links that the ECO made keep double spacing where they are
+# longer than the set length. Other long nets route as in the release,
+# since the wider rule made the router move some 250 more neighbours.
 create_ndr -name ${prefix}_spaced -spacing *2
 set spaced 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}
-        || ([dict exists $start_nets [$net getName]] && ![llength [lost_pins $net]])} {
+        || ([dict exists $start_nets [$net getName]] && ![llength [lost_pins $net]])
+        || [driver_of $net] eq "NULL"} {
         continue
     }
-    set xs {}
-    set ys {}
+    lassign [location_um [[driver_of $net] getInst]] from_x from_y
+    set length 0.0
     foreach iterm [$net getITerms] {
-        lassign [location_um [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lassign [location_um [$iterm getInst]] x y
+            set length [expr {max($length, abs($x - $from_x) + abs($y - $from_y))}]
+        }
     }
-    if {[llength $xs] < 2} {
-        continue
-    }
-    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$length > $eco(spaced_length)} {
         assign_ndr -ndr ${prefix}_spaced -net [$net getName]
         incr spaced
     }
 }
-puts "eco: $spaced new links with double spacing"
+puts "eco: $spaced new scan links with double spacing"
 
 set worst_slack {}
 route_changes

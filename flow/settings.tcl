@@ -231,7 +231,8 @@ set eco(leaf_reach)          300.0
 # drives them through a buffer of its own.
 set eco(isolate_reach)       50.0
 set eco(isolate_buffer)      sg13g2_buf_2
-# New links longer than this (um) keep double spacing to their neighbours.
+# New scan links longer than this (um), driver to scan input, keep double
+# spacing to their neighbours.
 set eco(spaced_length)       1000.0
 # Chains may differ by this many cells at most.
 set eco(chain_spread)        2
