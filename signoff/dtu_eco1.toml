@@ -1,0 +1,243 @@
+# ==============================================================================
+# dtu_eco1.toml    Sign-off configuration of release 1.1, an ECO of dtu
+# ==============================================================================
+
+# The design description, RTL, constraints, model and testbench are the
+# patched copy that make writes into the ECO's build folder. The ECO keeps
+# release 1.0's grid, so its supply feed points are release 1.0's.
+include = ["signoff/dtu_eco1.limits.toml", "signoff/dtu.sources.toml"]
+name    = "dtu_eco1"
+design  = "build/dtu_eco1/src/design.json"
+
+[files]
+synth = "build/dtu_eco1/synth/dtu.v"
+def   = "build/dtu_eco1/final.def"
+gds   = "build/dtu_eco1/final.gds"
+
+# The flow's power grid uses the via rules viaTop1Array and viaTop2Array of the
+# PDK's technology LEF, so the layout is read with the PDK's own views.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["build/dtu_eco1/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/dtu_eco1/src/constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["build/dtu_eco1/src/constraints/capture.sdc"]
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_fifo.wr_gray", "u_cdc_fifo.free_gray"]
+reason = "FIFO write and free pointers, 9-bit Gray counts into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.evt_gray"]
+reason = "core event count, a 3-bit Gray count into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_core_rec.drop_gray"]
+reason = "dropped-record count of release 1.1, a 3-bit Gray count into a two-flop synchronizer for STATUS.CORE_DROPPED"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_link.cmd_req", "u_core.cmd_ack", "u_core_link.halt_act_req", "u_core.u_halt.act_ack"]
+reason = "request and acknowledge levels of the four-phase core command and halt action handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_link.cmd_code", "u_core_link.g_shadow*"]
+reason = "command code and configuration shadows, held while cmd_req is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_seq.triggered", "u_seq.stopped", "u_seq.clk_stop", "u_tap.u_status.req", "u_tap.u_status.ack"]
+reason = "trigger, stop and clock-stop levels into tck, and the status snapshot request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.u_status.snapshot"]
+reason = "sequencer state snapshot, held from its request until the acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_bus_n", "rst_core_n", "tap_trst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in every domain that they clear"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_bus_n", "rst_core_n", "tap_trst_n"]
+modes  = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds the resets steady while the clocks pulse"
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan and after the first placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "HBURST and HPROT are ignored, and NONSEQ and SEQ are taken alike, so only HTRANS[1] is read"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# The supplies are fed only at the two ends of each TopMetal2 strap, where
+# the SoC joins them. Those points are listed in dtu.sources.toml, which
+# scripts/ir_sources.py writes from the power grid.
+[power]
+mode   = "func"
+corner = "typ_1p20V_25C"
+
+# ==============================================================================
+# Frozen layout
+# ==============================================================================
+
+# The ECO edits release 1.0's final layout. Ports, pins, outline, placement
+# and clock tree are kept, except for the cells that the ECO removes and the
+# registers and clock buffer that it adds.
+[frozen]
+start  = "build/dtu/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # Registers of release 1.1, new sinks of the clock trees
+    "u_core.u_core_rec.drop_gray[0]$_DFFE_PN0P_", "u_core.u_core_rec.drop_gray[1]$_DFFE_PN0P_",
+    "u_core.u_core_rec.drop_gray[2]$_DFFE_PN0P_", "u_regs.core_dropped$_DFFE_PN0P_",
+    "u_regs.drop_start[0]$_DFFE_PN0P_", "u_regs.drop_start[1]$_DFFE_PN0P_",
+    "u_regs.drop_start[2]$_DFFE_PN0P_", "u_regs.u_drop_sync.meta_q[0]$_DFF_PN0_",
+    "u_regs.u_drop_sync.meta_q[1]$_DFF_PN0_", "u_regs.u_drop_sync.meta_q[2]$_DFF_PN0_",
+    "u_regs.u_drop_sync.sync_q[0]$_DFF_PN0_", "u_regs.u_drop_sync.sync_q[1]$_DFF_PN0_",
+    "u_regs.u_drop_sync.sync_q[2]$_DFF_PN0_",
+    # Leaf buffer for the three clk_core registers: no ungated clk_core leaf
+    # within reach had room under the fanout limit of 8
+    "eco1_clock_leaf",
+    # Gates and buffers of release 1.0 that drove only the old cones of
+    # the read data bits 8 to 10, removed once the new cones took their place
+    "_095659_", "_095672_", "_095673_", "_095674_",
+    "_095675_", "_095676_", "_095677_", "_095678_",
+    "_095679_", "_095680_", "_095681_", "_095682_",
+    "_095683_", "_095684_", "_095685_", "_095686_",
+    "_095813_", "_096605_", "_096606_", "_115270_",
+    "_115273_", "_115274_", "_115275_", "_115276_",
+    "_115278_", "_115279_", "_127540_", "_127541_",
+    "_127864_", "_133393_", "_138355_", "_138356_",
+    "_138458_", "_138459_", "_138488_", "_138489_",
+    "_138558_", "_138559_", "_138904_", "_138905_",
+    "_140671_", "_145087_", "_145088_", "_147118_",
+    "_147119_", "_147120_", "_149163_", "_149164_",
+    "_149165_", "_149166_", "_149209_", "_149621_",
+    "_149649_", "_149681_", "_150414_", "_150440_",
+    "_150441_", "_150648_", "_150665_", "_150666_",
+    "_150667_", "_150668_", "_150669_", "fanout38793",
+    "hold65246", "load_slew50588", "rebuffer32610", "rebuffer32619",
+    "rebuffer32622", "rebuffer33266", "rebuffer33268", "rebuffer33269",
+    "rebuffer42457", "rebuffer42465", "rebuffer42466", "rebuffer42479",
+    "rebuffer46569", "rebuffer46570", "rebuffer47058", "rebuffer47074",
+    "rebuffer51889", "rebuffer51890", "rebuffer51898", "rebuffer51899",
+    "rebuffer53525", "rebuffer53526", "rebuffer60238", "rebuffer7969",
+    "remap47510", "remap47534", "remap47535", "remap47579",
+    "remap47590", "remap47597",
+]
+reason = "the ECO adds the 13 registers of release 1.1 and one clk_core leaf buffer to the clock trees, and removes the 94 cells of release 1.0 that fed only the replaced cones of ahb_hrdata[10:8]"
+
+# ==============================================================================
+# Goals of the ECO
+# ==============================================================================
+
+# The patch maps to 13 registers and 476 gates in their fan-in cones, and
+# replaces about 70 gates of release 1.0. The ceilings are about twice that.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "cells_removed"
+max    = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1200
+
+# ==============================================================================
+# Faults
+# ==============================================================================
+
+# A run start that leaves CORE_DROPPED set must fail the patched bench: the
+# run without drops after one with drops then reads 1.
+[[fault]]
+patch = "eco/dtu_eco1/faults/core_dropped_not_cleared.patch"
+fails = "bench"
+
+# Each layout fault damages the ECO's final DEF in the copy, on the wiring,
+# gates or chain links that the ECO added, and its command runs one own
+# check on it. make -o keeps the ECO stage out of the run.
+[[fault]]
+name    = "eco_floorplan_layer"
+build   = "python3 tests/faults/damage_def.py build/dtu_eco1/final.def relayer 'u_regs.core_dropped$_DFFE_PN0P_:D' Metal2 TopMetal1"
+command = "make BLOCK=dtu_eco1 -o build/dtu_eco1/final.def check-floorplan"
+says    = "FAIL  layers: net eco1_net_832 is routed on TopMetal1"
+needs   = ["build/dtu_eco1/final.def", "build/dtu/1_floorplan.def"]
+
+[[fault]]
+name    = "eco_route_open_net"
+build   = "python3 tests/faults/damage_def.py build/dtu_eco1/final.def unroute 'u_regs.core_dropped$_DFFE_PN0P_:D'"
+command = "make BLOCK=dtu_eco1 -o build/dtu_eco1/final.def ci-route"
+says    = "FAIL  unrouted: 1 of "
+needs   = ["build/dtu_eco1/final.def"]
+
+[[fault]]
+name    = "eco_scan_chain_cut"
+build   = "python3 tests/faults/damage_def.py build/dtu_eco1/final.def cut 'u_regs.core_dropped$_DFFE_PN0P_' SCD"
+command = "make BLOCK=dtu_eco1 -o build/dtu_eco1/final.def scan-shift SCAN_DEF=build/dtu_eco1/final.def THREADS=4"
+says    = "SCAN SHIFT FAIL chains=16"
+needs   = ["build/dtu_eco1/final.def", "build/dtu_eco1/reports/scan_chains.rpt"]
+
+# The damaged gate feeds a register with a reset. The equivalence job names
+# no reset, so the checker ends without a proof rather than with a
+# counterexample, and the check fails on that.
+[[fault]]
+name    = "eco_equiv_swapped_gate"
+build   = "python3 tests/faults/damage_def.py build/dtu_eco1/final.def dual 'u_regs.drop_start[1]$_DFFE_PN0P_:D'"
+command = "make BLOCK=dtu_eco1 -o build/dtu_eco1/final.def -o build/dtu_eco1/synth/dtu.v equiv EQUIV_DEF=build/dtu_eco1/final.def THREADS=4"
+says    = "equiv: no proof of equivalence (exit 2)"
+needs   = ["build/dtu_eco1/final.def", "build/dtu_eco1/synth/dtu.v", "build/dtu_eco1/synth/stages"]
+release = true
