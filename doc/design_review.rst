@@ -218,3 +218,77 @@ are listed below with their reason and the run that judges them.
      - One gate per comparator needs a load multiplexer on every bit, about
        0.115 mm2 at 24 comparators, against 0.007 mm2 for nine gates.
      - First synthesis area (``runs/``).
+
+4 Findings on the release 1.1 ECO plan
+======================================
+
+The plan of the release 1.1 ECO was reviewed against the requirements and
+the plan. Each finding is listed below with its fix and the test or run
+that covers it. The bench tests are runs of the patched testbench of the
+ECO block, in the run ``test=core_events+core_dropped`` and in
+``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - While bus records take every slot, no core record leaves the FIFO,
+       records are dropped and the marker waits for room. When the trace
+       stops, the packer drains the FIFO without writing, so a status bit
+       set by the marker write reads 0 although records were lost, and a
+       marker of an earlier run can set it in a run that lost nothing.
+     - serious
+     - STATUS.CORE_DROPPED is set from a 3-bit Gray count of dropped records
+       kept on the core side and synchronized into clk_bus, and cleared at
+       the run start. The count adds one crossing, with its bound in the
+       ECO's constraints and its entry in the ECO's sign-off configuration.
+     - ``test=workload``: the continuous trace with bus records in every
+       slot reads CORE_DROPPED 1 with no marker in the buffer.
+       ``test=core_dropped``: a run without drops after a run with drops
+       reads 0, a sweep of runs started while a drop crosses gives the
+       outcome that the specification states on both sides of edge W-1,
+       and rst_core_n alone, rst_bus_n alone and both together in
+       mid-traffic give their stated outcomes with core_halt_req and the
+       sequencer as the specification says. The sign-off crossing check
+       of the ECO layout (run r58).
+   * - E2
+     - A new register hung on the nearest clock leaf may sit under a
+       comparator's configuration clock gate, or on an ungated leaf that
+       already drives its fanout limit, where the frozen clock tree bars a
+       new buffer.
+     - serious
+     - Each new register takes the ungated root that the patched netlist
+       gives it and the nearest leaf of that root with room under the
+       fanout limit of 8. No clk_core leaf had room, so one leaf buffer
+       was added and is listed under the frozen check's exceptions.
+     - Equivalence of the ECO layout to the patched synthesis
+       (``make BLOCK=dtu_eco1 equiv`` and the sign-off equivalence check),
+       the clock report in every mode and corner, the electrical check
+       and the frozen check of the ECO layout (runs r56 and r58).
+   * - E3
+     - New loads on nets that 1.0's repair left at the fanout limit (scan
+       enable, the bus reset tree, CTRL.ENABLE), and scan links between
+       flops on leaves 0.3 ns apart, fail electrical limits or shift hold
+       at the fast corner when nothing repairs them.
+     - serious
+     - repair_design and repair_timing for setup and hold in func, shift
+       and capture run with every 1.0 cell locked and dont-touch, so they
+       only add buffers. New loads far from a 1.0 driver take a buffer
+       beside it.
+     - The sign-off slack and electrical checks of the ECO layout in every
+       mode and corner, and the scan shift simulation of all 16 chains on
+       the ECO netlist (``make BLOCK=dtu_eco1 scan-shift``, run r58).
+   * - E4
+     - One script that both synthesizes and edits the layout mixes tool
+       commands into the layout scripts.
+     - minor
+     - Make copies the source tree into the ECO's build folder, applies the
+       patches there and runs the copy's own synthesis script. The ECO
+       stage only reads the resulting netlist.
+     - The tree's layout (``eco/eco.mk``, ``flow/eco.tcl``).

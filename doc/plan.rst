@@ -651,3 +651,138 @@ netlist and whose constraints name a port that the netlist does not have.
 ``make views-check-fault``, part of CI, passes only when both parts fail and
 print those faults.
 
+
+12 Release 1.1 ECO
+==================
+
+Release 1.1 adds STATUS.CORE_DROPPED and the version 0x02 (Chiavari-DTU
+interface specification, sections 5.2 and 6) by a functional ECO on the
+final database of release 1.0. The release's sources, constraints and flow
+are left as they are, so ``make`` still builds 1.0 byte for byte, and the ECO
+block ``dtu_eco1`` is built on top of it (``make BLOCK=dtu_eco1``).
+
+12.1 Patched sources
+--------------------
+
+The change is kept as patches in ``eco/dtu_eco1/``, one for each part of the
+tree: RTL, constraints, reference model, testbench and the design
+description. ``eco/make_patches.py`` writes them from a changed copy of the
+sources. Make copies the tree into ``build/dtu_eco1/src``, applies the
+patches there without fuzz and runs the copy's own synthesis script in the
+copy. The mode constraints of the copy read their sibling files from their
+own folder, so the sign-off command and the layout tool read the patched
+synchronizer bound wherever they run.
+
+The patched RTL adds 13 registers and changes the next state of three:
+
+================================================ ======== ===========================
+Register                                         Clock    Change
+================================================ ======== ===========================
+u_core.u_core_rec.drop_gray[2:0]                 clk_core new, dropped-record count
+u_regs.u_drop_sync.meta_q[2:0], sync_q[2:0]      clk_bus  new, synchronizer
+u_regs.drop_start[2:0]                           clk_bus  new, count at the run start
+u_regs.core_dropped                              clk_bus  new, STATUS[10]
+u_ahb.ahb_hrdata[10:8]                           clk_bus  changed, ID version and STATUS[10]
+================================================ ======== ===========================
+
+Synthesis of the patched RTL gives 80,650 cells without buffers, 160 more
+than release 1.0, and the same register names for every register of 1.0.
+The changed registers are listed in ``eco/dtu_eco1/changed.txt``.
+
+12.2 ECO stage
+--------------
+
+``flow/eco.tcl`` is one stage on 1.0's final database. It reads the patched
+netlist with its own parser and works in the following order.
+
+1. Cones. From the data pins of every new and changed register, the patched
+   netlist is walked back to register outputs, SRAM outputs, input ports and
+   constants, which gives 452 gates. A gate that 1.0 already has, with the
+   same function and each input pin on the same signal ahead of any buffers,
+   is used as it is (33 gates). The others are created in the database
+   (``eco1_cell_*``). Each cone input joins the driver-side net of the
+   register of the same name in 1.0, and an input port joins behind its port
+   buffer. Synthesis buffers are not copied, and cells that the RTL
+   instantiates by name (the reset bypass muxes) are taken from 1.0.
+2. Edit and sweep. The 13 registers are created as their scan twins, and the
+   three changed registers take their new data input. The gates of 1.0 that
+   then drive nothing are removed, round after round: 94 cells, gates of
+   the old read-data cones and the buffers and inverters that repair had put
+   on them.
+3. Placement. The fill is taken out, every 1.0 cell is locked, and an
+   incremental global placement and a detailed placement put the new cells
+   in free sites next to their fan-in and fan-out, in the channel west of
+   the trace buffer where the register unit sits (layout picture in the
+   README). The 1.0 cells are unlocked afterwards, and none has moved.
+4. Clocks. Each new register takes the clock root that the patched netlist
+   gives it, the ungated root of clk_bus or clk_core, and joins the nearest
+   ungated leaf of that root within 300 um that has room under the fanout
+   limit of 8. The ten clk_bus registers went on five leaves 170 to 250 um
+   away and were moved beside their leaf drivers. No clk_core leaf within
+   reach had room, so one leaf buffer (``eco1_clock_leaf``, sg13g2_buf_8)
+   drives the three registers of the dropped-record count beside the leaf
+   buffer of their neighbours. Reset and scan enable pins join the nearest
+   leaf with room of their own trees.
+5. Scan. Each new flop enters a chain of its own domain just ahead of a
+   near member of it, so no chain ends on a synchronizer's first stage and
+   every new link is short. The chains are then balanced again by handing
+   release flops to a neighbouring chain where two chains pass within 40 um
+   of each other (13 handoffs, links of 36 to 54 um). Chain 15, the only
+   clk_core chain, holds the three clk_core flops, and the chains stay
+   within two flops of one another (1,133 to 1,135).
+6. Isolation. The 59 1.0 nets whose new loads lie more than 50 um from the
+   driver reach them through one buffer beside the driver, so the new wire
+   does not slow the 1.0 paths on those nets.
+7. Repair. Every 1.0 cell is dont-touch and locked, and so is every 1.0 net
+   but those that lost pins, passed the fanout limit or carry scan data
+   only. repair_design and one combined setup and hold repair_timing then run
+   in the three modes with the routing stage's margins, so they can only add
+   buffers (156 buffers, inverters and delay cells).
+8. Routing. A new scan link over 1,000 um would take double spacing, and
+   none is left. The wires of every touched net are destroyed, the incremental global route and the
+   detailed route follow, and antenna repair and detailed routing repeat up
+   to four rounds until the router is clean. The fill goes back under the
+   original names where its sites are free.
+
+The stage writes the final database, DEF, netlist, parasitics and the chain
+report in ``build/dtu_eco1``, and its report ``reports/eco.rpt``. It takes
+under two minutes at eight threads and gives the same DEF on every run. Its
+results, from run r56, are below. The nets rerouted come from the sign-off
+command's frozen check.
+
+================================== =========
+Figure                             Value
+================================== =========
+Cells added, fill aside            645
+Cells removed                      94
+Cells resized or moved             0
+Nets with new pins                 948
+Nets rerouted                      1,352
+Global route overflow              1
+Router and antenna violations      0
+================================== =========
+
+The goal of at most 1,200 rerouted nets, set before the first ECO run at
+about twice the nets that the patch was thought to need, is missed. Of the
+1,352, 645 are new nets and 312 are neighbours that the detailed router
+moved beside new wiring. Run r55 had 1,635 and run r56 lists the three
+changes that brought it down. Only routing the ECO's nets with all other
+wires held would leave the neighbours in place.
+
+Worst slack after extraction, in ns, is listed below against 1.0's database
+timed the same way by the stage, whose figures are its own estimate (the
+sign-off figures are in the release notes). The worst setup paths of run
+r55 were 1.0 paths into ``cmp_answer[15]`` and ``ahb_hrdata[11]``, whose
+launch clocks came later on the leaves that took new registers, and
+shared gates cost 30 ps more in run r56.
+
+============ ============ ============ ==============
+Scene        Setup        Hold         1.0 setup/hold
+============ ============ ============ ==============
+func slow    0.433        0.183        0.483 / 0.166
+func fast    1.362        0.099        1.361 / 0.100
+shift slow   1.024        0.283
+shift fast   2.377        0.080        hold 0.052
+============ ============ ============ ==============
+
+Capture mode has the figures of func mode.
