@@ -315,8 +315,8 @@ which the synchronized count differs from the one taken. A drop counted at a
 clk_core edge before clk_bus edge W-1 belongs to the earlier run, and one
 counted at W-1 or later belongs to the new run, where a clk_core edge that
 coincides with W-1 counts as later. CORE_DROPPED is 1 from the third
-clk_bus edge after the clk_core edge that counts the drop, and here too a
-coinciding clk_bus edge counts as later.
+clk_bus edge after the clk_core edge that counts the drop, where a clk_bus
+edge that coincides with that clk_core edge is not counted.
 
 The ID register gives the release of the unit in its version field.
 Release 1.1 adds CORE_DROPPED and the dropped-record count, and changes
@@ -487,9 +487,15 @@ after the FIFO has become not full may be stored or dropped, depending on the
 phase of the clocks. Every dropped record is counted in a marker.
 
 In release 1.1 every dropped record is also counted in the dropped-record
-count, which sets STATUS.CORE_DROPPED (section 5.2). At most two records are
-dropped in one clk_core cycle, when the FIFO refuses a record and the next
-one meets the outstanding drops, and the count then advances by two. A marker that the FIFO
+count, which sets STATUS.CORE_DROPPED (section 5.2). A record of the beat in
+cycle n that meets outstanding drops is counted at clk_core edge n+3, and
+one that the FIFO refuses at edge n+4. At most two records are dropped in one
+clk_core cycle, when the FIFO refuses a record and the next one meets the
+outstanding drops, and the count then advances by two, so two of its bits
+change at once. The synchronizer can then take a value that is neither the
+old nor the new count. Only a change of the count is read, so that value
+still shows a drop, and a run start that takes it counts those drops in the
+new run. A marker that the FIFO
 refuses is not a dropped record. The count is cleared by rst_bus_n only, so a
 core reset alone neither sets nor clears CORE_DROPPED. While the trace is
 stopped the packer empties the FIFO without writing, and because a core

@@ -59,7 +59,7 @@ reason = "core event count, a 3-bit Gray count into a two-flop synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_core_rec.drop_gray"]
-reason = "dropped-record count of release 1.1, a 3-bit Gray count into a two-flop synchronizer for STATUS.CORE_DROPPED"
+reason = "dropped-record count of release 1.1, a 3-bit Gray count into a two-flop synchronizer for STATUS.CORE_DROPPED; it advances by two when two records drop in one cycle, and the bus side reads only a change of it"
 
 [[crossing]]
 scheme = "synchroniser"
