@@ -447,3 +447,36 @@ The limitations of the block and of its checks are listed below.
 7. The kit's density rules were not run on the block. The block carries no
    metal or active fill, so the SoC's fill and its density check cover the
    block's area.
+
+9 Release 1.1
+=============
+
+Release 1.1 is the ECO block ``dtu_eco1``, made from the layout of release
+1.0 by a functional ECO (Chiavari-DTU block specification, section 12). For
+the SoC it changes the items below, and nothing else.
+
+=========================== ================================== ===================================
+Item                        Release 1.0                        Release 1.1
+=========================== ================================== ===================================
+ID[15:8]                    0x01                               0x02
+STATUS[10]                  reads 0                            CORE_DROPPED (interface
+                                                               specification, section 5.2)
+Pins, outline, supplies     sections 2 and 8.2                 unchanged
+Clocks, resets, test modes  sections 3, 4 and 7                unchanged
+Scan chains                 16, 1,132 to 1,133 cells           16, 1,133 to 1,135 cells
+=========================== ================================== ===================================
+
+Software that reads the version can tell the two releases apart, and
+software written for 1.0 is not affected, because STATUS[10] read 0 there
+and no other field moved. The LEF, the pin order and the outline are those
+of 1.0, so an SoC floorplan made for 1.0 takes 1.1 without change. The
+timing views, netlists and parasitics of 1.1 must replace those of 1.0,
+since the ECO adds cells and wires inside the block and changes the clock
+arrival on the leaves that took new registers. The chain lengths change as
+the table gives, which the tester's shift count must follow.
+
+The views of release 1.1 are made by ``make BLOCK=dtu_eco1 views`` into
+``build/dtu_eco1/views/``, with the same names and contents as in section
+8.1, and read back by ``make BLOCK=dtu_eco1 views-check``. The figures of
+release 1.1 are listed below, from the release sign-off run r59
+(runs/r59_release.rst).

@@ -1,6 +1,6 @@
-======================================================
+========================================================
 r56: ECO stage attempts on rerouted nets, commit f1cc91a
-======================================================
+========================================================
 
 1 Runs
 ======
