@@ -480,3 +480,25 @@ The views of release 1.1 are made by ``make BLOCK=dtu_eco1 views`` into
 8.1, and read back by ``make BLOCK=dtu_eco1 views-check``. The figures of
 release 1.1 are listed below, from the release sign-off run r59
 (runs/r59_release.rst).
+
+========================================== ================ =======================
+Figure                                     Limit            Measured
+========================================== ================ =======================
+Insertion, clk_bus                         section 3        3.026 ns (r59)
+Insertion, clk_core                        section 3        2.741 ns (r59)
+Insertion, tck                             none             1.077 ns (r59)
+Insertion, scan_clk                        none             3.031 ns (r59)
+Skew, clk_bus                              section 3        0.563 ns (r59)
+Skew, clk_core                             section 3        0.149 ns (r59)
+Skew, tck                                  section 3        0.026 ns (r59)
+Skew, scan_clk                             section 3        0.563 ns (r59)
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.417 to 0.469 ns (r59)
+Clock-path slew, slow corner               0.175 ns         0.171 ns (r59)
+Register clock-pin slew, typical corner    0.150 ns         0.083 ns (r59)
+Setup slack, worst mode and corner         0                +0.033 ns (r59)
+Hold slack, worst mode and corner          0                +0.080 ns (r59)
+Synthesized cells (N_BUS_CMP = 32)         none             93,714 (r59)
+Synthesized cells without buffers          none             80,650 (r59)
+Cells added and removed by the ECO         none             645 and 94 (r59)
+Static IR drop                             2%               0.198%, worst rail (r59)
+========================================== ================ =======================

@@ -77,6 +77,11 @@ r51 32         sign-off     +0.492  +0.550   0.000    +0.100 43        0        
 r52 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r52_signoff
 r53 32         release      +0.483  +0.550   0.000    +0.100 43        0          6.59         r53_release
 r54 32         release      +0.483  +0.550   0.000    +0.100 43        0          6.59         r54_release
+r55 32         ECO          +0.463  +0.554   0.000    +0.080 1         0          6.59         r55_eco
+r56 32         ECO          +0.433  +0.558   0.000    +0.080 1         0          6.59         r56_eco
+r57 32         sign-off     +0.483  +0.550   0.000    +0.100 43        unfinished 6.59         r57_signoff
+r58 32         sign-off     +0.433  +0.558   0.000    +0.080 1         0          6.59         r58_record
+r59 32         release      +0.433  +0.558   0.000    +0.080 1         0          6.59         r59_release
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -126,3 +131,15 @@ byte for byte, so their routing figures are r52's, and their DRC runs the
 kit's main rules only. Run r53 failed on one planted fault, whose damage
 was too weak for the new layout (r53_release). Run r54, of commit 8163e92,
 is the release run of release 1.0 and ended SIGNOFF PASS (r54_release).
+
+Runs r55 and r56 are runs of the ECO stage of release 1.1
+(``flow/eco.tcl``) on release 1.0's final database. Their WNS and hold are
+the stage's own worst after extraction over the three modes, and their
+overflow is the incremental global route's. Run r56 holds three changes to
+the stage, judged one after the other, and its row gives the last. Run r57
+signed off release 1.0's layout after the ECO's changes to the Makefile,
+and was stopped in its DRC decks (r57_signoff). Run r58 recorded the
+sign-off figures of the ECO layout of r56 (r58_record). Run r59, of commit
+9ee0a07, is the release run of release 1.1 (``make release-eco1``). It
+rebuilt both layouts byte for byte and ended SIGNOFF FAIL on the open goal
+of rerouted nets alone (r59_release).

@@ -25,7 +25,27 @@ been started beside it. Every check that had finished passed:
          constrained, sdc, routing, lvs
 
 drc, rebuilt, levels, goals, faults and record did not finish, so the run
-gives no verdict. The run was not repeated in the session.
+gives no verdict.
+
+The sign-off command was then run again on the same layout, in the
+project's build at commit 9ee0a07, for every check but the decks, the
+bench's gate-level, mutant and coverage runs, faults, frozen, rebuilt and
+levels, and with the record check, which compares the main figures with
+runs/signoff.csv (``--only``). All 25 checks passed, and every recorded
+figure equals the record of run r52:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=42.895 period_ns=7.5 setup_slack_ns=0.060765
+            hold_slack_ns=0.079486 timed_endpoints=89810 exceptions=29
+            excepted_endpoints=24981 max_delays_ns=6
+   SIGNOFF PARTIAL dtu (not signed off): 25 passed; not run: coverage,
+            mutants, gatesim, frozen, drc, lvs, rebuilt, levels, faults
+
+The whole run with the decks was not repeated. The release run r59 rebuilt
+release 1.0's final DEF from an empty build folder with the same SHA-256.
 
 The own checks were run again on the same layout in the project's build,
 at commit 1ca5d73, after the floorplan check had moved to the layout tool

@@ -13,11 +13,106 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of run r52 (commit 5c3286e).
+final layout of release 1.0 (run r52, commit 5c3286e).
+
+![ECO layout of release 1.1](doc/layout_eco1.png)
+
+The ECO layout of release 1.1 with the cells that the ECO added (red) and
+removed (blue), made by `make BLOCK=dtu_eco1 picture`
+(scripts/eco_picture.py) from the layout of run r56 (commit f1cc91a), which
+the release run r59 rebuilt byte for byte.
 
 ## Status
 
-**Release 1.0.** The block is released to chip integration at commit
+### Release 1.1
+
+**Release 1.1, not signed off: one own goal missed.** Release 1.1 adds
+STATUS.CORE_DROPPED and version 0x02 in ID[15:8] by a functional ECO on
+release 1.0's final database (block `dtu_eco1`, doc/plan.rst section 12).
+The release run r59, `make release-eco1` in a clean checkout of commit
+9ee0a07 with an empty build folder, ended **SIGNOFF FAIL** on one item that
+`signoff/pending` lists: the ECO's own goal of at most 1,200 rerouted nets,
+set before the first ECO run, is missed at 1,352 (runs/r59_release.rst).
+The other 31 checks passed under the release bars, the figures lay within
+the record of run r58, all five planted faults were caught, the stricter
+antenna check found no marker, and every own check passed on the same
+layout. doc/release_1_1.rst lists what release 1.1 contains, its figures
+and its open points, and doc/integration.rst section 9 what changes for the
+SoC (the new status bit and version, nothing at the pins).
+
+Closed for release 1.1:
+
+* The specification states CORE_DROPPED, the dropped-record count, their
+  reset outcomes, the outcome of a drop while a run starts, and the version
+  of each release (doc/interface.rst, sections 3.2, 5.2, 6 and 9).
+* The change is kept as patches in `eco/dtu_eco1/`. Make copies the sources
+  into the build folder, applies the patches and runs the copy's own
+  synthesis script, so no source or script of release 1.0 is edited and
+  `make` still builds 1.0 byte for byte (run r59 rebuilt its final DEF).
+* The ECO stage (`flow/eco.tcl`) copies the fan-in cones of the 13 new and
+  3 changed registers into 1.0's final database, removes 94 dead cells,
+  places the new cells with every 1.0 cell locked, clocks the new registers
+  from their own ungated roots (one clk_core leaf buffer added), links them
+  into chains of their own domain within two flops of each other, repairs
+  with 1.0 cells locked and routes incrementally, with no router or antenna
+  violation. No 1.0 cell moved or changed size.
+* The patched bench covers the review's E1 to E4 (doc/design_review.rst,
+  section 4), reaches 99.45% of lines and 95.81% of branches, catches 30 of
+  30 mutants and 20 of 20 in control logic, and fails on the planted fault
+  of a run start that leaves CORE_DROPPED set.
+* CI runs the ECO block's lock, patched bench, ECO stage through detailed
+  routing, route check and the crossing and frozen checks.
+* The floorplan check now runs in the layout tool and reads routed layouts.
+  The clock-tree measurement stays in openroad, whose arrivals match the
+  release records while the layout tool's read up to 4 ps earlier
+  (tools/README.rst).
+
+Open for release 1.1:
+
+* Rerouted nets: 1,352 against the goal of 1,200 (signoff/pending). Three
+  changes of the ECO stage brought it down from 1,635 (runs r55 and r56).
+  Of the rest, 645 are new nets and 312 neighbours that the detailed router
+  moved beside the new wiring. Only routing the ECO's nets with every other
+  wire held would leave those in place, and that was not built.
+* A change of the RTL made by hand to probe the bench, a refused marker
+  counted as a drop, is not caught. It shows only in a run started within
+  two clk_core edges of a refused marker while markers fill the FIFO.
+* A drop whose clk_core edge coincides with the clk_bus edges that the
+  specification counts from is specified but not simulated, and sweep
+  points that straddle edge W-1 are not judged.
+* The equivalence fault on the ECO's cones ends without a proof rather than
+  with a counterexample, because the equivalence job names no reset. The
+  check fails either way.
+* The whole sign-off of release 1.0's layout after the changes for 1.1 (run
+  r57) was stopped out of memory in its DRC decks. A run of every check but
+  the decks and the bench's mutant, coverage and gate-level runs then passed
+  all 25, with every figure equal to release 1.0's record.
+
+The figures of release 1.1 from run r59 are listed below. Every other
+target of release 1.0's table holds for release 1.1 with the same value.
+
+| Target | Specification | Measured (r59) | Status |
+|---|---|---|---|
+| Setup and hold, all modes and corners | slack >= 0 | 57 of 57 slack items; worst setup +0.033 ns, worst hold +0.080 ns | met |
+| Insertion delay, clk_bus and clk_core | 3.0 and 2.7 +/- 0.15 ns | 3.026 ns and 2.741 ns | met |
+| Skew within each domain | <= 0.6 ns | clk_bus 0.563 ns, clk_core 0.149 ns, tck 0.026 ns | met |
+| Trace SRAM clock lead | 0.40 to 0.50 ns | 0.417 to 0.469 ns | met |
+| Clock-path slew, register clock pins | <= 0.175 ns, <= 0.150 ns at typical | 0.171 ns, 0.083 ns | met |
+| Static IR drop | <= 2% per rail | 0.198% (worst rail) | met |
+| DRC, LVS, antenna | no violation | 0 with the main rules, LVS clean, no marker of the stricter deck | met |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree kept | kept, with 94 removed cells and 14 clock-tree additions listed | met |
+| ECO goals | moved 0, added <= 1,000, removed <= 150, rerouted <= 1,200 | 0, 645, 94, 1,352 | rerouted missed |
+| Scan | every flop on 16 chains | 18,124 flops, chains of 1,133 to 1,135; shift simulation passes | met |
+| Coverage, mutants | 90%; 85% and 70% | 99.45% and 95.81%; 30 of 30, 20 of 20 | met |
+
+To build either release again:
+
+    make release          # release 1.0, block dtu
+    make release-eco1     # release 1.1, block dtu_eco1, on top of release 1.0
+
+### Release 1.0
+
+**Release 1.0, signed off.** The block is released to chip integration at commit
 8163e92, whose layout the release sign-off run r54 checked: `make release`
 in a clean checkout of that commit with an empty build folder ended
 **SIGNOFF PASS** under the sign-off command's release bars, with its
@@ -31,8 +126,14 @@ of commit c7c077e, ended SIGNOFF FAIL on one planted fault: the weakened
 clock-tree buffer of the clock report's fault drove only leaf buffers on
 the released layout and broke no target, so commit 8163e92 weakens the leaf buffer
 itself (runs/r53_release.rst). doc/release.rst lists what release 1.0
-contains, its figures and its open points. The commits after 8163e92 change
-documents and run records only.
+contains, its figures and its open points. The commits after 8163e92 leave
+release 1.0's RTL, constraints and flow as they are, and the release run
+r59 of release 1.1 rebuilt 1.0's final DEF byte for byte on the way. The
+sign-off command, run again on that layout after the changes for release 1.1
+for every check but the DRC decks and the bench's mutant, coverage and
+gate-level runs, passed all 25 with every figure equal to the record
+(runs/r57_signoff.rst). The whole run with the decks was stopped, out of
+memory, and not repeated.
 
 The RTL is frozen at 32 bus comparators, with the outline fixed at 55%
 starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x 2,430.54 um
@@ -62,8 +163,8 @@ Closed for the release, since run r51:
   (`make antenna-strict`) and found no marker.
 * `make release` runs the release sign-off and every own check.
 
-`signoff/pending` lists no open item. Open points that the sign-off command
-does not judge:
+`signoff/pending` lists no item of release 1.0. Open points that the
+sign-off command does not judge:
 
 * Mutant 26 (u_wb_in.sample_live stuck at 1) survives `test=stale_sample`,
   which starts runs with a matching sample left in the capture flops. It is
@@ -124,6 +225,7 @@ release bars, and the project's own checks on the same build.
 | `doc/interface.rst` | ports, registers, records and behaviour at the ports |
 | `doc/integration.rst` | pins, supplies, clocks, resets, test modes, the tester protocol and the hand-off views |
 | `doc/release.rst` | release 1.0: contents, sign-off runs, figures and open points |
+| `doc/release_1_1.rst` | release 1.1, the ECO: contents, sign-off runs, figures and open points |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/README.rst` | table of layout runs and their records |
 | `tools/README.rst` | the programs that run each step, with their versions |
@@ -147,11 +249,27 @@ check, the route check, the controller checks on the routed netlist, the
 clock-tree measurement, the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
-to the RTL, and the stricter antenna check on a bad case. `make signoff`
-rebuilds the layout to GDS and the hand-off views, runs the whole sign-off
-and then every own check on the final layout, and fails at the end if any
-of them failed. `make release` does the same with the sign-off command's
-release bars.
+to the RTL, and the stricter antenna check on a bad case. For the ECO block
+of release 1.1 it then runs the sign-off command's lock, design and bench
+checks on the patched sources, the ECO stage on release 1.0's routed
+database through detailed routing, the route check of the ECO layout
+against `signoff/pending`, and the sign-off command's crossing and frozen
+checks. A fresh clone of commit 9ee0a07 passed it in 68 minutes, at low
+priority beside the release run r59. Before the ECO block was added, CI
+took 33 minutes beside release 1.0's release run. `make signoff` rebuilds the layout of release 1.0 to GDS
+and the hand-off views, runs the whole sign-off and then every own check on
+the final layout, does the same for the ECO block of release 1.1, and fails
+at the end if any of them failed (`make signoff-block BLOCK=dtu_eco1` for one
+block). `make release` does the same for release 1.0 with the sign-off
+command's release bars, and `make release-eco1` for release 1.1.
+
+Every target of the table below works on release 1.0's block by default,
+and on the ECO block of release 1.1 with `BLOCK=dtu_eco1`, which builds in
+`build/dtu_eco1/`. There, `make source` copies the sources into
+`build/dtu_eco1/src` and applies the patches of `eco/dtu_eco1/`, `make
+synth` runs the copy's own synthesis script, and `make eco` runs the ECO
+stage (`flow/eco.tcl`) on release 1.0's final database, which it builds
+first if needed.
 
 | Target | Result |
 |---|---|
@@ -174,7 +292,8 @@ release bars.
 | `make equiv` | equivalence of the last layout netlist to the RTL |
 | `make antenna-strict`, `antenna-strict-fault` | the kit's antenna deck without whole-net diode credit on the merged GDS, and the same on a bad case |
 | `make own-checks` | every own check on the built layout |
-| `make signoff` | the whole sign-off and every own check on the final layout |
-| `make release` | the release sign-off and every own check on the final layout |
+| `make signoff` | the whole sign-off and every own check on the final layout, for every block |
+| `make release`, `release-eco1` | the release sign-off and every own check on the final layout of release 1.0 or 1.1 |
+| `make BLOCK=dtu_eco1 source`, `synth`, `eco` | patched copy of the sources, its synthesis, the ECO stage on 1.0's final database |
 
 `build/` holds every result and is not kept in the repository.
