@@ -292,3 +292,8 @@ ECO block, in the run ``test=core_events+core_dropped`` and in
        patches there and runs the copy's own synthesis script. The ECO
        stage only reads the resulting netlist.
      - The tree's layout (``eco/eco.mk``, ``flow/eco.tcl``).
+
+The version that each release reads is checked in both benches. The patched
+bench reads ID 0x4454_02xx at the start of ``test=core_dropped``, and every
+run of release 1.0's bench reads version 0x01 at power-on, against its
+model.

@@ -84,6 +84,8 @@ own checks passed on the same layout (runs/r57_signoff.rst).
 The sign-off command then ran again on release 1.0's layout for every check
 but the decks and the bench's mutant, coverage and gate-level runs: all 25
 passed, and every recorded figure equals release 1.0's record.
+``make signoff``, which signs off both blocks in one call, was not run
+whole. Runs r57, r58 and r59 cover its parts as described above.
 
 4 Figures
 =========

@@ -87,6 +87,11 @@ Open for release 1.1:
   r57) was stopped out of memory in its DRC decks. A run of every check but
   the decks and the bench's mutant, coverage and gate-level runs then passed
   all 25, with every figure equal to release 1.0's record.
+* `make signoff`, which signs off both blocks in one call, was not run whole.
+  Its parts were: release 1.0's sign-off in r57 as above, the recorded
+  figures of the ECO layout in r58 (every check but the decks, the bench's
+  gate-level, mutant and coverage runs and the faults) and the whole release
+  sign-off of the ECO block with every own check in r59.
 
 The figures of release 1.1 from run r59 are listed below. Every other
 target of release 1.0's table holds for release 1.1 with the same value.
@@ -255,8 +260,9 @@ checks on the patched sources, the ECO stage on release 1.0's routed
 database through detailed routing, the route check of the ECO layout
 against `signoff/pending`, and the sign-off command's crossing and frozen
 checks. A fresh clone of commit 9ee0a07 passed it in 68 minutes, at low
-priority beside the release run r59. Before the ECO block was added, CI
-took 33 minutes beside release 1.0's release run. `make signoff` rebuilds the layout of release 1.0 to GDS
+priority beside the release run r59. The commits after 9ee0a07 change
+documents and run records only. Before the ECO block was added, CI took 33
+minutes beside release 1.0's release run. `make signoff` rebuilds the layout of release 1.0 to GDS
 and the hand-off views, runs the whole sign-off and then every own check on
 the final layout, does the same for the ECO block of release 1.1, and fails
 at the end if any of them failed (`make signoff-block BLOCK=dtu_eco1` for one
