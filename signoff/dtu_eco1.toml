@@ -143,59 +143,34 @@ except = [
     "u_regs.u_drop_sync.meta_q[1]$_DFF_PN0_", "u_regs.u_drop_sync.meta_q[2]$_DFF_PN0_",
     "u_regs.u_drop_sync.sync_q[0]$_DFF_PN0_", "u_regs.u_drop_sync.sync_q[1]$_DFF_PN0_",
     "u_regs.u_drop_sync.sync_q[2]$_DFF_PN0_",
-    # Leaf buffer for the three clk_core registers: no ungated clk_core leaf
-    # within reach had room under the fanout limit of 8
+    # Leaf buffer for new registers that found no clock leaf with room under
+    # the fanout limit of 8 within reach
     "eco1_clock_leaf",
-    # Gates and buffers of release 1.0 that drove only the old cones of
-    # the read data bits 8 to 10, removed once the new cones took their place
-    "_095659_", "_095672_", "_095673_", "_095674_",
-    "_095675_", "_095676_", "_095677_", "_095678_",
-    "_095679_", "_095680_", "_095681_", "_095682_",
-    "_095683_", "_095684_", "_095685_", "_095686_",
-    "_095813_", "_096605_", "_096606_", "_115270_",
-    "_115273_", "_115274_", "_115275_", "_115276_",
-    "_115278_", "_115279_", "_127540_", "_127541_",
-    "_127864_", "_133393_", "_138355_", "_138356_",
-    "_138458_", "_138459_", "_138488_", "_138489_",
-    "_138558_", "_138559_", "_138904_", "_138905_",
-    "_140671_", "_145087_", "_145088_", "_147118_",
-    "_147119_", "_147120_", "_149163_", "_149164_",
-    "_149165_", "_149166_", "_149209_", "_149621_",
-    "_149649_", "_149681_", "_150414_", "_150440_",
-    "_150441_", "_150648_", "_150665_", "_150666_",
-    "_150667_", "_150668_", "_150669_", "fanout38793",
-    "hold65246", "load_slew50588", "rebuffer32610", "rebuffer32619",
-    "rebuffer32622", "rebuffer33266", "rebuffer33268", "rebuffer33269",
-    "rebuffer42457", "rebuffer42465", "rebuffer42466", "rebuffer42479",
-    "rebuffer46569", "rebuffer46570", "rebuffer47058", "rebuffer47074",
-    "rebuffer51889", "rebuffer51890", "rebuffer51898", "rebuffer51899",
-    "rebuffer53525", "rebuffer53526", "rebuffer60238", "rebuffer7969",
-    "remap47510", "remap47534", "remap47535", "remap47579",
-    "remap47590", "remap47597",
 ]
-reason = "the ECO adds the 13 registers of release 1.1 and one clk_core leaf buffer to the clock trees, and removes the 94 cells of release 1.0 that fed only the replaced cones of ahb_hrdata[10:8]"
+reason = "the ECO adds the 13 registers of release 1.1 and one leaf buffer to the clock trees; it removes no cell of release 1.0"
 
 # ==============================================================================
 # Goals of the ECO
 # ==============================================================================
 
-# The patch maps to 13 registers and 476 gates in their fan-in cones, and
-# replaces about 70 gates of release 1.0. The ceilings are about twice that.
+# The patch adds 13 registers, 37 cone gates and 3 difference terms, with
+# about 20 isolating, leaf and repair buffers, removes nothing, and touches
+# about 165 nets. The ceilings are about twice that.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1000
-
-[[goal]]
-figure = "cells_removed"
 max    = 150
 
 [[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max    = 1200
+max    = 330
 
 # ==============================================================================
 # Faults
