@@ -11,6 +11,7 @@ ECO_PATCHES    := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_TREE       := design.json rtl constraints model tb tools
 ECO_START      := build/$(RELEASE_BLOCK)/final.odb
 SOURCE_MARK    := $(BUILD_DIR)/src/.patched
+ECO_RECTIFY    := flow/$(BLOCK)_rectify.tcl
 
 # The floorplan check reads the ECO's final layout against the release's
 # floorplan, and allows the chains the ECO's spread of two cells.
@@ -55,12 +56,22 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 $(ECO_START) $(ECO_START:.odb=.def): FORCE
 	@$(MAKE) --no-print-directory BLOCK=$(RELEASE_BLOCK) finish
 
-$(STAMP_DIR)/eco.sha: FORCE | $(ECO_START) $(NETLIST)
-	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt flow/common.tcl flow/eco.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common route finish eco); $(PNR) --version)
+# Nets of the new registers' cones that the release layout already has
+ECO_MATCHES    := $(BUILD_DIR)/matches.txt
+MATCH_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(STAMP_DIR)/matches.sha: FORCE | $(ECO_START) $(NETLIST)
+	$(call write_stamp,sha256sum build/$(RELEASE_BLOCK)/final.v $(NETLIST) eco/match_nets.py $(MATCH_LIBERTY))
+
+$(ECO_MATCHES): $(STAMP_DIR)/matches.sha
+	python3 eco/match_nets.py build/$(RELEASE_BLOCK)/final.v $(NETLIST) --liberty $(MATCH_LIBERTY) --out $@
+
+$(STAMP_DIR)/eco.sha: FORCE | $(ECO_START) $(NETLIST) $(ECO_MATCHES)
+	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(ECO_MATCHES) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt $(ECO_RECTIFY) flow/common.tcl flow/eco.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common route finish eco); $(PNR) --version)
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco.sha
 	@mkdir -p $(LOG_DIR)
-	ECO_START=$(ECO_START) ECO_NETLIST=$(NETLIST) ECO_CHANGED=$(ECO_DIR)/changed.txt \
+	ECO_START=$(ECO_START) ECO_NETLIST=$(NETLIST) ECO_CHANGED=$(ECO_DIR)/changed.txt ECO_RECTIFY=$(ECO_RECTIFY) ECO_MATCHES=$(ECO_MATCHES) \
 	  $(PNR_CMD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
 	@sed -n 3,13p $(BUILD_DIR)/reports/eco.rpt
 

@@ -113,6 +113,15 @@ proc find_inst {name} {
     return [$block findInst [db_name $name]]
 }
 
+proc start_net {name} {
+    global block
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        error "eco: net $name is not in the start database"
+    }
+    return $net
+}
+
 proc location_um {inst} {
     global dbu
     set box [$inst getBBox]
@@ -365,7 +374,9 @@ proc netlist_source {net} {
     }
 }
 
-# Data pins of the new registers, and D of the changed ones
+# Data pins of the new registers
+# The changed registers keep their release cones, which the difference
+# terms below rectify.
 set cone_starts {}
 foreach cell $new_registers {
     foreach {pin net} $netlist_pins($cell) {
@@ -374,11 +385,24 @@ foreach cell $new_registers {
         }
     }
 }
-foreach cell $changed_registers {
-    lappend cone_starts [dict get $netlist_pins($cell) D]
-}
 
-# Gates back to registers, macros, ports and constants
+# Nets that the layout already has
+# A cone net with a layout net of the same function is taken from the
+# layout, and the cone ends there. The matches come from random simulation
+# of both netlists, so only the equivalence check after the ECO proves them.
+set matches {}
+set handle [open $::env(ECO_MATCHES)]
+foreach line [split [read $handle] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line net start polarity
+    dict set matches $net [list $start $polarity]
+}
+close $handle
+puts "eco: [dict size $matches] cone nets match a layout net"
+
+# Gates back to registers, macros, ports, constants and matched nets
 set cone_gates {}
 set cone_inputs {}
 set queue $cone_starts
@@ -389,6 +413,10 @@ while {[llength $queue]} {
         continue
     }
     set traced($net) 1
+    if {[dict exists $matches $net]} {
+        dict set cone_inputs [list match $net] 1
+        continue
+    }
     set source [netlist_source $net]
     if {[lindex $source 0] ne "gate"} {
         dict set cone_inputs $source 1
@@ -554,6 +582,18 @@ proc layout_net {net} {
     if {[info exists layout_nets($net)]} {
         return $layout_nets($net)
     }
+    if {[dict exists $::matches $net]} {
+        lassign [dict get $::matches $net] start polarity
+        set result [signal_root [start_net $start]]
+        if {$polarity eq "inverted"} {
+            incr ::count
+            set inverter [odb::dbInst_create $block [$db findMaster $::eco(match_inverter)] ${prefix}_cell_$::count]
+            [$inverter findITerm A] connect $result
+            set result [output_net $inverter Y]
+        }
+        set layout_nets($net) $result
+        return $result
+    }
     set source [netlist_source $net]
     switch [lindex $source 0] {
         gate {
@@ -615,14 +655,54 @@ foreach cell $new_registers {
     }
 }
 
-# Changed registers take their new D
-set dead_nets {}
-foreach cell $changed_registers {
-    set iterm [[find_inst $cell] findITerm D]
-    lappend dead_nets [[$iterm getNet] getName]
-    $iterm disconnect
-    $iterm connect [layout_net [dict get $netlist_pins($cell) D]]
+# Difference terms
+# Each term gate takes over one input pin of a release cell, and the net
+# that the pin had becomes an input of the term. The gate stays beside that
+# cell, so the path through the taken net gains the gate's delay and no
+# wire, and the term's own inputs take the long wires. The block's own script
+# names the release nets and pins, and rectifies every changed register.
+set terms {}
+set rectified {}
+proc register_output {cell pin} {
+    set inst [find_inst $cell]
+    if {$inst eq "NULL"} {
+        error "eco: register $cell is not in the layout"
+    }
+    return [output_net $inst $pin]
 }
+
+proc insert_term {register cell pin master inputs} {
+    global block db prefix terms rectified
+    set inst [find_inst $cell]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+        error "eco: $cell/$pin is not in the start database"
+    }
+    set iterm [$inst findITerm $pin]
+    set taken [$iterm getNet]
+    set term [odb::dbInst_create $block [$db findMaster $master] ${prefix}_term_[expr {[llength $terms] + 1}]]
+    foreach {input net} $inputs {
+        if {$net eq "-"} {
+            set net $taken
+        }
+        [$term findITerm $input] connect $net
+    }
+    $iterm disconnect
+    $iterm connect [output_net $term [lindex [output_pins $master] 0]]
+    $term setLocation {*}[$inst getLocation]
+    $term setPlacementStatus PLACED
+    lappend terms [list [$term getName] $master $register $cell/$pin]
+    lappend rectified $register
+    puts "eco: term [$term getName] ($master) on $cell/$pin for $register"
+}
+
+source $::env(ECO_RECTIFY)
+
+foreach cell $changed_registers {
+    if {[register_name $cell] ni $rectified} {
+        error "eco: changed register $cell has no difference term in [file tail $::env(ECO_RECTIFY)]"
+    }
+}
+set dead_nets {}
 
 # ----------------------------------------------------------------------------
 # Dead gates
@@ -740,8 +820,52 @@ proc unlock_start_cells {} {
 # cells, near their fan-in and fan-out. Placed at the mean of their pins
 # instead, the read-mux copies piled up in the channels between the trace
 # SRAMs and were legalized up to 380 um away. The placer must not resize.
+# Incremental placement leaves a small patch near the die's centre, where
+# new cells start, so each new cell first goes to the mean of the placed
+# cells on its nets, in passes so that chains of new cells follow.
+set seeded {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {![is_new $inst] || [[$inst getMaster] getType] ne "CORE"
+            || [string match ${prefix}_term_* [$inst getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 24} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ([is_new $neighbour] && ![dict exists $seeded [$neighbour getName]]
+                                         && ![string match ${prefix}_term_* [$neighbour getName]])} {
+                    continue
+                }
+                lassign [location_um $neighbour] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            dict set seeded [$inst getName] 1
+        }
+    }
+}
+
 lock_start_cells
+foreach item $terms {
+    [find_inst [lindex $item 0]] setPlacementStatus FIRM
+}
 global_placement -incremental -density $place(density) -keep_resize_below_overflow 0
+foreach item $terms {
+    [find_inst [lindex $item 0]] setPlacementStatus PLACED
+}
 unlock_start_cells
 
 checkpoint eco_2_place
@@ -1345,11 +1469,12 @@ step_done scan
 # The new registers stay beside their clock leaves, and the other new cells
 # are placed again around them.
 lock_start_cells
-foreach cell $new_registers {
+set firm [concat $new_registers [lmap item $terms {lindex $item 0}]]
+foreach cell $firm {
     [find_inst $cell] setPlacementStatus FIRM
 }
 global_placement -incremental -density $place(density) -keep_resize_below_overflow 0
-foreach cell $new_registers {
+foreach cell $firm {
     [find_inst $cell] setPlacementStatus PLACED
 }
 
@@ -1470,6 +1595,10 @@ proc report_timing_lines {stage} {
         }
     }
     close $report
+
+    # Worst paths of the functional mode, for the log
+    report_checks -scenes func_slow -path_delay max -group_path_count 1 -digits 3
+    report_checks -scenes func_fast -path_delay min -group_path_count 1 -digits 3
 }
 
 # Usage above capacity summed over the gcells of each signal layer
@@ -1826,6 +1955,8 @@ foreach inst [$block getInsts] {
         }
         if {[string match ${prefix}_cell_* $name]} {
             set kind "cone gate"
+        } elseif {[string match ${prefix}_term_* $name]} {
+            set kind "difference term"
         } elseif {[lsearch -exact $new_registers [plain_name $name]] >= 0} {
             set kind register
         } elseif {[string match ${prefix}_tie_* $name]} {
@@ -1890,6 +2021,11 @@ foreach {label value} [list \
 puts $report "\nCells added by kind"
 foreach key [lsort [dict keys $added]] {
     puts $report [format "  %-20s %-28s %6d" {*}$key [dict get $added $key]]
+}
+
+puts $report "\nDifference terms"
+foreach item $terms {
+    puts $report [format "  %-12s %-16s %-32s %s" {*}$item]
 }
 
 puts $report "\nClock tree additions"

@@ -236,5 +236,8 @@ set eco(isolate_buffer)      sg13g2_buf_2
 set eco(spaced_length)       1000.0
 # Chains may differ by this many cells at most.
 set eco(chain_spread)        2
+# A cone net that matches a layout net of the other polarity takes this
+# inverter on the layout net.
+set eco(match_inverter)      sg13g2_inv_1
 # Rounds of antenna repair and detailed routing before the stage gives up
 set eco(route_rounds)        4
