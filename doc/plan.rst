@@ -693,7 +693,9 @@ The changed registers are listed in ``eco/dtu_eco1/changed.txt``.
 --------------
 
 ``flow/eco.tcl`` is one stage on 1.0's final database. It reads the patched
-netlist with its own parser and works in the following order.
+netlist with its own parser and works in the following order. This section
+gives the stage of release 1.1 (commit 9ee0a07). Release 1.1.1 changes its
+cones, edit, placement and routing as section 13 describes.
 
 1. Cones. From the data pins of every new and changed register, the patched
    netlist is walked back to register outputs, SRAM outputs, input ports and
@@ -786,3 +788,73 @@ shift fast   2.377        0.080        hold 0.052
 ============ ============ ============ ==============
 
 Capture mode has the figures of func mode.
+
+13 Release 1.1.1 ECO
+====================
+
+Release 1.1.1 has the function, pins, patches and sign-off level of release
+1.1 and changes only how the ECO stage reaches that function. Release 1.1
+copied the whole fan-in cones of the three changed read data registers,
+which are three bits of the register read multiplexer, although the new
+function differs from 1.0's at these bits only when ID or STATUS is read.
+
+13.1 Difference terms
+---------------------
+
+The changed registers keep their 1.0 cones. Each is rectified by one gate
+built from nets that the 1.0 layout already has. The register-read branch of
+a bit is the output of the register read multiplexer ahead of the load
+multiplexer that merges it with trace read data, so a term there leaves the
+trace read path to ``ahb_hrdata`` as it was. The decodes of ID and STATUS
+from the registered address, and the load condition of a register read
+(``stalled`` with a register read in its wait state), are 1.0 nets of the
+read multiplexer and the load multiplexer. The terms are listed below.
+
+======== ================================ ================ =============================================
+Bit      Point                            Gate             Function
+======== ================================ ================ =============================================
+8        register-read branch             sg13g2_xor2_1    branch XOR (address is ID)
+9        D pin of ``ahb_hrdata[9]``       sg13g2_a21o_1    D OR (register read load AND address is ID)
+10       register-read branch             sg13g2_a21o_1    branch OR (address is STATUS AND CORE_DROPPED)
+======== ================================ ================ =============================================
+
+Release 1.0 reads ID bit 8 as 1 and bit 9 as 0, and STATUS bit 10 as 0, so
+the OR terms set exactly the new value. Synthesis merged the register and
+trace branches of bit 9 into one gate at D, so that bit has no separate
+register-read branch, and its term sits at D with the full load condition.
+That is allowed because 1.0's sign-off setup slack at that pin was 0.733 ns
+at the slow corner in func and capture, well over the gate, its wire and
+0.1 ns (section 13.4). Each term gate is placed beside the cell whose pin it
+takes over, so the path through the taken net gains the gate's delay but no
+wire, and the term's decode inputs take the long wires. The steps are in
+``flow/dtu_eco1_rectify.tcl``, and the stage stops if a register of
+``eco/dtu_eco1/changed.txt`` has no term.
+
+13.2 Cones of the new registers
+-------------------------------
+
+The 13 new registers and their own cones (dropped-record count, its
+synchronizer, the run-start count and the sticky bit) still come from the
+patched netlist. Synthesis builds their logic differently from 1.0, so a
+net of these cones is taken from the 1.0 layout wherever a 1.0 net has the
+same function, and the copy ends there. ``eco/match_nets.py`` finds these
+nets by simulating both netlists on the same random values of every
+register, SRAM output and input port (8,192 patterns, a quarter of them
+biased to zeros and a quarter to ones, under two seeds that must agree).
+Nets whose value is nearly constant over the patterns are left out. Of 240
+cone nets, 179 match a 1.0 net, 23 of them inverted (one inverter each).
+The cones then need 39 gates in place of release 1.1's 419. Random
+simulation gives no proof, so the matches are proven with the rest of the
+ECO by the equivalence check of the layout netlist against the patched RTL.
+
+13.3 Placement and proof
+------------------------
+
+With so few new cells, incremental global placement left them where they
+start, near the die's centre, so each new cell is first put at the mean of
+the placed cells on its nets. No 1.0 cell is removed, since every 1.0 gate
+still serves. ``make BLOCK=dtu_eco1 equiv`` and the sign-off command's
+equivalence check prove the ECO layout netlist equal to the patched RTL
+and the patched synthesis, with no new exception, and the planted
+equivalence fault on a new gate still fails that check.
+

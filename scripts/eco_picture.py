@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_picture.py    ECO layout with added and removed cells marked
+# eco_picture.py    ECO layout with its cells and terms marked
 # ============================================================================
 
 import os
@@ -85,6 +85,8 @@ def logic(master):
 
 
 added = [name for name, (master, *_) in cells.items() if name not in start_cells and logic(master)]
+terms = [name for name in added if re.search(r"_term_\d+$", name)]
+added = [name for name in added if name not in terms]
 removed = [name for name, (master, *_) in start_cells.items() if name not in cells and logic(master)]
 
 
@@ -111,7 +113,7 @@ def layer(number):
 
 kept = pya.Region()
 for name, (master, x, y, orient) in cells.items():
-    if not logic(master) or name in added:
+    if not logic(master) or name in added or name in terms:
         continue
     box = box_of(master, x, y, orient)
     if master.startswith("RM_IHPSG13"):
@@ -123,11 +125,12 @@ top.shapes(layer(1)).insert(kept.merged())
 # Each added or removed cell gets a square marker, since a single cell is
 # below one pixel at this scale.
 half = round(marker_um * scale / 2)
-for number, names, source in ((10, added, cells), (11, removed, start_cells)):
+for number, names, source, size in ((10, added, cells, half), (11, removed, start_cells, half),
+                                   (12, terms, cells, 2 * half)):
     markers = pya.Region()
     for name in names:
         centre = box_of(*source[name]).center()
-        markers.insert(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        markers.insert(pya.Box(centre.x - size, centre.y - size, centre.x + size, centre.y + size))
     top.shapes(layer(number)).insert(markers.merged())
 
 outline = pya.Region(die)
@@ -150,7 +153,8 @@ die_width = die.width() / scale
 die_height = die.height() / scale
 legend_x = die_width + 120
 swatch = 90.0
-entries = [(f"cells added by the ECO ({len(added)})", 10),
+entries = [(f"difference terms of the read data ({len(terms)})", 12),
+           (f"other cells added by the ECO ({len(added)})", 10),
            (f"cells removed by the ECO ({len(removed)})", 11),
            ("release 1.0 cells", 1),
            ("SRAM macro", 2)]
@@ -182,6 +186,7 @@ show(1, 0xd4d4d4)
 show(2, 0xa8a8a8, 0x404040)
 show(11, 0x2060d0)
 show(10, 0xd02020)
+show(12, 0x10a030, 0x000000)
 show(3, 0x000000)
 show(4, 0x000000)
 
@@ -192,5 +197,5 @@ view.zoom_box(extent)
 height_px = round(width_px * extent.height() / extent.width())
 view.save_image(picture_file, width_px, height_px)
 
-print(f"eco_picture: {len(added)} cells added, {len(removed)} removed")
+print(f"eco_picture: {len(terms)} difference terms and {len(added)} other cells added, {len(removed)} removed")
 print(f"eco_picture: {picture_file}, {width_px} x {height_px} pixels")

@@ -189,7 +189,7 @@ fails = "bench"
 name    = "eco_floorplan_layer"
 build   = "python3 tests/faults/damage_def.py build/dtu_eco1/final.def relayer 'u_regs.core_dropped$_DFFE_PN0P_:D' Metal2 TopMetal1"
 command = "make BLOCK=dtu_eco1 -o build/dtu_eco1/final.def check-floorplan"
-says    = "FAIL  layers: net eco1_net_832 is routed on TopMetal1"
+says    = "FAIL  layers: net eco1_net_75 is routed on TopMetal1"
 needs   = ["build/dtu_eco1/final.def", "build/dtu/1_floorplan.def"]
 
 [[fault]]
