@@ -67,11 +67,30 @@ $(ECO_MATCHES): $(STAMP_DIR)/matches.sha
 	python3 eco/match_nets.py build/$(RELEASE_BLOCK)/final.v $(NETLIST) --liberty $(MATCH_LIBERTY) --out $@
 
 $(STAMP_DIR)/eco.sha: FORCE | $(ECO_START) $(NETLIST) $(ECO_MATCHES)
-	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(ECO_MATCHES) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt $(ECO_RECTIFY) flow/common.tcl flow/eco.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common route finish eco); $(PNR) --version)
+	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(ECO_MATCHES) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt $(ECO_RECTIFY) flow/common.tcl flow/eco.tcl flow/eco_held_route.tcl $(HELD_SCRIPT) $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common route finish eco held); $(PNR) --version)
+
+# The stage runs twice. The first run stops after global route and writes
+# its DEF, from which the held-wire route gives the wiring of the open nets
+# with every other net's wires held. The second run repeats the same edit,
+# which gives the same database, and takes that wiring in place of its own
+# detailed route.
+HELD_DIR       := $(BUILD_DIR)/held
+HELD_SCRIPT    := scripts/eco_held_route.py
+HELD_TECH_LEF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+ECO_ENV         = ECO_START=$(ECO_START) ECO_NETLIST=$(NETLIST) ECO_CHANGED=$(ECO_DIR)/changed.txt \
+                  ECO_RECTIFY=$(ECO_RECTIFY) ECO_MATCHES=$(ECO_MATCHES)
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco.sha
-	@mkdir -p $(LOG_DIR)
-	ECO_START=$(ECO_START) ECO_NETLIST=$(NETLIST) ECO_CHANGED=$(ECO_DIR)/changed.txt ECO_RECTIFY=$(ECO_RECTIFY) ECO_MATCHES=$(ECO_MATCHES) \
+	@rm -rf $(HELD_DIR) && mkdir -p $(LOG_DIR) $(HELD_DIR)/reports
+	$(ECO_ENV) ECO_STOP=global_route ECO_PREROUTE_DEF=$(HELD_DIR)/preroute.def \
+	  $(PNR_CMD) flow/eco.tcl > $(LOG_DIR)/eco_preroute.log 2>&1 || { tail -30 $(LOG_DIR)/eco_preroute.log; exit 1; }
+	python3 $(HELD_SCRIPT) scratch $(HELD_DIR)/preroute.def --lef $(HELD_TECH_LEF) \
+	  --list $(HELD_DIR)/nets.txt --out $(HELD_DIR)/scratch.def
+	ECO_SCRATCH_DEF=$(HELD_DIR)/scratch.def ECO_ROUTED_DEF=$(HELD_DIR)/routed.def ECO_FREED_NETS=$(HELD_DIR)/freed.txt \
+	  BUILD_DIR=$(HELD_DIR) $(PNR_CMD) flow/eco_held_route.tcl > $(LOG_DIR)/held_route.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/held_route.log; exit 1; }
+	@grep '^held:' $(LOG_DIR)/held_route.log
+	$(ECO_ENV) ECO_HELD_DEF=$(HELD_DIR)/routed.def ECO_HELD_NETS="$(HELD_DIR)/nets.txt $(HELD_DIR)/freed.txt" \
 	  $(PNR_CMD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
 	@sed -n 3,13p $(BUILD_DIR)/reports/eco.rpt
 

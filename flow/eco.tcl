@@ -1783,6 +1783,9 @@ checkpoint eco_5_global
 step_done repair
 
 if {$stop eq "global_route"} {
+    if {[info exists ::env(ECO_PREROUTE_DEF)]} {
+        write_def $::env(ECO_PREROUTE_DEF)
+    }
     puts "eco: stopped after global route, overflow [format %.0f $overflow]"
     exit
 }
@@ -1837,10 +1840,151 @@ proc route_detail {} {
     error "eco: the router kept stopping on pins without access"
 }
 
+# Held wiring
+# The held-wire route runs in a session of its own, with every other net's
+# wires as fixed special wiring, on this stage's state at the stop after
+# global route. Its wiring of the open nets, and of the held nets that it
+# had to let go, is written here into the database as it stands in the DEF.
+proc def_wiring {file names} {
+    set wanted {}
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set handle [open $file]
+    set found {}
+    set inside 0
+    set name ""
+    set text ""
+    while {[gets $handle line] >= 0} {
+        if {!$inside} {
+            set inside [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line - next]} {
+            if {$name ne "" && [dict exists $wanted $name]} {
+                dict set found $name $text
+            }
+            set name [string map {\\ {}} $next]
+            set text ""
+        }
+        append text " $line"
+    }
+    if {$name ne "" && [dict exists $wanted $name]} {
+        dict set found $name $text
+    }
+    close $handle
+    return $found
+}
+
+proc encode_wiring {net text} {
+    global block tech
+    set start [string first "+ ROUTED" $text]
+    if {$start < 0 || [string first NONDEFAULTRULE $text] >= 0} {
+        error "eco: held wiring of [$net getName] has no ROUTED statement or a non-default rule"
+    }
+    set tokens [regexp -all -inline {\S+} [string range $text [expr {$start + 8}] end]]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set i 0
+    set x 0
+    set y 0
+    set path_open 0
+    while {$i < [llength $tokens]} {
+        set token [lindex $tokens $i]
+        if {$token eq "+" || $token eq ";"} {
+            break
+        } elseif {$token eq "NEW" || !$path_open} {
+            if {$token eq "NEW"} {
+                incr i
+            }
+            set layer [$tech findLayer [lindex $tokens $i]]
+            if {$layer eq "NULL"} {
+                error "eco: held wiring of [$net getName] names no layer at [lindex $tokens $i]"
+            }
+            $encoder newPath $layer ROUTED
+            set path_open 1
+            incr i
+        } elseif {$token eq "TAPER"} {
+            incr i
+        } elseif {$token eq "("} {
+            lassign [lrange $tokens [expr {$i + 1}] [expr {$i + 3}]] new_x new_y close
+            if {$close ne ")"} {
+                error "eco: held wiring of [$net getName] has a point that is not x y"
+            }
+            if {$new_x ne "*"} {
+                set x $new_x
+            }
+            if {$new_y ne "*"} {
+                set y $new_y
+            }
+            $encoder addPoint $x $y
+            incr i 4
+        } elseif {$token eq "RECT"} {
+            lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] x1 y1 x2 y2
+            $encoder addRect $x1 $y1 $x2 $y2
+            incr i 7
+        } else {
+            set via [$tech findVia $token]
+            if {$via ne "NULL"} {
+                $encoder addTechVia $via
+            } elseif {[set via [$block findVia $token]] ne "NULL"} {
+                $encoder addVia $via
+            } else {
+                error "eco: held wiring of [$net getName] has an unknown word $token"
+            }
+            incr i
+        }
+    }
+    $encoder end
+}
+
+if {[info exists ::env(ECO_HELD_DEF)]} {
+    set held_names {}
+    foreach file $::env(ECO_HELD_NETS) {
+        set handle [open $file]
+        foreach line [split [read $handle] "\n"] {
+            if {[string trim $line] ne ""} {
+                lappend held_names [plain_name [string trim $line]]
+            }
+        }
+        close $handle
+    }
+    set open {}
+    foreach net [touched_nets] {
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend open [plain_name [$net getName]]
+        }
+    }
+    foreach name $open {
+        if {[lsearch -exact $held_names $name] < 0} {
+            error "eco: net $name is open here and was not routed by the held-wire route"
+        }
+    }
+    set wiring [def_wiring $::env(ECO_HELD_DEF) $held_names]
+    foreach name $held_names {
+        if {![dict exists $wiring $name]} {
+            error "eco: the held-wire route gives no wiring for $name"
+        }
+        encode_wiring [start_net $name] [dict get $wiring $name]
+    }
+    puts "eco: held wiring of [llength $held_names] nets read, [llength $open] of them open here"
+}
+
 set rounds 0
 while {1} {
     incr rounds
-    set violations [route_detail]
+    if {[info exists ::env(ECO_HELD_DEF)] && $rounds == 1} {
+        detailed_route -check_only -output_drc $build_dir/reports/eco_drc.rpt
+        set violations [router_violations $build_dir/reports/eco_drc.rpt]
+    } else {
+        set violations [route_detail]
+    }
     set antennas [check_antennas]
     puts "eco: route round $rounds: $violations router violations, $antennas antenna violations"
     if {$violations == 0 && $antennas == 0} {

@@ -241,3 +241,12 @@ set eco(chain_spread)        2
 set eco(match_inverter)      sg13g2_inv_1
 # Rounds of antenna repair and detailed routing before the stage gives up
 set eco(route_rounds)        4
+
+# ----------------------------------------------------------------------------
+# Held-wire route of the ECO
+# ----------------------------------------------------------------------------
+# Rounds of detailed routing before the held route gives up
+set held(rounds)             4
+# Reach (um) around a violation among new wires within which held nets are
+# let go, on the violation's layer and the layers next to it
+set held(reach)              1.0
