@@ -313,10 +313,11 @@ into clk_bus through two flops. A run start, at edge W+1 of its CTRL write,
 takes the synchronized count, and CORE_DROPPED is set at any later edge at
 which the synchronized count differs from the one taken. A drop counted at a
 clk_core edge before clk_bus edge W-1 belongs to the earlier run, and one
-counted at W-1 or later belongs to the new run, where a clk_core edge that
-coincides with W-1 counts as later. CORE_DROPPED is 1 from the third
-clk_bus edge after the clk_core edge that counts the drop, where a clk_bus
-edge that coincides with that clk_core edge is not counted.
+counted after W-1 belongs to the new run. A drop counted at a clk_core edge
+that coincides with W-1 may belong to either run, because the synchronizer
+can take the new count at W-1 or one edge later. CORE_DROPPED is 1 from the
+third clk_bus edge after the clk_core edge that counts the drop, where a
+clk_bus edge that coincides with that clk_core edge is not counted.
 
 The ID register gives the release of the unit in its version field.
 Release 1.1 adds CORE_DROPPED and the dropped-record count, and changes
@@ -489,18 +490,20 @@ phase of the clocks. Every dropped record is counted in a marker.
 In release 1.1 every dropped record is also counted in the dropped-record
 count, which sets STATUS.CORE_DROPPED (section 5.2). A record of the beat in
 cycle n that meets outstanding drops is counted at clk_core edge n+3, and
-one that the FIFO refuses at edge n+4. At most two records are dropped in one
-clk_core cycle, when the FIFO refuses a record and the next one meets the
-outstanding drops, and the count then advances by two, so two of its bits
-change at once. The synchronizer can then take a value that is neither the
-old nor the new count. Only a change of the count is read, so that value
-still shows a drop, and a run start that takes it counts those drops in the
-new run. A marker that the FIFO
-refuses is not a dropped record. The count is cleared by rst_bus_n only, so a
-core reset alone neither sets nor clears CORE_DROPPED. While the trace is
-stopped the packer empties the FIFO without writing, and because a core
-record can arrive in every clk_core cycle the FIFO may still fill. Such drops
-set CORE_DROPPED too.
+one that the FIFO refuses at edge n+4. When a record arrives in every
+clk_core cycle, each record after the first dropped one meets outstanding
+drops, because the record that arrives with a marker is counted for the next
+marker. At most two records are dropped in one clk_core cycle, when the FIFO
+refuses a record and the next one meets the outstanding drops, and the count
+then advances by two, so two of its bits change at once. The synchronizer
+can then take a value that is neither the old nor the new count. Only a
+change of the count is read, so that value still shows a drop, and a run
+start that takes it counts those drops in the new run. A marker that the
+FIFO refuses is not a dropped record. The count is cleared by rst_bus_n
+only, so a core reset alone neither sets nor clears CORE_DROPPED. While the
+trace is stopped the packer empties the FIFO without writing, and because a
+core record can arrive in every clk_core cycle the FIFO may still fill. Such
+drops set CORE_DROPPED too.
 
 Writing CORE_CMD.APPLY copies all 24 shadow registers to the core side. The
 copy takes effect between two retire beats, so every beat is compared either
@@ -619,8 +622,9 @@ rst_core_n alone                           Section 3.2. The sequencer, its count
                                            CORE_DROPPED holds.
 rst_bus_n and rst_core_n together          Both sides clear. CORE_DROPPED reads 0 until a drop after the
                                            release.
-Drop while a run starts                    Counted in the new run from clk_bus edge W-1 of the CTRL write
-                                           on (section 5.2).
+Drop while a run starts                    Counted in the earlier run before clk_bus edge W-1 of the CTRL
+                                           write, in the new run after it, and in either run at W-1
+                                           (section 5.2).
 tap_trst_n alone                           Only the TAP and the tck side of the status crossing reset.
 AHB transfer during or just after a reset  Held with hreadyout low, then performed (section 3.2).
 ========================================== ==================================================================
