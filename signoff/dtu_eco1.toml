@@ -182,6 +182,13 @@ max    = 330
 patch = "eco/dtu_eco1/faults/core_dropped_not_cleared.patch"
 fails = "bench"
 
+# A refused marker counted as a drop must fail the patched bench: a run that
+# starts between the last drop of a stream that fills the FIFO with markers
+# and the refusal that follows it then reads 1.
+[[fault]]
+patch = "eco/dtu_eco1/faults/marker_refused_counted.patch"
+fails = "bench"
+
 # Each layout fault damages the ECO's final DEF in the copy, on the wiring,
 # gates or chain links that the ECO added, and its command runs one own
 # check on it. make -o keeps the ECO stage out of the run.
