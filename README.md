@@ -60,6 +60,12 @@ Closed for release 1.1:
   section 4), reaches 99.45% of lines and 95.81% of branches, catches 30 of
   30 mutants and 20 of 20 in control logic, and fails on the planted fault
   of a run start that leaves CORE_DROPPED set.
+* Since run r59 the bench judges every point of its run-start sweeps. The
+  last record of each burst meets outstanding drops, so its drop is counted
+  at one known clk_core edge. A second sweep fills the FIFO with markers,
+  and the bench fails on a planted fault that counts a refused marker as a
+  drop. The specification now lets a drop counted at edge W-1 of a run
+  start belong to either run.
 * CI runs the ECO block's lock, patched bench, ECO stage through detailed
   routing, route check and the crossing and frozen checks.
 * The floorplan check now runs in the layout tool and reads routed layouts.
@@ -74,12 +80,13 @@ Open for release 1.1:
   Of the rest, 645 are new nets and 312 neighbours that the detailed router
   moved beside the new wiring. Only routing the ECO's nets with every other
   wire held would leave those in place, and that was not built.
-* A change of the RTL made by hand to probe the bench, a refused marker
-  counted as a drop, is not caught. It shows only in a run started within
-  two clk_core edges of a refused marker while markers fill the FIFO.
-* A drop whose clk_core edge coincides with the clk_bus edges that the
-  specification counts from is specified but not simulated, and sweep
-  points that straddle edge W-1 are not judged.
+* A drop whose clk_core edge coincides with a clk_bus edge that the
+  specification counts from is not simulated. The bench accepts either
+  outcome at edge W-1 of a run start, but no sweep point has landed on it.
+* The marker sweep catches the refused-marker fault only where a refusal
+  follows the last drop by one or two clk_core edges. That depends on the
+  phase of the clocks. The fault was caught with each of the seeds 1 to 12
+  of that test.
 * The equivalence fault on the ECO's cones ends without a proof rather than
   with a counterexample, because the equivalence job names no reset. The
   check fails either way.
