@@ -546,6 +546,8 @@ ci: antenna-strict-fault
 # signoff-block for BLOCK alone, and make own-checks runs the own checks
 # alone on the built layout.
 OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
+ANTENNA_LOG    := $(SIGNOFF_DIR)/antenna_strict.log
+ANTENNA_STATUS := $(SIGNOFF_DIR)/antenna_strict.status
 
 # An ECO block keeps the release's grid, so the supply feed points are the
 # release's.
@@ -588,13 +590,21 @@ signoff: check-tools
 	@if [ -s build/signoff.failed ]; then echo "signoff: failed:" $$(cat build/signoff.failed); exit 1; fi
 	@echo "signoff: every block signed off"
 
+# The stricter antenna check, the longest own check, runs on one core beside
+# the sign-off command, as in the release run.
 signoff-block: check-tools
 	$(MAKE) $(HANDOFF) $(GRID_CHECK)
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(OWN_FAILED)
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status
-	$(MAKE) own-checks || true
+	@rm -f $(OWN_FAILED) $(ANTENNA_LOG) $(ANTENNA_STATUS)
+	( $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(BUILD_DIR)/final.gds > $(ANTENNA_LOG) 2>&1; \
+	  echo $$? > $(ANTENNA_STATUS) ) & \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full; echo $$? > $(SIGNOFF_DIR)/full.status; \
+	wait
+	$(MAKE) own-checks OWN_ANTENNA=no || true
+	@tail -n 2 $(ANTENNA_LOG)
+	@test "$$(cat $(ANTENNA_STATUS))" = 0 || echo antenna-strict >> $(OWN_FAILED)
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 || echo "signoff: the sign-off command failed"
+	@if [ -s $(OWN_FAILED) ]; then echo "signoff: own checks failed:" $$(cat $(OWN_FAILED)); fi
 	@test "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 && test ! -s $(OWN_FAILED)
 
 # ----------------------------------------------------------------------------
@@ -606,8 +616,6 @@ signoff-block: check-tools
 # antenna check, the longest own check, runs on one core beside the sign-off
 # command, and its result joins the other own checks'. Run it from a clean
 # checkout with an empty build folder.
-ANTENNA_LOG    := $(SIGNOFF_DIR)/antenna_strict.log
-ANTENNA_STATUS := $(SIGNOFF_DIR)/antenna_strict.status
 
 .PHONY: release release-eco1 release-block
 release:
