@@ -297,3 +297,38 @@ The version that each release reads is checked in both benches. The patched
 bench reads ID 0x4454_02xx at the start of ``test=core_dropped``, and every
 run of release 1.0's bench reads version 0x01 at power-on, against its
 model.
+
+5 Findings on the release 1.1.1 ECO method
+==========================================
+
+The method of release 1.1.1, which patches the ECO at its points of change,
+was reviewed against the requirements, the plan and the release 1.1 layout.
+The finding is listed below with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A gate at the D pin of ``ahb_hrdata[8]``, ``[9]`` or ``[10]`` lies in
+       series with the trace read path into that register as well, although
+       the new term matters only for register reads. With every 1.0 cell
+       locked, repair can only buffer the new net, so a near-critical trace
+       path would lose the gate's and its wire's delay.
+     - serious
+     - Bits 8 and 10 are rectified on the register-read branch, ahead of
+       the load multiplexer's merge with trace data, where the term is only
+       the ID or STATUS decode. Synthesis merged the two branches of bit 9
+       into one gate at D, so its term sits at D with the register-read load
+       condition. That is allowed because 1.0's sign-off setup slack there
+       was 0.733 ns, over the gate, its wire and 0.1 ns. Each term gate is
+       placed beside the cell whose pin it takes over.
+     - Setup and hold slack of the sign-off command at the three D pins in
+       func and capture at every corner, before and after, in runs r60 and
+       r61. The sign-off slack check of the ECO layout, and its
+       equivalence to the patched RTL (``make BLOCK=dtu_eco1 equiv``).
