@@ -824,9 +824,10 @@ trace branches of bit 9 into one gate at D, so that bit has no separate
 register-read branch, and its term sits at D with the full load condition.
 That is allowed because 1.0's sign-off setup slack at that pin was 0.733 ns
 at the slow corner in func and capture, well over the gate, its wire and
-0.1 ns (section 13.4). Each term gate is placed beside the cell whose pin it
-takes over, so the path through the taken net gains the gate's delay but no
-wire, and the term's decode inputs take the long wires. The steps are in
+0.1 ns, and 0.584 ns are left after the ECO (run r61). Each term gate is
+placed beside the cell whose pin it takes over, so the path through the
+taken net gains the gate's delay but no wire, and the term's decode inputs
+take the long wires. The steps are in
 ``flow/dtu_eco1_rectify.tcl``, and the stage stops if a register of
 ``eco/dtu_eco1/changed.txt`` has no term.
 
@@ -857,4 +858,46 @@ still serves. ``make BLOCK=dtu_eco1 equiv`` and the sign-off command's
 equivalence check prove the ECO layout netlist equal to the patched RTL
 and the patched synthesis, with no new exception, and the planted
 equivalence fault on a new gate still fails that check.
+
+13.4 Routing with the other wires held
+--------------------------------------
+
+The detailed router keeps sound wires but moves them to make way, and it has
+no mode that holds a net. The stage therefore runs twice. The first run
+stops after global route and writes its DEF. ``scripts/eco_held_route.py``
+writes a scratch DEF in which every routed net is a special net whose wires
+are fixed shapes, and ``flow/eco_held_route.tcl`` routes the open nets in a
+session of its own. Where the router reports a violation at a held net, or
+among new wires within 1 um of held wire, those held nets are let go and
+routed with the others, and the rounds go on until the route is clean.
+laypnr's incremental DEF reader does not read wiring back, so the second
+run of the stage repeats the edit, which gives the same database, checks
+that its open nets are the routed ones, and writes their wiring into the
+database from the DEF. The rest of the stage (check, fill, outputs) follows
+as before.
+
+The results of release 1.1 (run r56) and of release 1.1.1 (runs r60 with
+every net free and r61 with the held route) are listed below. Counts are the
+sign-off command's frozen figures, slack its worst over the modes in ns.
+
+=================================== ========= ========= =========
+Figure                              r56       r60       r61
+=================================== ========= ========= =========
+Gates copied from the netlist       419       39        39
+Difference terms                    none      3         3
+Cells added, fill aside             645       74        74
+Cells removed                       94        0         0
+Cells resized or moved              0         0         0
+Nets rerouted                       1,352     194       180
+Held nets let go                    none      none      15
+Setup slack, func and capture       +0.033    +0.062    +0.061
+Hold slack, func and capture        +0.080    +0.081    +0.081
+Stage time (s)                      about 120 146       about 740
+=================================== ========= ========= =========
+
+The 180 nets of run r61 are the 165 nets with new pins and 15 held nets that
+the router could not pass, one of them a clock leaf net. The held route
+takes most of the stage's time. The goals, set before run r60 from the
+patch's edit list, are at most 150 cells added, none removed or moved and
+330 nets rerouted.
 
