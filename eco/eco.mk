@@ -67,7 +67,7 @@ $(ECO_MATCHES): $(STAMP_DIR)/matches.sha
 	python3 eco/match_nets.py build/$(RELEASE_BLOCK)/final.v $(NETLIST) --liberty $(MATCH_LIBERTY) --out $@
 
 $(STAMP_DIR)/eco.sha: FORCE | $(ECO_START) $(NETLIST) $(ECO_MATCHES)
-	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(ECO_MATCHES) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt $(ECO_RECTIFY) flow/common.tcl flow/eco.tcl flow/eco_held_route.tcl $(HELD_SCRIPT) $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common route finish eco held); $(PNR) --version)
+	$(call write_stamp,sha256sum $(ECO_START:.odb=.def) $(NETLIST) $(ECO_MATCHES) $(BUILD_DIR)/src/constraints/*.sdc $(ECO_DIR)/changed.txt $(ECO_RECTIFY) flow/common.tcl flow/eco.tcl flow/eco_held_route.tcl $(HELD_SCRIPT) $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common route finish eco); $(PNR) --version)
 
 # The stage runs twice. The first run stops after global route and writes
 # its DEF, from which the held-wire route gives the wiring of the open nets

@@ -171,12 +171,12 @@ while {1} {
     set violations [llength [violations $build_dir/reports/held_drc.rpt]]
     puts "held: route round $rounds: $violations router violations"
     step_done route_$rounds
-    if {$violations == 0 || $rounds >= $held(rounds)} {
+    if {$violations == 0 || $rounds >= $eco(held_rounds)} {
         break
     }
     set count [free_held_nets $build_dir/reports/held_drc.rpt]
     if {$count == 0} {
-        set count [free_nets_near $build_dir/reports/held_drc.rpt $held(reach)]
+        set count [free_nets_near $build_dir/reports/held_drc.rpt $eco(held_reach)]
     }
     puts "held: $count held nets let go after round $rounds"
     if {$count == 0} {

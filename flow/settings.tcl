@@ -242,11 +242,8 @@ set eco(match_inverter)      sg13g2_inv_1
 # Rounds of antenna repair and detailed routing before the stage gives up
 set eco(route_rounds)        4
 
-# ----------------------------------------------------------------------------
-# Held-wire route of the ECO
-# ----------------------------------------------------------------------------
-# Rounds of detailed routing before the held route gives up
-set held(rounds)             4
-# Reach (um) around a violation among new wires within which held nets are
-# let go, on the violation's layer and the layers next to it
-set held(reach)              1.0
+# Held-wire route of the ECO: rounds of detailed routing before it gives
+# up, and the reach (um) around a violation among new wires within which
+# held nets are let go, on the violation's layer and the layers next to it
+set eco(held_rounds)         4
+set eco(held_reach)          1.0
