@@ -27,12 +27,16 @@ planted faults were caught, and every own check passed on the same layout
 (runs/r59_release.rst). Release 1.1 is therefore handed over with that
 miss listed, not signed off under the release bars.
 
+Release 1.1.1 has the same function and pins and replaces release 1.1
+(Chiavari-DTU release 1.1.1). The ECO stage of later commits differs, so
+release 1.1 is built again from its own commit::
+
+    git checkout 9ee0a07
+    make release-eco1     # release 1.1, block dtu_eco1, on top of 1.0
+
 Release 1.0 stays as released. ``make`` builds its database byte for byte
 from the 1.0 sources and flow, which the ECO never edits, and the ECO
-starts from that database. To build either release again::
-
-    make release          # release 1.0, block dtu
-    make release-eco1     # release 1.1, block dtu_eco1, on top of 1.0
+starts from that database (``make release``, block dtu).
 
 2 Contents
 ==========

@@ -82,6 +82,8 @@ r56 32         ECO          +0.433  +0.558   0.000    +0.080 1         0        
 r57 32         sign-off     +0.483  +0.550   0.000    +0.100 43        unfinished 6.59         r57_signoff
 r58 32         sign-off     +0.433  +0.558   0.000    +0.080 1         0          6.59         r58_record
 r59 32         release      +0.433  +0.558   0.000    +0.080 1         0          6.59         r59_release
+r60 32         ECO          +0.483  +0.562   0.000    +0.079 0         0          6.59         r60_eco
+r61 32         ECO          +0.483  +0.562   0.000    +0.079 0         0          6.59         r61_eco
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -143,3 +145,11 @@ sign-off figures of the ECO layout of r56 (r58_record). Run r59, of commit
 9ee0a07, is the release run of release 1.1 (``make release-eco1``). It
 rebuilt both layouts byte for byte and ended SIGNOFF FAIL on the open goal
 of rerouted nets alone (r59_release).
+
+Runs r60 and r61 are runs of the ECO stage of release 1.1.1, which patches
+the design at its points of change (doc/plan.rst, section 13). Their WNS and
+hold are again the stage's own worst after extraction, and their overflow
+the incremental global route's. Run r60 routes every net free, and run r61
+routes the ECO's nets with the other wires held. Both records give the
+sign-off command's slack at the three rectified pins before and after.
+
