@@ -502,3 +502,39 @@ Synthesized cells without buffers          none             80,650 (r59)
 Cells added and removed by the ECO         none             645 and 94 (r59)
 Static IR drop                             2%               0.198%, worst rail (r59)
 ========================================== ================ =======================
+
+10 Release 1.1.1
+================
+
+Release 1.1.1 has the function and pins of release 1.1, and is made by a
+smaller ECO on the same release 1.0 layout (Chiavari-DTU block
+specification, section 13). For the SoC everything in section 9 holds: ID
+reads 0x02, STATUS[10] is CORE_DROPPED, and the pins, outline, supplies,
+clocks, resets and test modes are those of release 1.0. Its timing views,
+netlist and parasitics replace those of release 1.1, and are made and read
+back as in section 9. The scan chains have 1,133 to 1,135 cells, the new
+flops being on chains 7 and 15. The figures of release 1.1.1 are listed
+below, from run r61 (runs/r61_eco.rst), whose layout the run r62
+rebuilt byte for byte.
+
+========================================== ================ =======================
+Figure                                     Limit            Measured
+========================================== ================ =======================
+Insertion, clk_bus                         section 3        3.031 ns (r61)
+Insertion, clk_core                        section 3        2.742 ns (r61)
+Insertion, tck                             none             1.077 ns (r61)
+Insertion, scan_clk                        none             3.036 ns (r61)
+Skew, clk_bus                              section 3        0.565 ns (r61)
+Skew, clk_core                             section 3        0.148 ns (r61)
+Skew, tck                                  section 3        0.026 ns (r61)
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.416 to 0.469 ns (r61)
+Clock-path slew, slow corner               0.175 ns         0.171 ns (r61)
+Register clock-pin slew, typical corner    0.150 ns         0.083 ns (r61)
+Setup slack, worst mode and corner         0                +0.061 ns (r61)
+Hold slack, worst mode and corner          0                +0.081 ns (r61)
+Cells added and removed by the ECO         none             74 and 0 (r61)
+========================================== ================ =======================
+
+The static drop of release 1.1.1 was 0.20% on VDD and 0.17% on VSS (run
+r62).
+

@@ -84,6 +84,7 @@ r58 32         sign-off     +0.433  +0.558   0.000    +0.080 1         0        
 r59 32         release      +0.433  +0.558   0.000    +0.080 1         0          6.59         r59_release
 r60 32         ECO          +0.483  +0.562   0.000    +0.079 0         0          6.59         r60_eco
 r61 32         ECO          +0.483  +0.562   0.000    +0.079 0         0          6.59         r61_eco
+r62 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r62_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -152,4 +153,10 @@ hold are again the stage's own worst after extraction, and their overflow
 the incremental global route's. Run r60 routes every net free, and run r61
 routes the ECO's nets with the other wires held. Both records give the
 sign-off command's slack at the three rectified pins before and after.
+
+Run r62, of commit 8277f49, is the whole ``make signoff`` of both blocks in
+a clean checkout with an empty build folder. Its row gives release 1.0's
+layout, which it rebuilt byte for byte and signed off with every own check.
+It rebuilt the ECO layout of r61 byte for byte too, and was stopped at the
+end of the session in the ECO block's DRC decks (r62_signoff).
 

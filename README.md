@@ -15,112 +15,134 @@ the dump port.
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
 final layout of release 1.0 (run r52, commit 5c3286e).
 
-![ECO layout of release 1.1](doc/layout_eco1.png)
+![ECO layout of release 1.1.1](doc/layout_eco1.png)
 
-The ECO layout of release 1.1 with the cells that the ECO added (red) and
-removed (blue), made by `make BLOCK=dtu_eco1 picture`
-(scripts/eco_picture.py) from the layout of run r56 (commit f1cc91a), which
-the release run r59 rebuilt byte for byte.
+The ECO layout of release 1.1.1 with its three difference terms (green) and
+the other cells that the ECO added (red), made by `make BLOCK=dtu_eco1
+picture` (scripts/eco_picture.py) from the layout of run r61 (commit
+9f2abd2), which the whole sign-off run r62 rebuilt byte for byte.
 
 ## Status
 
-### Release 1.1
+### Release 1.1.1
 
-**Release 1.1, not signed off: one own goal missed.** Release 1.1 adds
-STATUS.CORE_DROPPED and version 0x02 in ID[15:8] by a functional ECO on
-release 1.0's final database (block `dtu_eco1`, doc/plan.rst section 12).
-The release run r59, `make release-eco1` in a clean checkout of commit
-9ee0a07 with an empty build folder, ended **SIGNOFF FAIL** on one item that
-`signoff/pending` lists: the ECO's own goal of at most 1,200 rerouted nets,
-set before the first ECO run, is missed at 1,352 (runs/r59_release.rst).
-The other 31 checks passed under the release bars, the figures lay within
-the record of run r58, all five planted faults were caught, the stricter
-antenna check found no marker, and every own check passed on the same
-layout. doc/release_1_1.rst lists what release 1.1 contains, its figures
-and its open points, and doc/integration.rst section 9 what changes for the
-SoC (the new status bit and version, nothing at the pins).
+**Release 1.1.1, not yet signed off.** The ECO layout of release 1.1.1 is
+built (block `dtu_eco1`, commit 8277f49), and every check run on it passed,
+but its whole sign-off did not finish in the session and its release run
+(`make release-eco1`) was not made. The whole sign-off of both blocks,
+`make signoff` in a clean clone of commit 8277f49 with an empty build
+folder and alone on the machine (run r62), signed off release 1.0's block
+with **SIGNOFF PASS** and every own check, and rebuilt release 1.0's final
+DEF and the ECO layout of run r61 byte for byte. It was stopped at the end
+of the session while the sign-off command ran the DRC decks on the ECO
+block, after every other check of that block but goals, faults and record
+had passed (runs/r62_signoff.rst). Every own check passed on the same ECO
+layout in run r61 (runs/r61_eco.rst).
 
-Closed for release 1.1:
+Release 1.1.1 has the function and pins of release 1.1 (ID version 0x02,
+STATUS.CORE_DROPPED) and makes the same change by a far smaller ECO on
+release 1.0's final database (doc/plan.rst section 13, doc/release_1_1_1.rst).
 
-* The specification states CORE_DROPPED, the dropped-record count, their
-  reset outcomes, the outcome of a drop while a run starts, and the version
-  of each release (doc/interface.rst, sections 3.2, 5.2, 6 and 9).
-* The change is kept as patches in `eco/dtu_eco1/`. Make copies the sources
-  into the build folder, applies the patches and runs the copy's own
-  synthesis script, so no source or script of release 1.0 is edited and
-  `make` still builds 1.0 byte for byte (run r59 rebuilt its final DEF).
-* The ECO stage (`flow/eco.tcl`) copies the fan-in cones of the 13 new and
-  3 changed registers into 1.0's final database, removes 94 dead cells,
-  places the new cells with every 1.0 cell locked, clocks the new registers
-  from their own ungated roots (one clk_core leaf buffer added), links them
-  into chains of their own domain within two flops of each other, repairs
-  with 1.0 cells locked and routes incrementally, with no router or antenna
-  violation. No 1.0 cell moved or changed size.
-* The patched bench covers the review's E1 to E4 (doc/design_review.rst,
-  section 4), reaches 99.45% of lines and 95.81% of branches, catches 30 of
-  30 mutants and 20 of 20 in control logic, and fails on the planted fault
-  of a run start that leaves CORE_DROPPED set.
-* Since run r59 the bench judges every point of its run-start sweeps. The
-  last record of each burst meets outstanding drops, so its drop is counted
-  at one known clk_core edge. A second sweep fills the FIFO with markers,
-  and the bench fails on a planted fault that counts a refused marker as a
-  drop. The specification now lets a drop counted at edge W-1 of a run
-  start belong to either run.
-* CI runs the ECO block's lock, patched bench, ECO stage through detailed
-  routing, route check and the crossing and frozen checks.
-* The floorplan check now runs in the layout tool and reads routed layouts.
-  The clock-tree measurement stays in openroad, whose arrivals match the
-  release records while the layout tool's read up to 4 ps earlier
-  (tools/README.rst).
+Closed for release 1.1.1:
 
-Open for release 1.1:
+* The three changed read data bits keep their release 1.0 cones and take one
+  gate each (`flow/dtu_eco1_rectify.tcl`). Bits 8 and 10 are rectified on the
+  register-read branch, ahead of the merge with trace read data (review
+  finding F1). Synthesis merged both branches of bit 9 into one gate at D,
+  so its term sits at D with the register-read load condition, which 1.0's
+  sign-off slack of 0.733 ns there allowed. It keeps 0.584 ns (run r61).
+* The cones of the 13 new registers end at release 1.0 nets of the same
+  function, found by random simulation of both netlists (`eco/match_nets.py`),
+  so 39 gates are copied where release 1.1 copied 419. No 1.0 cell is
+  removed. `make BLOCK=dtu_eco1 equiv` and the sign-off command's equiv and
+  rtl checks prove the ECO layout netlist equal to the patched RTL, and the
+  planted equivalence fault, built by hand on that layout, still fails it
+  (run r61).
+* The ECO's nets are routed with every other net's wires held as fixed
+  special wiring, in a session of their own, and the stage writes their
+  wiring into its database (`scripts/eco_held_route.py`,
+  `flow/eco_held_route.tcl`). The router could not pass 15 held nets, which
+  were let go and rerouted.
+* The ECO's goals were set afresh before the first run of the new stage
+  (commit aa1f201) and are met: 74 cells added (at most 150), none removed or
+  moved, 180 nets rerouted (at most 330), against 645, 94 and 1,352 in
+  release 1.1. `signoff/pending` lists nothing.
+* The patched bench judges every point of its run-start sweeps, adds a sweep
+  in which markers fill the FIFO, and fails on a planted fault that counts a
+  refused marker as a drop. The specification lets a drop counted at edge
+  W-1 of a run start belong to either run. The bench keeps twelve runs,
+  reaches 99.45% of lines and 95.81% of branches, and catches 30 of 30
+  mutants and 20 of 20 in control logic.
+* `make signoff` ran whole for release 1.0's block for the first time since
+  the ECO block was added (run r62): SIGNOFF PASS with the kit's extra DRC
+  rules, every figure equal to release 1.0's record, and every own check
+  passed. The stricter antenna check now runs beside the sign-off command
+  of each block, as in the release run.
 
-* Rerouted nets: 1,352 against the goal of 1,200 (signoff/pending). Three
-  changes of the ECO stage brought it down from 1,635 (runs r55 and r56).
-  Of the rest, 645 are new nets and 312 neighbours that the detailed router
-  moved beside the new wiring. Only routing the ECO's nets with every other
-  wire held would leave those in place, and that was not built.
+Open for release 1.1.1:
+
+* The whole sign-off of the ECO block in `make signoff` (run r62) did not
+  finish in the session, since the kit's extra DRC rules alone took 114
+  minutes on release 1.0's block, and the release run `make release-eco1`
+  of release 1.1.1 was not made. Both are the next runs. The record of
+  dtu_eco1 in runs/signoff.csv is still release 1.1's, which the release
+  run compares with, so it needs a recording run of the ECO block first.
+* The matches of new cone nets to release 1.0 nets come from random
+  simulation (8,192 patterns under two seeds). Only the equivalence check of
+  the whole layout netlist proves them.
+* The held route lets go of held nets that block it: 15 were rerouted, one
+  of them a clock leaf net, and it takes about eight of the stage's twelve
+  minutes.
 * A drop whose clk_core edge coincides with a clk_bus edge that the
   specification counts from is not simulated. The bench accepts either
   outcome at edge W-1 of a run start, but no sweep point has landed on it.
 * The marker sweep catches the refused-marker fault only where a refusal
-  follows the last drop by one or two clk_core edges. That depends on the
-  phase of the clocks. The fault was caught with each of the seeds 1 to 12
-  of that test.
-* The equivalence fault on the ECO's cones ends without a proof rather than
+  follows the last drop by one or two clk_core edges, which depends on the
+  phase of the clocks. It was caught with each of the seeds 1 to 12 of that
+  test. The run that holds the new sweeps comes close to the sign-off
+  command's 40 s note on a loaded machine.
+* The equivalence fault on the ECO's gates ends without a proof rather than
   with a counterexample, because the equivalence job names no reset. The
   check fails either way.
-* The whole sign-off of release 1.0's layout after the changes for 1.1 (run
-  r57) was stopped out of memory in its DRC decks. A run of every check but
-  the decks and the bench's mutant, coverage and gate-level runs then passed
-  all 25, with every figure equal to release 1.0's record.
-* `make signoff`, which signs off both blocks in one call, was not run whole.
-  Its parts were: release 1.0's sign-off in r57 as above, the recorded
-  figures of the ECO layout in r58 (every check but the decks, the bench's
-  gate-level, mutant and coverage runs and the faults) and the whole release
-  sign-off of the ECO block with every own check in r59.
+* The open points of release 1.0 below stand.
 
-The figures of release 1.1 from run r59 are listed below. Every other
-target of release 1.0's table holds for release 1.1 with the same value.
+The figures of release 1.1.1 are listed below. Every other target of
+release 1.0's table holds with the same value.
 
-| Target | Specification | Measured (r59) | Status |
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup and hold, all modes and corners | slack >= 0 | 57 of 57 slack items; worst setup +0.033 ns, worst hold +0.080 ns | met |
-| Insertion delay, clk_bus and clk_core | 3.0 and 2.7 +/- 0.15 ns | 3.026 ns and 2.741 ns | met |
-| Skew within each domain | <= 0.6 ns | clk_bus 0.563 ns, clk_core 0.149 ns, tck 0.026 ns | met |
-| Trace SRAM clock lead | 0.40 to 0.50 ns | 0.417 to 0.469 ns | met |
-| Clock-path slew, register clock pins | <= 0.175 ns, <= 0.150 ns at typical | 0.171 ns, 0.083 ns | met |
-| Static IR drop | <= 2% per rail | 0.198% (worst rail) | met |
-| DRC, LVS, antenna | no violation | 0 with the main rules, LVS clean, no marker of the stricter deck | met |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree kept | kept, with 94 removed cells and 14 clock-tree additions listed | met |
-| ECO goals | moved 0, added <= 1,000, removed <= 150, rerouted <= 1,200 | 0, 645, 94, 1,352 | rerouted missed |
-| Scan | every flop on 16 chains | 18,124 flops, chains of 1,133 to 1,135; shift simulation passes | met |
-| Coverage, mutants | 90%; 85% and 70% | 99.45% and 95.81%; 30 of 30, 20 of 20 | met |
+| Setup and hold, all modes and corners | slack >= 0 | 57 of 57 slack items; worst setup +0.061 ns, worst hold +0.081 ns (r61) | met |
+| Slack at the rectified pins (review F1) | no trace read path lengthened | ahb_hrdata[9]/D setup 0.733 to 0.584 ns; bits 8 and 10 over 1.05 ns from register paths (r61) | met |
+| Insertion delay, clk_bus and clk_core | 3.0 and 2.7 +/- 0.15 ns | 3.031 ns and 2.742 ns (r61) | met |
+| Skew within each domain | <= 0.6 ns | clk_bus 0.565 ns, clk_core 0.148 ns, tck 0.026 ns (r61) | met |
+| Trace SRAM clock lead | 0.40 to 0.50 ns | 0.416 to 0.469 ns (r61) | met |
+| Clock-path slew, register clock pins | <= 0.175 ns, <= 0.150 ns at typical | 0.171 ns, 0.083 ns (r61) | met |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree kept | kept, with 13 registers and one leaf buffer listed (r61) | met |
+| ECO goals | moved 0, added <= 150, removed 0, rerouted <= 330 | 0, 74, 0, 180 (r61) | met |
+| Equivalence to the patched RTL | proof | sign-off equiv and rtl, `make BLOCK=dtu_eco1 equiv` (r61) | met |
+| Scan | every flop on 16 chains | 18,124 flops, chains of 1,133 to 1,135; shift simulation passes (r61) | met |
+| Coverage, mutants | 90%; 85% and 70% | checks passed (r62); 99.45% and 95.81%, 30 of 30 and 20 of 20 measured at commit 84154dd | met |
+| Static IR drop | <= 2% per rail | 0.20% VDD, 0.17% VSS (r62) | met |
+| LVS, routing, gate-level bench, power | clean, passing | passed (r62) | met |
+| DRC and stricter antenna check | no violation, no marker | not finished (r62 stopped in the DRC decks) | open |
 
-To build either release again:
+To build the releases again:
 
     make release          # release 1.0, block dtu
-    make release-eco1     # release 1.1, block dtu_eco1, on top of release 1.0
+    make release-eco1     # release 1.1.1, block dtu_eco1, on top of release 1.0
+    git checkout 9ee0a07 && make release-eco1   # release 1.1
+
+### Release 1.1
+
+**Release 1.1, replaced by release 1.1.1.** Release 1.1 made the same change
+by copying the whole fan-in cones of the new and changed registers (block
+`dtu_eco1` at commit 9ee0a07, doc/plan.rst section 12). Its release run
+r59, `make release-eco1` in a clean checkout of commit 9ee0a07 with an
+empty build folder, ended **SIGNOFF FAIL** on one item, the ECO's own goal
+of at most 1,200 rerouted nets, missed at 1,352 (runs/r59_release.rst). The
+other 31 checks and every own check passed. doc/release_1_1.rst lists its
+contents, figures and open points, and `git checkout 9ee0a07 && make
+release-eco1` builds it again.
 
 ### Release 1.0
 
@@ -141,11 +163,10 @@ itself (runs/r53_release.rst). doc/release.rst lists what release 1.0
 contains, its figures and its open points. The commits after 8163e92 leave
 release 1.0's RTL, constraints and flow as they are, and the release run
 r59 of release 1.1 rebuilt 1.0's final DEF byte for byte on the way. The
-sign-off command, run again on that layout after the changes for release 1.1
-for every check but the DRC decks and the bench's mutant, coverage and
-gate-level runs, passed all 25 with every figure equal to the record
-(runs/r57_signoff.rst). The whole run with the decks was stopped, out of
-memory, and not repeated.
+whole sign-off of that layout, `make signoff` in a clean clone of commit
+8277f49, rebuilt it byte for byte and passed every check, the kit's extra
+DRC rules among them, with every figure equal to the record, and every own
+check (run r62).
 
 The RTL is frozen at 32 bus comparators, with the outline fixed at 55%
 starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x 2,430.54 um
@@ -237,7 +258,8 @@ release bars, and the project's own checks on the same build.
 | `doc/interface.rst` | ports, registers, records and behaviour at the ports |
 | `doc/integration.rst` | pins, supplies, clocks, resets, test modes, the tester protocol and the hand-off views |
 | `doc/release.rst` | release 1.0: contents, sign-off runs, figures and open points |
-| `doc/release_1_1.rst` | release 1.1, the ECO: contents, sign-off runs, figures and open points |
+| `doc/release_1_1.rst` | release 1.1, the first ECO: contents, sign-off runs, figures and open points |
+| `doc/release_1_1_1.rst` | release 1.1.1, the ECO at its points of change: contents, sign-off runs, figures and open points |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/README.rst` | table of layout runs and their records |
 | `tools/README.rst` | the programs that run each step, with their versions |
@@ -262,22 +284,21 @@ clock-tree measurement, the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
 to the RTL, and the stricter antenna check on a bad case. For the ECO block
-of release 1.1 it then runs the sign-off command's lock, design and bench
-checks on the patched sources, the ECO stage on release 1.0's routed
-database through detailed routing, the route check of the ECO layout
-against `signoff/pending`, and the sign-off command's crossing and frozen
-checks. A fresh clone of commit 9ee0a07 passed it in 68 minutes, at low
-priority beside the release run r59. The commits after 9ee0a07 change
-documents and run records only. Before the ECO block was added, CI took 33
-minutes beside release 1.0's release run. `make signoff` rebuilds the layout of release 1.0 to GDS
+it then runs the sign-off command's lock, design and bench checks on the
+patched sources, the ECO stage on release 1.0's routed database with its
+held-wire route, the route check of the ECO layout against
+`signoff/pending`, and the sign-off command's crossing and frozen checks.
+CI of commit 709b277, with release 1.1's ECO stage, took 44 minutes. The
+held-wire route adds about ten minutes to the ECO stage (run r61), and CI
+of the later commits was not timed. `make signoff` rebuilds the layout of release 1.0 to GDS
 and the hand-off views, runs the whole sign-off and then every own check on
-the final layout, does the same for the ECO block of release 1.1, and fails
+the final layout, does the same for the ECO block, and fails
 at the end if any of them failed (`make signoff-block BLOCK=dtu_eco1` for one
 block). `make release` does the same for release 1.0 with the sign-off
-command's release bars, and `make release-eco1` for release 1.1.
+command's release bars, and `make release-eco1` for release 1.1.1.
 
 Every target of the table below works on release 1.0's block by default,
-and on the ECO block of release 1.1 with `BLOCK=dtu_eco1`, which builds in
+and on the ECO block of release 1.1.1 with `BLOCK=dtu_eco1`, which builds in
 `build/dtu_eco1/`. There, `make source` copies the sources into
 `build/dtu_eco1/src` and applies the patches of `eco/dtu_eco1/`, `make
 synth` runs the copy's own synthesis script, and `make eco` runs the ECO
@@ -306,7 +327,7 @@ first if needed.
 | `make antenna-strict`, `antenna-strict-fault` | the kit's antenna deck without whole-net diode credit on the merged GDS, and the same on a bad case |
 | `make own-checks` | every own check on the built layout |
 | `make signoff` | the whole sign-off and every own check on the final layout, for every block |
-| `make release`, `release-eco1` | the release sign-off and every own check on the final layout of release 1.0 or 1.1 |
+| `make release`, `release-eco1` | the release sign-off and every own check on the final layout of release 1.0 or 1.1.1 |
 | `make BLOCK=dtu_eco1 source`, `synth`, `eco` | patched copy of the sources, its synthesis, the ECO stage on 1.0's final database |
 
 `build/` holds every result and is not kept in the repository.
