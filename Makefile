@@ -541,10 +541,10 @@ ci: antenna-strict-fault
 # of what the command does not measure. Every check runs, and the target
 # fails at the end if any of them failed. The run records its main figures
 # in runs/signoff.csv, which is committed with the layout's run record.
-# Takes about an hour and a half a block, most of it in the DRC decks. make
-# signoff does this for the release block and then for each ECO block, make
-# signoff-block for BLOCK alone, and make own-checks runs the own checks
-# alone on the built layout.
+# Takes about two and a half hours a block (run r62), most of it in the kit's
+# extra DRC rules. make signoff does this for the release block and then for
+# each ECO block, make signoff-block for BLOCK alone, and make own-checks
+# runs the own checks alone on the built layout.
 OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
 ANTENNA_LOG    := $(SIGNOFF_DIR)/antenna_strict.log
 ANTENNA_STATUS := $(SIGNOFF_DIR)/antenna_strict.status

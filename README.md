@@ -37,7 +37,9 @@ DEF and the ECO layout of run r61 byte for byte. It was stopped at the end
 of the session while the sign-off command ran the DRC decks on the ECO
 block, after every other check of that block but goals, faults and record
 had passed (runs/r62_signoff.rst). Every own check passed on the same ECO
-layout in run r61 (runs/r61_eco.rst).
+layout in run r61 (runs/r61_eco.rst). The commits after 8277f49 change
+documents, comments and run records only. A whole `make signoff` takes
+about five hours for both blocks, most of it in the kit's extra DRC rules.
 
 Release 1.1.1 has the function and pins of release 1.1 (ID version 0x02,
 STATUS.CORE_DROPPED) and makes the same change by a far smaller ECO on
