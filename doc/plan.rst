@@ -892,7 +892,7 @@ Nets rerouted                       1,352     194       180
 Held nets let go                    none      none      15
 Setup slack, func and capture       +0.033    +0.062    +0.061
 Hold slack, func and capture        +0.080    +0.081    +0.081
-Stage time (s)                      about 120 146       about 740
+Stage time (s)                      < 120     146       743
 =================================== ========= ========= =========
 
 The 180 nets of run r61 are the 165 nets with new pins and 15 held nets that

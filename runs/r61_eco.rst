@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 r61: ECO stage with the held-wire route, commit 9f2abd2
-======================================================
+=======================================================
 
 1 Run
 =====
@@ -54,7 +54,7 @@ Setup, func and capture     +0.033   +0.062   +0.061
 Hold, func and capture      +0.080   +0.081   +0.081
 Setup, shift                n/a      +0.754   +0.753
 Hold, shift                 +0.087   +0.089   +0.089
-Stage run time (s)          about 120 146     about 740
+Stage run time (s)          < 120    146      743
 =========================== ======== ======== ========
 
 The 180 nets are the 165 open nets of the patch and the 15 held nets let go.
