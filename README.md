@@ -290,9 +290,10 @@ it then runs the sign-off command's lock, design and bench checks on the
 patched sources, the ECO stage on release 1.0's routed database with its
 held-wire route, the route check of the ECO layout against
 `signoff/pending`, and the sign-off command's crossing and frozen checks.
-CI of commit 709b277, with release 1.1's ECO stage, took 44 minutes. The
-held-wire route adds about ten minutes to the ECO stage (run r61), and CI
-of the later commits was not timed. `make signoff` rebuilds the layout of release 1.0 to GDS
+CI of commit ea73bdb, with release 1.1.1's ECO stage and its held-wire
+route, passed in 43 minutes (2,580 s, the CI run of that commit's landing);
+that of commit 709b277, with release 1.1's ECO stage, took 44 minutes.
+`make signoff` rebuilds the layout of release 1.0 to GDS
 and the hand-off views, runs the whole sign-off and then every own check on
 the final layout, does the same for the ECO block, and fails
 at the end if any of them failed (`make signoff-block BLOCK=dtu_eco1` for one
