@@ -514,8 +514,9 @@ clocks, resets and test modes are those of release 1.0. Its timing views,
 netlist and parasitics replace those of release 1.1, and are made and read
 back as in section 9. The scan chains have 1,133 to 1,135 cells, the new
 flops being on chains 7 and 15. The figures of release 1.1.1 are listed
-below, from run r61 (runs/r61_eco.rst), whose layout the run r62
-rebuilt byte for byte.
+below, from run r61 (runs/r61_eco.rst), whose layout the whole sign-off
+runs r62 and r63 rebuilt byte for byte. Run r63 signed it off
+(runs/r63_signoff.rst).
 
 ========================================== ================ =======================
 Figure                                     Limit            Measured

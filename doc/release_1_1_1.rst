@@ -19,14 +19,13 @@ the same function, and the new and changed nets are routed with the other
 wires held (Chiavari-DTU block specification, section 13). In the project
 it is the block ``dtu_eco1`` at commit 8277f49.
 
-Release 1.1.1 is not yet signed off. Its ECO layout passed the sign-off
-command's layout, timing, equivalence and crossing checks and every own
-check (run r61), and the whole sign-off run r62, ``make signoff`` in a clean
-clone of commit 8277f49, rebuilt that layout byte for byte. The run signed
-off release 1.0's block and was stopped at the end of the session while
-the sign-off command ran the DRC decks on the ECO block, after every other
-check of that block but goals, faults and record had passed (section 3).
-The release run of release 1.1.1, ``make release-eco1``, was not made.
+Release 1.1.1 is signed off by the whole sign-off run r63, ``make signoff``
+in a clean clone of commit 5f8046e with an empty build folder: the sign-off
+command ended SIGNOFF PASS on the ECO block, with the kit's extra DRC rules,
+and every own check passed on it (section 3). Its release run, ``make
+release-eco1``, which compares with the record that run r63 wrote (commit
+c37bcee), has not been made, so the release is not yet handed over as
+signed off at the release bars.
 
 To build it again, from a clean checkout of that commit with an empty build
 folder::
@@ -78,9 +77,17 @@ The release rests on the runs below.
   gate-level runs, coverage, mutants, power and IR drop among them
   (runs/r62_signoff.rst).
 
-The release run (``make release-eco1``) compares the figures with the
-record of dtu_eco1 in runs/signoff.csv, which is still release 1.1's, so a
-recording run of the ECO block must come first.
+* r63, the same whole ``make signoff`` in a clean clone of commit 5f8046e:
+  SIGNOFF PASS on release 1.0's block, its figures equal to its record, and
+  on the ECO block, rebuilt byte for byte as in r61, with 31 checks passed,
+  the DRC decks with the kit's extra rules, goals and five planted faults
+  among them; every own check and the stricter antenna check passed on
+  both. The run recorded the ECO block's figures in runs/signoff.csv
+  (runs/r63_signoff.rst).
+
+The release run (``make release-eco1``) compares the figures with that
+record and plants one more fault, a swapped gate for the equivalence check.
+It has not been made.
 
 4 Figures
 =========
@@ -108,9 +115,10 @@ Timing exceptions                          31               31
 The ECO added 13 registers, 39 cone gates, 3 difference terms, 9 buffers
 that keep new wire off release 1.0's nets, 9 repair cells and one clock leaf
 buffer. No cell of release 1.0 was removed, moved or resized. In run r62
-the static drop was 0.20% on VDD and 0.17% on VSS, and LVS and the power
-check passed. The DRC decks and the stricter antenna check did not finish
-on this layout.
+the static drop was 0.20% on VDD and 0.17% on VSS. In run r63 the sign-off
+command's setup slack was +0.061 ns and its hold slack +0.081 ns, and LVS,
+the power check, the DRC decks with the kit's extra rules (862 rules, no
+marker) and the stricter antenna check (no marker) passed.
 
 5 Open points
 =============
@@ -129,6 +137,8 @@ and of release 1.1 those below.
   check fails either way, and the fault entry expects that message.
 
 Release 1.1.1 adds the ones below.
+
+* The release run of release 1.1.1 has not been made (section 3).
 
 * The matches of new cone nets to 1.0 nets come from random simulation of
   8,192 patterns under two seeds. Only the equivalence check of the whole

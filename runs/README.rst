@@ -85,6 +85,7 @@ r59 32         release      +0.433  +0.558   0.000    +0.080 1         0        
 r60 32         ECO          +0.483  +0.562   0.000    +0.079 0         0          6.59         r60_eco
 r61 32         ECO          +0.483  +0.562   0.000    +0.079 0         0          6.59         r61_eco
 r62 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r62_signoff
+r63 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r63_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -159,4 +160,12 @@ a clean checkout with an empty build folder. Its row gives release 1.0's
 layout, which it rebuilt byte for byte and signed off with every own check.
 It rebuilt the ECO layout of r61 byte for byte too, and was stopped at the
 end of the session in the ECO block's DRC decks (r62_signoff).
+
+Run r63, of commit 5f8046e, is the same whole ``make signoff``, started at
+the beginning of a session. Its row again gives release 1.0's layout, which
+it rebuilt byte for byte and signed off with every own check and its record
+unchanged. It rebuilt the ECO layout of r61 byte for byte, signed it off with
+the kit's extra DRC rules and every own check, and recorded its figures in
+runs/signoff.csv (commit c37bcee). Both blocks ended SIGNOFF PASS
+(r63_signoff).
 

@@ -20,26 +20,26 @@ final layout of release 1.0 (run r52, commit 5c3286e).
 The ECO layout of release 1.1.1 with its three difference terms (green) and
 the other cells that the ECO added (red), made by `make BLOCK=dtu_eco1
 picture` (scripts/eco_picture.py) from the layout of run r61 (commit
-9f2abd2), which the whole sign-off run r62 rebuilt byte for byte.
+9f2abd2), which the whole sign-off runs r62 and r63 rebuilt byte for byte.
 
 ## Status
 
 ### Release 1.1.1
 
-**Release 1.1.1, not yet signed off.** The ECO layout of release 1.1.1 is
-built (block `dtu_eco1`, commit 8277f49), and every check run on it passed,
-but its whole sign-off did not finish in the session and its release run
-(`make release-eco1`) was not made. The whole sign-off of both blocks,
-`make signoff` in a clean clone of commit 8277f49 with an empty build
-folder and alone on the machine (run r62), signed off release 1.0's block
-with **SIGNOFF PASS** and every own check, and rebuilt release 1.0's final
-DEF and the ECO layout of run r61 byte for byte. It was stopped at the end
-of the session while the sign-off command ran the DRC decks on the ECO
-block, after every other check of that block but goals, faults and record
-had passed (runs/r62_signoff.rst). Every own check passed on the same ECO
-layout in run r61 (runs/r61_eco.rst). The commits after 8277f49 change
-documents, comments and run records only. A whole `make signoff` takes
-about five hours for both blocks, most of it in the kit's extra DRC rules.
+**Release 1.1.1, signed off by the whole sign-off; its release run not yet
+made.** The ECO layout of release 1.1.1 is built (block `dtu_eco1`), and
+the whole sign-off of both blocks, `make signoff` in a clean clone of
+commit 5f8046e with an empty build folder and alone on the machine (run
+r63), ended **SIGNOFF PASS** for release 1.0's block and for the ECO block,
+the kit's extra DRC rules included, with every own check passed on each
+(runs/r63_signoff.rst). It rebuilt release 1.0's final DEF and the ECO
+layout of run r61 byte for byte, found every release 1.0 figure equal to its
+record, and recorded the ECO block's figures in runs/signoff.csv (commit
+c37bcee). The release run of release 1.1.1 (`make release-eco1`), which
+compares with that record, was not made in the session and is the next
+run. The commits after 8277f49 change documents, comments and run records
+only. A whole `make signoff` took 5 hours 17 minutes for both blocks on 15
+cores (run r63), most of it in the kit's extra DRC rules.
 
 Release 1.1.1 has the function and pins of release 1.1 (ID version 0x02,
 STATUS.CORE_DROPPED) and makes the same change by a far smaller ECO on
@@ -75,20 +75,21 @@ Closed for release 1.1.1:
   W-1 of a run start belong to either run. The bench keeps twelve runs,
   reaches 99.45% of lines and 95.81% of branches, and catches 30 of 30
   mutants and 20 of 20 in control logic.
-* `make signoff` ran whole for release 1.0's block for the first time since
-  the ECO block was added (run r62): SIGNOFF PASS with the kit's extra DRC
-  rules, every figure equal to release 1.0's record, and every own check
-  passed. The stricter antenna check now runs beside the sign-off command
-  of each block, as in the release run.
+* `make signoff` ran whole for both blocks (run r63): SIGNOFF PASS for
+  release 1.0's block and the ECO block with the kit's extra DRC rules, no
+  DRC marker, the ECO's goals met, five of five planted faults of the ECO
+  block that a whole sign-off plants caught, every release 1.0 figure equal
+  to its record, and every own check passed on both, the stricter antenna
+  check with no marker among them. The stricter antenna check runs beside
+  the sign-off command of each block, as in the release run.
 
 Open for release 1.1.1:
 
-* The whole sign-off of the ECO block in `make signoff` (run r62) did not
-  finish in the session, since the kit's extra DRC rules alone took 114
-  minutes on release 1.0's block, and the release run `make release-eco1`
-  of release 1.1.1 was not made. Both are the next runs. The record of
-  dtu_eco1 in runs/signoff.csv is still release 1.1's, which the release
-  run compares with, so it needs a recording run of the ECO block first.
+* The release run `make release-eco1` of release 1.1.1 was not made: it
+  takes about an hour after the whole sign-off, which would have ended past
+  the session's time for landing work. It is the next run, from a clean
+  checkout of commit c37bcee or later. The equivalence fault on the ECO's
+  gates is planted only at a release, so run r63 did not plant it.
 * The matches of new cone nets to release 1.0 nets come from random
   simulation (8,192 patterns under two seeds). Only the equivalence check of
   the whole layout netlist proves them.
@@ -113,7 +114,7 @@ release 1.0's table holds with the same value.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup and hold, all modes and corners | slack >= 0 | 57 of 57 slack items; worst setup +0.061 ns, worst hold +0.081 ns (r61) | met |
+| Setup and hold, all modes and corners | slack >= 0 | 57 of 57 slack items; worst setup +0.061 ns, worst hold +0.081 ns (r61, r63) | met |
 | Slack at the rectified pins (review F1) | no trace read path lengthened | ahb_hrdata[9]/D setup 0.733 to 0.584 ns; bits 8 and 10 over 1.05 ns from register paths (r61) | met |
 | Insertion delay, clk_bus and clk_core | 3.0 and 2.7 +/- 0.15 ns | 3.031 ns and 2.742 ns (r61) | met |
 | Skew within each domain | <= 0.6 ns | clk_bus 0.565 ns, clk_core 0.148 ns, tck 0.026 ns (r61) | met |
@@ -123,10 +124,10 @@ release 1.0's table holds with the same value.
 | ECO goals | moved 0, added <= 150, removed 0, rerouted <= 330 | 0, 74, 0, 180 (r61) | met |
 | Equivalence to the patched RTL | proof | sign-off equiv and rtl, `make BLOCK=dtu_eco1 equiv` (r61) | met |
 | Scan | every flop on 16 chains | 18,124 flops, chains of 1,133 to 1,135; shift simulation passes (r61) | met |
-| Coverage, mutants | 90%; 85% and 70% | checks passed (r62); 99.45% and 95.81%, 30 of 30 and 20 of 20 measured at commit 84154dd | met |
+| Coverage, mutants | 90%; 85% and 70% | checks passed (r63); 99.45% and 95.81%, 30 of 30 and 20 of 20 measured at commit 84154dd | met |
 | Static IR drop | <= 2% per rail | 0.20% VDD, 0.17% VSS (r62) | met |
-| LVS, routing, gate-level bench, power | clean, passing | passed (r62) | met |
-| DRC and stricter antenna check | no violation, no marker | not finished (r62 stopped in the DRC decks) | open |
+| LVS, routing, gate-level bench, power | clean, passing | passed (r63) | met |
+| DRC and stricter antenna check | no violation, no marker | 862 rules with the extra rules, no marker; stricter antenna check, no marker (r63) | met |
 
 To build the releases again:
 
@@ -168,7 +169,7 @@ r59 of release 1.1 rebuilt 1.0's final DEF byte for byte on the way. The
 whole sign-off of that layout, `make signoff` in a clean clone of commit
 8277f49, rebuilt it byte for byte and passed every check, the kit's extra
 DRC rules among them, with every figure equal to the record, and every own
-check (run r62).
+check (run r62), and so did the whole sign-off run r63 of commit 5f8046e.
 
 The RTL is frozen at 32 bus comparators, with the outline fixed at 55%
 starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x 2,430.54 um
