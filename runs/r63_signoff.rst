@@ -183,5 +183,15 @@ this session: it takes about an hour after the whole sign-off, which would
 have ended past the session's time for landing work. It is the next run,
 from a clean checkout of commit c37bcee or later, whose runs/signoff.csv
 holds the record that it compares with. The equivalence fault on the ECO's
-gates is planted only at a release, so it was not planted in this run; it
-failed the equivalence check as expected in run r61.
+gates is planted only at a release, so the sign-off command did not plant
+it. After the run, the same damage (the fault entry's build step on a copy
+of the ECO's final DEF: the new gate eco1_cell_41 at
+``u_regs.drop_start[1]`` swapped from o21ai to a21oi) was checked by hand
+with the fault entry's command, ``make BLOCK=dtu_eco1 equiv`` on 4
+threads, in the run's build folder. It failed in 4 minutes as the entry
+expects:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
+   equiv: no proof of equivalence (exit 2)

@@ -59,7 +59,7 @@ Closed for release 1.1.1:
   removed. `make BLOCK=dtu_eco1 equiv` and the sign-off command's equiv and
   rtl checks prove the ECO layout netlist equal to the patched RTL, and the
   planted equivalence fault, built by hand on that layout, still fails it
-  (run r61).
+  (run r63).
 * The ECO's nets are routed with every other net's wires held as fixed
   special wiring, in a session of their own, and the stage writes their
   wiring into its database (`scripts/eco_held_route.py`,
@@ -89,7 +89,9 @@ Open for release 1.1.1:
   takes about an hour after the whole sign-off, which would have ended past
   the session's time for landing work. It is the next run, from a clean
   checkout of commit c37bcee or later. The equivalence fault on the ECO's
-  gates is planted only at a release, so run r63 did not plant it.
+  gates is planted by the sign-off command only at a release; its damage,
+  checked by hand on the layout of run r63, failed the equivalence check
+  with no proof (runs/r63_signoff.rst, section 4).
 * The matches of new cone nets to release 1.0 nets come from random
   simulation (8,192 patterns under two seeds). Only the equivalence check of
   the whole layout netlist proves them.
