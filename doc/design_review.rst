@@ -331,5 +331,6 @@ The finding is listed below with its fix and the run that covers it.
      - Setup and hold slack of the sign-off command at the three D pins in
        func and capture at every corner, before and after, in runs r60 and
        r61. The sign-off slack check of the ECO layout (57 of 57 items in
-       the whole sign-off run r63), and its equivalence to the patched RTL
+       the whole sign-off run r63 and in the release run r64), and its
+       equivalence to the patched RTL
        (``make BLOCK=dtu_eco1 equiv``).

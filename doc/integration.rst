@@ -515,8 +515,10 @@ netlist and parasitics replace those of release 1.1, and are made and read
 back as in section 9. The scan chains have 1,133 to 1,135 cells, the new
 flops being on chains 7 and 15. The figures of release 1.1.1 are listed
 below, from run r61 (runs/r61_eco.rst), whose layout the whole sign-off
-runs r62 and r63 rebuilt byte for byte. Run r63 signed it off
-(runs/r63_signoff.rst).
+runs r62 and r63 and the release run r64 rebuilt byte for byte. Run r63
+signed it off with the kit's extra DRC rules (runs/r63_signoff.rst), and
+the release run r64 signed it off under the release bars
+(runs/r64_release.rst).
 
 ========================================== ================ =======================
 Figure                                     Limit            Measured

@@ -17,15 +17,17 @@ points of change. The three changed read data registers keep their 1.0
 cones and take one gate each, the new registers' cones end at 1.0 nets of
 the same function, and the new and changed nets are routed with the other
 wires held (Chiavari-DTU block specification, section 13). In the project
-it is the block ``dtu_eco1`` at commit 8277f49.
+it is the block ``dtu_eco1`` at commit e4cf24f; the commits after 8277f49
+change documents, comments and run records only.
 
-Release 1.1.1 is signed off by the whole sign-off run r63, ``make signoff``
-in a clean clone of commit 5f8046e with an empty build folder: the sign-off
-command ended SIGNOFF PASS on the ECO block, with the kit's extra DRC rules,
-and every own check passed on it (section 3). Its release run, ``make
-release-eco1``, which compares with the record that run r63 wrote (commit
-c37bcee), has not been made, so the release is not yet handed over as
-signed off at the release bars.
+Release 1.1.1 is signed off. Its release run r64, ``make release-eco1`` in
+a clean clone of commit e4cf24f with an empty build folder, ended SIGNOFF
+PASS under the sign-off command's release bars, with its figures equal to
+the record that the whole sign-off run r63 wrote (commit c37bcee) and six
+of six planted faults caught, and every own check passed on the same
+layout. The whole sign-off run r63, ``make signoff`` in a clean clone of
+commit 5f8046e, ended SIGNOFF PASS on the ECO block with the kit's extra
+DRC rules, which the release bars leave out at this size (section 3).
 
 To build it again, from a clean checkout of that commit with an empty build
 folder::
@@ -85,9 +87,13 @@ The release rests on the runs below.
   both. The run recorded the ECO block's figures in runs/signoff.csv
   (runs/r63_signoff.rst).
 
-The release run (``make release-eco1``) compares the figures with that
-record and plants one more fault, a swapped gate for the equivalence check.
-It has not been made.
+* r64, the release run ``make release-eco1`` in a clean clone of commit
+  e4cf24f with an empty build folder, alone on the machine: both layouts
+  rebuilt byte for byte, SIGNOFF PASS on the ECO block under the release
+  bars with 32 checks passed, its figures equal to the record of r63, and
+  six of six planted faults caught, the swapped gate of the equivalence
+  fault among them; every own check and the stricter antenna check passed
+  (runs/r64_release.rst).
 
 4 Figures
 =========
@@ -118,7 +124,9 @@ buffer. No cell of release 1.0 was removed, moved or resized. In run r62
 the static drop was 0.20% on VDD and 0.17% on VSS. In run r63 the sign-off
 command's setup slack was +0.061 ns and its hold slack +0.081 ns, and LVS,
 the power check, the DRC decks with the kit's extra rules (862 rules, no
-marker) and the stricter antenna check (no marker) passed.
+marker) and the stricter antenna check (no marker) passed. Release run r64
+gave the same setup and hold slack and power, and the DRC decks with the
+kit's main rules found no marker.
 
 5 Open points
 =============
@@ -137,8 +145,6 @@ and of release 1.1 those below.
   check fails either way, and the fault entry expects that message.
 
 Release 1.1.1 adds the ones below.
-
-* The release run of release 1.1.1 has not been made (section 3).
 
 * The matches of new cone nets to 1.0 nets come from random simulation of
   8,192 patterns under two seeds. Only the equivalence check of the whole

@@ -86,6 +86,7 @@ r60 32         ECO          +0.483  +0.562   0.000    +0.079 0         0        
 r61 32         ECO          +0.483  +0.562   0.000    +0.079 0         0          6.59         r61_eco
 r62 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r62_signoff
 r63 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r63_signoff
+r64 32         release      +0.483  +0.562   0.000    +0.079 0         0          6.59         r64_release
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -168,4 +169,11 @@ unchanged. It rebuilt the ECO layout of r61 byte for byte, signed it off with
 the kit's extra DRC rules and every own check, and recorded its figures in
 runs/signoff.csv (commit c37bcee). Both blocks ended SIGNOFF PASS
 (r63_signoff).
+
+Run r64, of commit e4cf24f, is the release run of release 1.1.1 (``make
+release-eco1``) in a clean clone with an empty build folder. Its row gives
+the ECO layout, which it rebuilt byte for byte from that of r61, so its
+figures are r61's. It ended SIGNOFF PASS under the release bars, with the
+figures equal to the record that r63 wrote and six of six planted faults
+caught, and every own check passed (r64_release).
 

@@ -20,26 +20,32 @@ final layout of release 1.0 (run r52, commit 5c3286e).
 The ECO layout of release 1.1.1 with its three difference terms (green) and
 the other cells that the ECO added (red), made by `make BLOCK=dtu_eco1
 picture` (scripts/eco_picture.py) from the layout of run r61 (commit
-9f2abd2), which the whole sign-off runs r62 and r63 rebuilt byte for byte.
+9f2abd2), which the whole sign-off runs r62 and r63 and the release run r64
+rebuilt byte for byte.
 
 ## Status
 
 ### Release 1.1.1
 
-**Release 1.1.1, signed off by the whole sign-off; its release run not yet
-made.** The ECO layout of release 1.1.1 is built (block `dtu_eco1`), and
-the whole sign-off of both blocks, `make signoff` in a clean clone of
-commit 5f8046e with an empty build folder and alone on the machine (run
-r63), ended **SIGNOFF PASS** for release 1.0's block and for the ECO block,
-the kit's extra DRC rules included, with every own check passed on each
-(runs/r63_signoff.rst). It rebuilt release 1.0's final DEF and the ECO
-layout of run r61 byte for byte, found every release 1.0 figure equal to its
-record, and recorded the ECO block's figures in runs/signoff.csv (commit
-c37bcee). The release run of release 1.1.1 (`make release-eco1`), which
-compares with that record, was not made in the session and is the next
-run. The commits after 8277f49 change documents, comments and run records
-only. A whole `make signoff` took 5 hours 17 minutes for both blocks on 15
-cores (run r63), most of it in the kit's extra DRC rules.
+**Release 1.1.1, signed off.** The ECO layout of release 1.1.1 (block
+`dtu_eco1`) is released to chip integration at commit e4cf24f, whose layout
+the release sign-off run r64 checked: `make release-eco1` in a clean clone
+of that commit with an empty build folder, alone on the machine, ended
+**SIGNOFF PASS** under the sign-off command's release bars, with its
+figures equal to the record in runs/signoff.csv, six of six planted faults
+caught and nothing open, and every own check then passed on the same
+layout, the stricter antenna check with no marker among them
+(runs/r64_release.rst). It rebuilt release 1.0's final DEF and the ECO
+layout of run r61 byte for byte and took 1 hour 58 minutes. The release
+bars leave out the kit's extra DRC rules on a block of over 10,000 cells.
+They passed with no marker on the same layout in the whole sign-off of both
+blocks, `make signoff` in a clean clone of commit 5f8046e (run r63), which
+ended **SIGNOFF PASS** for release 1.0's block and for the ECO block with
+every own check passed on each (runs/r63_signoff.rst) and recorded the ECO
+block's figures in runs/signoff.csv (commit c37bcee). The commits after
+8277f49 change documents, comments and run records only. A whole `make
+signoff` took 5 hours 17 minutes for both blocks on 15 cores (run r63),
+most of it in the kit's extra DRC rules.
 
 Release 1.1.1 has the function and pins of release 1.1 (ID version 0x02,
 STATUS.CORE_DROPPED) and makes the same change by a far smaller ECO on
@@ -58,8 +64,8 @@ Closed for release 1.1.1:
   so 39 gates are copied where release 1.1 copied 419. No 1.0 cell is
   removed. `make BLOCK=dtu_eco1 equiv` and the sign-off command's equiv and
   rtl checks prove the ECO layout netlist equal to the patched RTL, and the
-  planted equivalence fault, built by hand on that layout, still fails it
-  (run r63).
+  planted equivalence fault still fails it: built by hand on the layout of
+  run r63, and planted by the sign-off command in the release run r64.
 * The ECO's nets are routed with every other net's wires held as fixed
   special wiring, in a session of their own, and the stage writes their
   wiring into its database (`scripts/eco_held_route.py`,
@@ -85,13 +91,6 @@ Closed for release 1.1.1:
 
 Open for release 1.1.1:
 
-* The release run `make release-eco1` of release 1.1.1 was not made: it
-  takes about an hour after the whole sign-off, which would have ended past
-  the session's time for landing work. It is the next run, from a clean
-  checkout of commit c37bcee or later. The equivalence fault on the ECO's
-  gates is planted by the sign-off command only at a release; its damage,
-  checked by hand on the layout of run r63, failed the equivalence check
-  with no proof (runs/r63_signoff.rst, section 4).
 * The matches of new cone nets to release 1.0 nets come from random
   simulation (8,192 patterns under two seeds). Only the equivalence check of
   the whole layout netlist proves them.
@@ -126,10 +125,10 @@ release 1.0's table holds with the same value.
 | ECO goals | moved 0, added <= 150, removed 0, rerouted <= 330 | 0, 74, 0, 180 (r61) | met |
 | Equivalence to the patched RTL | proof | sign-off equiv and rtl, `make BLOCK=dtu_eco1 equiv` (r61) | met |
 | Scan | every flop on 16 chains | 18,124 flops, chains of 1,133 to 1,135; shift simulation passes (r61) | met |
-| Coverage, mutants | 90%; 85% and 70% | checks passed (r63); 99.45% and 95.81%, 30 of 30 and 20 of 20 measured at commit 84154dd | met |
+| Coverage, mutants | 90%; 85% and 70% | checks passed (r63, r64); 99.45% and 95.81%, 30 of 30 and 20 of 20 measured at commit 84154dd | met |
 | Static IR drop | <= 2% per rail | 0.20% VDD, 0.17% VSS (r62) | met |
-| LVS, routing, gate-level bench, power | clean, passing | passed (r63) | met |
-| DRC and stricter antenna check | no violation, no marker | 862 rules with the extra rules, no marker; stricter antenna check, no marker (r63) | met |
+| LVS, routing, gate-level bench, power | clean, passing | passed (r63, r64) | met |
+| DRC and stricter antenna check | no violation, no marker | 862 rules with the extra rules, no marker (r63); the main rules at release, no marker; stricter antenna check, no marker (r63, r64) | met |
 
 To build the releases again:
 
@@ -172,6 +171,7 @@ whole sign-off of that layout, `make signoff` in a clean clone of commit
 8277f49, rebuilt it byte for byte and passed every check, the kit's extra
 DRC rules among them, with every figure equal to the record, and every own
 check (run r62), and so did the whole sign-off run r63 of commit 5f8046e.
+The release run r64 of release 1.1.1 rebuilt it byte for byte again.
 
 The RTL is frozen at 32 bus comparators, with the outline fixed at 55%
 starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x 2,430.54 um
