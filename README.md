@@ -293,9 +293,12 @@ it then runs the sign-off command's lock, design and bench checks on the
 patched sources, the ECO stage on release 1.0's routed database with its
 held-wire route, the route check of the ECO layout against
 `signoff/pending`, and the sign-off command's crossing and frozen checks.
-CI of commit ea73bdb, with release 1.1.1's ECO stage and its held-wire
-route, passed in 43 minutes (2,580 s, the CI run of that commit's landing);
-that of commit 709b277, with release 1.1's ECO stage, took 44 minutes.
+`make ci` in a fresh clone of commit 471390e, alone on the machine with 15
+cores, passed in 67 minutes (4,011 s); the CI run of commit e4cf24f's
+landing passed in 71 minutes (4,268 s). CI of commit ea73bdb, with the same
+ECO stage, passed in 43 minutes (2,580 s, the CI run of that commit's
+landing); that of commit 709b277, with release 1.1's ECO stage, took 44
+minutes.
 `make signoff` rebuilds the layout of release 1.0 to GDS
 and the hand-off views, runs the whole sign-off and then every own check on
 the final layout, does the same for the ECO block, and fails
