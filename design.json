@@ -91,7 +91,7 @@
       "+test=workload +seed=1",
       "+test=bus_cmp+stale_sample +seed=2",
       "+test=tap+clock_select +seed=3",
-      "+test=core_events +seed=4",
+      "+test=core_events+core_dropped +seed=4",
       "+test=reset_bus+halt_reset +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_cdc +seed=7",

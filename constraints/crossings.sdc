@@ -28,6 +28,13 @@ set_false_path -hold                                -from $gray_counts -to $gray
 set_max_delay $crossing_delay -ignore_clock_latency -from $free_count  -to $gray_to_core
 set_false_path -hold                                -from $free_count  -to $gray_to_core
 
+# The core side's dropped-record count, a Gray count into a two-flop
+# synchronizer on clk_bus for STATUS.CORE_DROPPED
+set drop_count   [get_pins {u_core.u_core_rec.drop_gray*/CLK}]
+set drop_to_bus  [get_pins {u_regs.u_drop_sync.meta_q*/D}]
+set_max_delay $crossing_delay -ignore_clock_latency -from $drop_count -to $drop_to_bus
+set_false_path -hold                                -from $drop_count -to $drop_to_bus
+
 set request_to_core [get_pins {u_core.u_cmd_sync.meta_q*/D u_core.u_halt.u_act_sync.meta_q*/D}]
 set ack_to_bus      [get_pins {u_core_link.u_cmd_ack_sync.meta_q*/D u_core_link.u_halt_ack_sync.meta_q*/D}]
 set requests        [get_pins {u_core_link.cmd_req*/CLK u_core_link.halt_act_req*/CLK}]

@@ -4,7 +4,11 @@
 
 set dtu_mode func
 
-source constraints/clocks.sdc
+# The files beside this one, also where a copy of the tree is read from
+# another folder
+set constraint_dir [file dirname [info script]]
+
+source $constraint_dir/clocks.sdc
 
 # ==============================================================================
 # Mode select
@@ -24,18 +28,18 @@ set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
 # Ports
 # ==============================================================================
 
-source constraints/common.sdc
+source $constraint_dir/common.sdc
 source /opt/signoff/sdc.tcl
 
-source constraints/watch_bus.sdc
-source constraints/retire_port.sdc
-source constraints/ahb_events.sdc
-source constraints/jtag_dump.sdc
-source constraints/scan_ports.sdc
+source $constraint_dir/watch_bus.sdc
+source $constraint_dir/retire_port.sdc
+source $constraint_dir/ahb_events.sdc
+source $constraint_dir/jtag_dump.sdc
+source $constraint_dir/scan_ports.sdc
 
 # ==============================================================================
 # Crossings and resets
 # ==============================================================================
 
-source constraints/crossings.sdc
-source constraints/resets.sdc
+source $constraint_dir/crossings.sdc
+source $constraint_dir/resets.sdc

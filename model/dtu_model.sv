@@ -16,7 +16,7 @@ package dtu_model_pkg;
   localparam int          FIFO_DEPTH   = 256;
   localparam logic [31:0] IDCODE       = 32'h1D7A_0001;
   localparam logic [15:0] ID_MAGIC     = 16'h4454;
-  localparam logic [7:0]  ID_VERSION   = 8'h01;
+  localparam logic [7:0]  ID_VERSION   = 8'h02;
 
   // ==========================================================================
   // Register map
@@ -162,7 +162,7 @@ package dtu_model_pkg;
       case (addr)
         A_ID:         return 32'hFFFF_FFFF;
         A_CTRL:       return 32'h0007_0F7F;
-        A_STATUS:     return 32'h0000_03FF;
+        A_STATUS:     return 32'h0000_07FF;
         A_IRQ_CLEAR:  return 32'h0000_0000;
         A_POST_COUNT: return 32'h0000_07FF;
         A_POST_LIMIT: return 32'h00FF_FFFF;
@@ -378,6 +378,8 @@ package dtu_model_pkg;
     bit          irq;
     bit          clk_stop;
     bit          halt_request;
+    bit          core_dropped;
+    bit          core_dropped_may;
     int          wptr;
     int          trig_ptr;
     int          post_written;
@@ -421,6 +423,7 @@ package dtu_model_pkg;
       stamp           = '0;
       records_written = 0;
       lead_in         = 0;
+      clear_dropped();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -472,6 +475,7 @@ package dtu_model_pkg;
       s[7]   = halt_pending;
       s[8]   = clk_stop;
       s[9]   = irq;
+      s[10]  = core_dropped;
       return s;
     endfunction
 
@@ -528,6 +532,32 @@ package dtu_model_pkg;
       post_cycles     = 0;
       stamp           = first_stamp;
       records_written = 0;
+      clear_dropped();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Dropped core records
+    // ------------------------------------------------------------------------
+
+    // CORE_DROPPED follows the drops that the core side counts from the run
+    // start on, or from rst_bus_n until the first run. Which clk_core cycle
+    // drops a record depends on the phase of the clocks near a full FIFO, so
+    // the caller hands over each drop as certain or only possible. STATUS
+    // shows the certain ones; where only possible drops have come, the flag
+    // is not known.
+    function void clear_dropped();
+      core_dropped     = 1'b0;
+      core_dropped_may = 1'b0;
+    endfunction
+
+    function void core_drop(bit certain);
+      core_dropped_may = 1'b1;
+      if (certain)
+        core_dropped = 1'b1;
+    endfunction
+
+    function bit core_dropped_known();
+      return core_dropped || !core_dropped_may;
     endfunction
 
     // The packer may start a few cycles ahead of the first sample of a run.

@@ -129,6 +129,7 @@ module dtu #(
   logic [15:2]  reg_addr;
   logic         reg_write;
   logic [31:0]  reg_rd_data;
+  logic [2:0]   drop_gray;
   logic         reg_busy;
   logic         cfg_wr_en;
   logic [15:2]  cfg_addr;
@@ -221,6 +222,7 @@ module dtu #(
     .wptr         (wptr),
     .trig_ptr     (trig_ptr),
     .tstamp       (tstamp),
+    .drop_gray    (drop_gray),
     .run_enable   (run_enable),
     .run_start    (run_start),
     .run_stop     (run_stop),
@@ -455,6 +457,7 @@ module dtu #(
     .halt_act_req (halt_act_req),
     .halt_act_ack (halt_act_ack),
     .evt_gray     (evt_gray),
+    .drop_gray    (drop_gray),
     .fifo_wr_en   (fifo_wr_en),
     .fifo_wr_data (fifo_wr_data),
     .fifo_wr_full (fifo_wr_full)

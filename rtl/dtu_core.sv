@@ -21,6 +21,7 @@ module dtu_core (
   input  logic         halt_act_req,
   output logic         halt_act_ack,
   output logic [2:0]   evt_gray,
+  output logic [2:0]   drop_gray,
   output logic         fifo_wr_en,
   output logic [127:0] fifo_wr_data,
   input  logic         fifo_wr_full
@@ -207,6 +208,7 @@ module dtu_core (
   dtu_core_rec u_core_rec (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .cnt_rst_n    (rst_bus_far_n),
     .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_pc      (beat_pc),
@@ -217,7 +219,8 @@ module dtu_core (
     .trace_match  (trace_match),
     .fifo_wr_full (fifo_wr_full),
     .fifo_wr_en   (fifo_wr_en),
-    .fifo_wr_data (fifo_wr_data)
+    .fifo_wr_data (fifo_wr_data),
+    .drop_gray    (drop_gray)
   );
 
 endmodule

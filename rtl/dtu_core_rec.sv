@@ -5,6 +5,7 @@
 module dtu_core_rec (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         cnt_rst_n,
   input  logic         scan_en,
   input  logic         beat_valid,
   input  logic [31:0]  beat_pc,
@@ -15,7 +16,8 @@ module dtu_core_rec (
   input  logic [7:0]   trace_match,
   input  logic         fifo_wr_full,
   output logic         fifo_wr_en,
-  output logic [127:0] fifo_wr_data
+  output logic [127:0] fifo_wr_data,
+  output logic [2:0]   drop_gray
 );
 
   // ==========================================================================
@@ -107,6 +109,31 @@ module dtu_core_rec (
     end else begin
       drop_count <= send_marker ? {15'd0, trace_hit} : (counted[16] ? 16'hFFFF : counted[15:0]);
       fifo_wr_en <= load_out;
+    end
+  end
+
+  // ==========================================================================
+  // C2: dropped-record count for the bus side
+  // ==========================================================================
+
+  // A record is dropped when the FIFO refuses it or when it meets
+  // outstanding drops, at most two in one cycle. The Gray count advances by
+  // the number dropped and crosses into clk_bus, where only a change of it is
+  // read. Like the core event count it is cleared by rst_bus_n only, so a
+  // core reset alone never shows the bus side a drop.
+  logic [1:0] dropped;
+  logic [2:0] drop_bin;
+  logic [2:0] drop_next;
+
+  assign dropped   = {1'b0, refused & ~out_marker} + {1'b0, drop_hit};
+  assign drop_bin  = {drop_gray[2], drop_gray[2] ^ drop_gray[1], drop_gray[2] ^ drop_gray[1] ^ drop_gray[0]};
+  assign drop_next = drop_bin + {1'b0, dropped};
+
+  always_ff @(posedge clk or negedge cnt_rst_n) begin
+    if (!cnt_rst_n) begin
+      drop_gray <= 3'd0;
+    end else if (dropped != 2'd0) begin
+      drop_gray <= drop_next ^ (drop_next >> 1);
     end
   end
 

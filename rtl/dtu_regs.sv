@@ -34,6 +34,7 @@ module dtu_regs #(
   input  logic [10:0] wptr,
   input  logic [10:0] trig_ptr,
   input  logic [25:0] tstamp,
+  input  logic [2:0]  drop_gray,
 
   output logic        run_enable,
   output logic        run_start,
@@ -162,6 +163,40 @@ module dtu_regs #(
   end
 
   // ==========================================================================
+  // CORE_DROPPED
+  // ==========================================================================
+
+  // The core side's Gray count of dropped records crosses through two flops.
+  // A run start takes the synchronized count as it stands at that edge and
+  // clears the flag, which from the next edge on sets whenever the count
+  // differs from the one taken, and holds until the next run start.
+  logic [2:0] drop_sync;
+  logic [2:0] drop_start;
+  logic       core_dropped;
+
+  dtu_sync #(
+    .WIDTH       (3),
+    .RESET_VALUE (3'd0)
+  ) u_drop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (drop_gray),
+    .q     (drop_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_start   <= 3'd0;
+      core_dropped <= 1'b0;
+    end else if (run_start) begin
+      drop_start   <= drop_sync;
+      core_dropped <= 1'b0;
+    end else if (drop_sync != drop_start) begin
+      core_dropped <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Read tree
   // ==========================================================================
 
@@ -217,10 +252,10 @@ module dtu_regs #(
 
   always_comb begin
     case (reg_addr)
-      ADDR_ID:         local_data = {16'h4454, 8'h01, 8'(N_BUS_CMP)};
+      ADDR_ID:         local_data = {16'h4454, 8'h02, 8'(N_BUS_CMP)};
       ADDR_CTRL:       local_data = {13'd0, final_state, 4'd0, group, 1'b0, group_auto, qual,
                                      clk_stop_en, halt_en, core_trace, run_enable};
-      ADDR_STATUS:     local_data = {22'd0, irq, clk_stop, halt_pending, busy_flag, wrapped,
+      ADDR_STATUS:     local_data = {21'd0, core_dropped, irq, clk_stop, halt_pending, busy_flag, wrapped,
                                      stopped, triggered, seq_state};
       ADDR_POST_COUNT: local_data = {21'd0, post_count};
       ADDR_POST_LIMIT: local_data = {8'd0, post_limit};

@@ -229,6 +229,7 @@ module dtu_tb;
   );
 
   `include "dtu_tb_check.svh"
+  `include "dtu_tb_drops.svh"
   `include "dtu_tb_setup.svh"
   `include "dtu_tb_tests.svh"
 
@@ -257,6 +258,8 @@ module dtu_tb;
       return;
     total   = checks + u_jtag.checks + u_chains.checks;
     errors += u_jtag.errors + u_chains.errors;
+    $display("test %s: CORE_DROPPED judged in %0d STATUS reads and open in %0d, %0d drops certain and %0d possible",
+             test_name, dropped_judged, dropped_open, drops_certain, drops_possible);
     $display("test %s: %0d checks, %0d errors, %0d episodes, %0.1f us", test_name, total, errors,
              episodes, $realtime / 1000.0);
     if (total < wanted_checks)
@@ -322,6 +325,7 @@ module dtu_tb;
         "clock_select":  test_clock_select();
         "stale_sample":  test_stale_sample();
         "halt_reset":    test_halt_reset();
+        "core_dropped":  test_core_dropped();
         default: begin
           fail($sformatf("unknown test %s", name));
           finish_bench(0);

@@ -445,6 +445,8 @@
   int      episodes = 0;
 
   task automatic episode_begin();
+    drops_settle();
+    note_replay_start(-1);
     in_episode = 1'b1;
     episode_writes.delete();
     state_log.delete();
@@ -455,13 +457,20 @@
     trace_quiet   = 1'b0;
   endtask
 
-  // A bus reset inside an episode reaches the model at its cycle
+  // A bus reset inside an episode reaches the model at its cycle, after the
+  // drops counted before it
+  realtime bus_reset_at[$];
+
   function automatic void note_bus_reset();
     image.delete();
-    if (in_episode)
+    if (in_episode) begin
       episode_writes.push_back('{u_fab.cycle, EV_BUS_RESET, 32'h0});
-    else
+      bus_reset_at.push_back($realtime);
+    end else begin
+      drops_settle();
+      note_model_reset($realtime);
       model.bus_reset();
+    end
   endfunction
 
   // ==========================================================================
@@ -728,6 +737,10 @@
               episode_writes[0].cycle + effect_offset(episode_writes[0])) <= k) begin
         if (episode_writes[0].addr == EV_BUS_RESET) begin
           wptr_before_reset = model.wptr;
+          if (bus_reset_at.size() > 0) begin
+            drops_to_model(bus_reset_at[0]);
+            note_model_reset(bus_reset_at.pop_front());
+          end
           model.bus_reset();
         end
         else begin
@@ -738,14 +751,17 @@
           if (starting) begin
             model.start_lead_in(write_offset - disable_offset);
             run_first_sample = k + write_offset - disable_offset;
+            note_replay_start(k);
           end
         end
         void'(episode_writes.pop_front());
       end
+      drops_at_sample(k);
       data   = u_fab.data_at(k);
       valid  = u_fab.valid_at(k);
       events = events_per_sample.exists(k) ? events_per_sample[k] : 0;
       st     = model.evaluate(data, valid, events);
+      slot_replayed(k, st.bus_write);
       rec    = '0;
       core_written = walk_slot(st, k, rec);
       walk_bus(st, k);
@@ -792,6 +808,7 @@
         bus_cycles(4);
         walk_active = 1'b0;
         replay_to(bus_cycle - 1);
+        slots_after_replay(bus_cycle);
         in_episode  = 1'b0;
         trace_quiet = 1'b1;
       end else begin
@@ -806,6 +823,7 @@
     logic [31:0] trig_ptr;
     logic [31:0] status;
     logic [31:0] expected;
+    realtime     status_time;
     int          count;
     int          first;
     int          last;
@@ -816,6 +834,7 @@
     reg_read(A_WPTR, wptr);
     reg_read(A_TRIG_PTR, trig_ptr);
     reg_read(A_STATUS, status);
+    status_time = $realtime;
     dut_trig_ptr = trig_ptr[10:0];
     count = status[5] ? TRACE_DEPTH : int'(wptr[10:0]);
     if (count > limit)
@@ -826,6 +845,7 @@
     if (status[5] || count < int'(wptr[10:0]))
       walk_oldest = first;
     replay_to(last);
+    slots_after_replay(last + 1);
     episodes++;
 
     // Every record the unit holds must have been explained
@@ -840,8 +860,7 @@
                                                trig_ptr, model.trig_ptr))
     end
     expected = model.status(1'b0, 1'b0);
-    `CHECK(status[5:0] === expected[5:0] && status[9:8] === expected[9:8],
-           ("episode %0d: STATUS %03h, model %03h", episodes, status, expected))
+    status_compare(status, expected, 32'h0000_033F, status_time, $sformatf("episode %0d", episodes));
     `CHECK(evt_irq === model.irq && evt_clk_stop_req === model.clk_stop,
            ("episode %0d: evt_irq %b evt_clk_stop_req %b, model %b %b", episodes, evt_irq,
             evt_clk_stop_req, model.irq, model.clk_stop))

@@ -49,6 +49,31 @@
     core_apply();
   endtask
 
+  // CORE_DROPPED after the continuous trace, with no marker in the buffer:
+  // the walk above explains the newest records, and the type of every older
+  // one is read here.
+  task automatic workload_dropped();
+    logic [31:0] status;
+    xfer_t       q[$];
+    result_t     res[$];
+    int          older;
+    int          markers;
+    reg_read(A_STATUS, status);
+    `CHECK(status[10] === 1'b1, ("workload: CORE_DROPPED %b after the continuous trace dropped records", status[10]))
+    older   = model.wptr - dut_recs.size();
+    markers = 0;
+    q.delete();
+    for (int r = 0; r < older; r++)
+      q.push_back(xfer(A_TRACE + 16 * r + 12, 1'b0));
+    transfers(q, res);
+    foreach (res[i])
+      if (res[i].rdata[31:30] === REC_MARKER)
+        markers++;
+    `CHECK(!model.wrapped && older > 0 && markers == 0,
+           ("workload: %0d markers in the %0d records before the walked ones (wrapped %b)", markers, older,
+            model.wrapped))
+  endtask
+
   task automatic test_workload();
     int          first_bus;
     int          last_bus;
@@ -56,6 +81,7 @@
     real         gbps;
     int          records;
     int          group;
+    int          markers_before;
 
     random_bus_cmps(4);
     set_state(0, 32'h0000_000F, tctrl(1, 0, 0, 0, 1), 0, 0, 32'h0000_00F0, 32'h2, 32'd100, 1);
@@ -70,11 +96,15 @@
     u_fab.random_mode   = 1'b1;
     u_fab.valid_percent = 70;
 
-    // Continuous trace
+    // Continuous trace. Bus records take every slot (QUAL 0), so core records
+    // are dropped and the marker waits for room, which comes only after the
+    // trace stops, when the packer empties the FIFO without writing.
+    markers_before = markers_seen;
     run_start(ctrl_word(1, 0, 0, 0, 1, 0, 7));
     clear_halts_for(1600);
     run_stop();
     episode_check(640);
+    workload_dropped();
 
     // Throughput over the window the buffer holds
     first_bus = -1;
@@ -86,6 +116,8 @@
         last_bus = i;
       end
     end
+    `CHECK(markers_seen == markers_before, ("workload: %0d markers among the walked records of the continuous trace",
+                                            markers_seen - markers_before))
     `CHECK(first_bus >= 0 && last_bus - first_bus >= 600,
            ("workload: only %0d bus records in the window", last_bus - first_bus))
     if (first_bus >= 0 && last_bus > first_bus) begin
@@ -1360,7 +1392,7 @@
     bus_cycles(40);
     `CHECK(core_halt_req === 1'b1, ("trigger with HALT_EN did not raise core_halt_req"))
     episode_check();
-    reg_expect(A_STATUS, model.status(1'b0, 1'b0), "after the halt action");
+    status_expect("after the halt action", 32'hFFFF_FBFF);
     halt_clear();
     run_stop();
     finish_bench(3000);
@@ -2407,4 +2439,529 @@
       halt_clear();
     halt_once("after a bus reset in capture mode");
     finish_bench(40);
+  endtask
+
+  // ==========================================================================
+  // Dropped core records and CORE_DROPPED
+  // ==========================================================================
+
+  localparam logic [31:0] DROP_PC    = 32'h0000_5000;
+  localparam logic [31:0] DROP_LAST  = 32'h0000_5FFC;
+  localparam logic [31:0] DROP_HALT  = 32'h0000_7000;
+
+  // Bus cycles from the first beat of a sweep point to the call that writes
+  // CTRL, which puts the middle of the sweep at edge W-1
+  localparam int          DROP_LEAD  = 15;
+  localparam int          DROP_BURST = 16;
+
+  // Points of the sweep with markers, and records of its bursts after the
+  // free slots are used up
+  localparam int          MARKER_POINTS = 24;
+  localparam int          MARKER_TAIL   = 30;
+
+  // Beats of the burst left at the restart call. Shifts 0 to 2 place edge
+  // W-1 from the last drop to about two clk_core periods after it, where a
+  // refused marker comes, and shift 3 places it before the last drop.
+  localparam int          MARKER_SHIFT [6] = '{1, 2, 0, 1, 3, 2};
+
+  // Comparator 0 makes a core record of every beat, comparator 1 halts on
+  // DROP_HALT. States 0 and 2 trace, and state 0 goes to state 2 after four
+  // cycles, so a run shows a state other than the one a reset gives.
+  task automatic drop_config();
+    for (int j = 2; j < CORE_CMPS; j++)
+      set_shadow(j, 32'h0, 32'h0, 32'h0);
+    set_shadow(0, cctrl(1, 0, 0, 0, 0, 0, 0, 1), 32'h0, 32'h0);
+    set_shadow(1, cctrl(1, 0, 0, 0, 0, 1, 0, 0), DROP_HALT, 32'hFFFF_FFFF);
+    core_apply();
+    clear_states();
+    set_state(0, 0, tctrl(1, 0, 1, 0, 2), 0, 0, 0, 32'h2, 32'd4, 1);
+    set_state(2, 0, 0, 0, 0, 0, 0, 0, 1);
+  endtask
+
+  // Beats in consecutive clk_core cycles, each one a core record; the last
+  // one carries last_pc
+  task automatic push_drop_beats(int count, logic [31:0] last_pc = DROP_PC);
+    beat_t b;
+    b = '0;
+    for (int i = 0; i < count; i++) begin
+      b.pc = (i == count - 1) ? last_pc : DROP_PC + 32'(4 * (i % 256));
+      u_ret.push(1'b1, b);
+    end
+  endtask
+
+  task automatic push_halt_beat();
+    beat_t b;
+    b    = '0;
+    b.pc = DROP_HALT;
+    u_ret.push(1'b1, b);
+    u_ret.push_idle(4);
+  endtask
+
+  task automatic expect_dropped(bit value, string when);
+    logic [31:0] status;
+    reg_read(A_STATUS, status);
+    `CHECK(status[10] === value, ("%s: CORE_DROPPED %b, expected %b (STATUS %03h)", when, status[10], value,
+                                  status[10:0]))
+  endtask
+
+  // Waits until n beats are left to present
+  task automatic beats_left(int n);
+    while (u_ret.pending() > n)
+      core_cycles(1);
+  endtask
+
+  // Latency of CORE_DROPPED. A register read is placed by the bus edge at
+  // which it is called; its last wait cycle, where STATUS and TSTAMP are
+  // sampled, starts read_lag edges later. TSTAMP, which is k in the cycle
+  // that starts at edge W+1+k of its run, gives read_lag.
+  int read_lag = -1;
+
+  task automatic calibrate_read_lag(int w);
+    logic [31:0] stamp;
+    int          e;
+    @(posedge clk_bus);
+    #(1.2);
+    e = u_fab.cycle;
+    reg_read(A_TSTAMP, stamp);
+    read_lag = w + 1 + int'(stamp[25:0]) - e;
+  endtask
+
+  // Reads STATUS so that its last wait cycle starts at bus edge x
+  task automatic status_at_edge(int x, output logic [31:0] status);
+    @(posedge clk_bus);
+    #(1.2);
+    while (u_fab.cycle < x - read_lag) begin
+      @(posedge clk_bus);
+      #(1.2);
+    end
+    `CHECK(u_fab.cycle == x - read_lag, ("STATUS read for bus edge %0d placed %0d edges late", x,
+                                         u_fab.cycle - (x - read_lag)))
+    reg_read(A_STATUS, status);
+  endtask
+
+  // Third bus edge after time t, -1 where a bus edge meets t
+  function automatic int third_edge_after(realtime t);
+    int      k;
+    realtime at;
+    k  = u_fab.cycle;
+    at = u_fab.edge_time[k % u_fab.HISTORY];
+    while (at <= t - 0.01) begin
+      k++;
+      at += bus_period;
+    end
+    if (at < t + 0.01)
+      return -1;
+    return k + 2;
+  endfunction
+
+  // Time from clk_core edge n+4 of a beat in the next cycle to the first
+  // clk_bus edge after edge n+3
+  function automatic realtime bus_gap(realtime early);
+    realtime bus_at;
+    bus_at = u_fab.edge_time[u_fab.cycle % u_fab.HISTORY];
+    while (bus_at <= early)
+      bus_at += bus_period;
+    return bus_at - (early + core_period);
+  endfunction
+
+  // One core record into a full FIFO, at a clk_core cycle n known ahead;
+  // gives the times of edges n+3 and n+4, where its drop is counted. Each
+  // clk_core cycle moves by the difference of the periods (1.5 ns) against
+  // clk_bus. A stretch of clk_core first puts the clk_bus edges half that
+  // difference away from both edges of one of the next five cycles, and n
+  // is that cycle, so that the third clk_bus edge after the drop is known.
+  task automatic push_timed_beat(output int n, output realtime early, output realtime late);
+    beat_t   b;
+    realtime t0;
+    realtime gap;
+    realtime stretch;
+    realtime step;
+    int      wait_cycles;
+    step = bus_period - core_period;
+    @(posedge clk_core);
+    #(2.0);
+    gap     = bus_gap(u_ret.edge_time[u_ret.cycle % u_ret.HISTORY] + 4.0 * core_period);
+    stretch = gap - step * $floor(gap / step) - step / 2.0;
+    if (stretch < 0.0)
+      stretch += step;
+    if (stretch > 0.01) begin
+      core_stretch = stretch;
+      core_cycles(2);
+      @(posedge clk_core);
+      #(2.0);
+    end
+    t0          = u_ret.edge_time[u_ret.cycle % u_ret.HISTORY];
+    wait_cycles = -1;
+    for (int k = 0; k < 5; k++) begin
+      gap = bus_gap(t0 + real'(k + 4) * core_period);
+      if (gap > step / 4.0 && gap < 3.0 * step / 4.0)
+        wait_cycles = k;
+    end
+    `CHECK(wait_cycles >= 0, ("no clk_core cycle of five keeps clk_bus edges away from the drop"))
+    if (wait_cycles < 0)
+      wait_cycles = 0;
+    u_ret.push_idle(wait_cycles);
+    n    = u_ret.cycle + 1 + wait_cycles;
+    b    = '0;
+    b.pc = DROP_LAST;
+    u_ret.push(1'b1, b);
+    early = t0 + real'(wait_cycles + 4) * core_period;
+    late  = early + core_period;
+  endtask
+
+  // The timed beat went out as planned
+  task automatic check_timed_beat(int n, realtime early, realtime late);
+    wait (u_ret.cycle >= n + 5);
+    `CHECK(u_ret.hist_valid[n % u_ret.HISTORY] && u_ret.hist_beat[n % u_ret.HISTORY].pc == DROP_LAST &&
+           u_ret.edge_time[(n + 3) % u_ret.HISTORY] == early && u_ret.edge_time[(n + 4) % u_ret.HISTORY] == late,
+           ("timed beat not in core cycle %0d as planned", n))
+  endtask
+
+  task automatic test_core_dropped();
+    logic [31:0] status;
+    logic [31:0] held;
+    int          w;
+    int          n_last;
+    realtime     early;
+    realtime     late;
+    int          edge_w;
+
+    u_ret.random_beats  = 1'b0;
+    wait_beats();
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 60;
+    if (core_halt_req === 1'b1)
+      halt_clear();
+
+    // The version of release 1.1
+    reg_expect(A_ID, {16'h4454, 8'h02, 8'(n_bus_cmp)}, "ID of release 1.1");
+
+    // rst_bus_n first, so the count of drops starts from 0 whatever ran
+    // before
+    assert_bus_reset();
+    #(RESET_NS);
+    rst_bus_n = 1'b1;
+    bus_cycles(6);
+    reg_expect(A_STATUS, 32'h0, "after rst_bus_n");
+    drop_config();
+
+    // A run in which bus records take every slot, so no record leaves the
+    // FIFO: 256 records fill it, the next three are dropped. CORE_DROPPED is
+    // 1 from the third clk_bus edge after the first drop, which is counted at
+    // one of two clk_core edges with no clk_bus edge between them; a read
+    // samples it at that third edge.
+    run_start(ctrl_word(1, 0, 0, 0, 0, 0, 7));
+    w = u_ahb.last_done;
+    bus_cycles(8);
+    push_drop_beats(FIFO_DEPTH);
+    wait_beats();
+    bus_cycles(8);
+    expect_dropped(1'b0, "a full FIFO before any drop");
+    calibrate_read_lag(w);
+    push_timed_beat(n_last, early, late);
+    edge_w = third_edge_after(late);
+    if (edge_w > 0) begin
+      status_at_edge(edge_w, status);
+      `CHECK(status[10] === 1'b1, ("CORE_DROPPED %b at the third clk_bus edge after the drop", status[10]))
+    end
+    check_timed_beat(n_last, early, late);
+    push_drop_beats(2);
+    wait_beats();
+    bus_cycles(6);
+    expect_dropped(1'b1, "three records into a full FIFO");
+    run_stop();
+    episode_check(8);
+    bus_cycles(FIFO_DEPTH + 20);
+    expect_dropped(1'b1, "after the trace stopped and the FIFO drained");
+
+    // A run without drops after the run with drops. No bus record is
+    // written (QUAL 3), so the FIFO drains in every cycle.
+    run_start(ctrl_word(0, 0, 0, 3, 0, 0, 7));
+    bus_cycles(20);
+    expect_dropped(1'b0, "a run without drops after a run with drops");
+
+    // rst_core_n alone while records cross at half rate, with core_halt_req
+    // set: the count of drops stays (three drops since rst_bus_n), so
+    // CORE_DROPPED stays 0. The sequencer keeps its state 2.
+    push_halt_beat();
+    wait_beats();
+    `CHECK(core_halt_req === 1'b1, ("halt match did not raise core_halt_req"))
+    reg_read(A_STATUS, held);
+    `CHECK(held[2:0] === 3'd2, ("run without drops: state %0d, expected 2", held[2:0]))
+    for (int i = 0; i < 80; i++) begin
+      push_drop_beats(1);
+      u_ret.push_idle(1);
+    end
+    core_cycles(rng.range(20, 60));
+    #(real'(rng.range(0, 5900)) / 1000.0);
+    assert_core_reset();
+    #(0.5);
+    `CHECK(core_halt_req === 1'b0, ("core_halt_req %b right after rst_core_n", core_halt_req))
+    #(RESET_NS + real'(rng.range(0, 3000)) / 1000.0);
+    release_core();
+    wait_beats();
+    bus_cycles(10);
+    reg_read(A_STATUS, status);
+    `CHECK(status[10] === 1'b0, ("rst_core_n alone with the drops of an earlier run counted: CORE_DROPPED %b",
+                                 status[10]))
+    `CHECK(status[5:0] === held[5:0] && status[9:8] === held[9:8],
+           ("rst_core_n alone: STATUS %03h, %03h before", status[10:0], held[10:0]))
+    `CHECK(core_halt_req === 1'b0, ("core_halt_req %b after rst_core_n", core_halt_req))
+    run_stop();
+    episode_check(8);
+
+    // rst_core_n alone while records are dropped: CORE_DROPPED holds 1
+    core_apply();
+    run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+    bus_cycles(8);
+    push_halt_beat();
+    push_drop_beats(FIFO_DEPTH + 120);
+    beats_left(60);
+    `CHECK(core_halt_req === 1'b1, ("halt match did not raise core_halt_req"))
+    expect_dropped(1'b1, "records dropped before rst_core_n");
+    reg_read(A_STATUS, held);
+    beats_left(40);
+    #(real'(rng.range(0, 5900)) / 1000.0);
+    assert_core_reset();
+    #(RESET_NS + real'(rng.range(0, 3000)) / 1000.0);
+    release_core();
+    wait_beats();
+    bus_cycles(10);
+    reg_read(A_STATUS, status);
+    `CHECK(status[10] === 1'b1, ("rst_core_n alone while records were dropped: CORE_DROPPED %b", status[10]))
+    `CHECK(status[5:0] === held[5:0] && status[9:8] === held[9:8],
+           ("rst_core_n alone while records were dropped: STATUS %03h, %03h before", status[10:0],
+            held[10:0]))
+    `CHECK(core_halt_req === 1'b0, ("core_halt_req %b after rst_core_n", core_halt_req))
+    run_stop();
+    episode_check(8);
+
+    // rst_bus_n alone while records are dropped. The beats end inside the
+    // reset, so no drop is outstanding after it. core_halt_req holds.
+    core_apply();
+    run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+    bus_cycles(8);
+    push_halt_beat();
+    push_drop_beats(FIFO_DEPTH + 60);
+    beats_left(30);
+    expect_dropped(1'b1, "records dropped before rst_bus_n");
+    beats_left(12);
+    `CHECK(core_halt_req === 1'b1, ("halt match did not raise core_halt_req"))
+    #(real'(rng.range(0, 5900)) / 1000.0);
+    assert_bus_reset();
+    #(RESET_NS + real'(rng.range(0, 3000)) / 1000.0);
+    rst_bus_n = 1'b1;
+    bus_cycles(6);
+    episode_abandon();
+    reg_expect(A_STATUS, 32'h0, "after rst_bus_n while records were dropped");
+    `CHECK(core_halt_req === 1'b1, ("core_halt_req %b after rst_bus_n alone", core_halt_req))
+    status_expect("after rst_bus_n while records were dropped", 32'hFFFF_FFFF);
+
+    // With ENABLE 0 the packer takes a record in every clk_bus cycle, and a
+    // record in every clk_core cycle fills the FIFO by one in five. Drops
+    // after the reset set CORE_DROPPED again.
+    push_drop_beats(200);
+    wait_beats();
+    status_expect("200 records after rst_bus_n", 32'hFFFF_FFFF);
+    expect_dropped(1'b0, "200 records after rst_bus_n");
+    push_drop_beats(1400);
+    wait_beats();
+    status_expect("1,600 records after rst_bus_n", 32'hFFFF_FFFF);
+    expect_dropped(1'b1, "1,600 records after rst_bus_n");
+    halt_clear();
+
+    // Both resets together while records are dropped. rst_bus_n cleared the
+    // shadows and the sequencer, so they are written again.
+    drop_config();
+    run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+    bus_cycles(8);
+    push_halt_beat();
+    push_drop_beats(FIFO_DEPTH + 60);
+    beats_left(30);
+    expect_dropped(1'b1, "records dropped before both resets");
+    beats_left(12);
+    `CHECK(core_halt_req === 1'b1, ("halt match did not raise core_halt_req"))
+    #(real'(rng.range(0, 5900)) / 1000.0);
+    assert_bus_reset();
+    assert_core_reset();
+    #(RESET_NS + real'(rng.range(0, 3000)) / 1000.0);
+    fork
+      rst_bus_n = 1'b1;
+      release_core();
+    join
+    bus_cycles(6);
+    episode_abandon();
+    reg_expect(A_STATUS, 32'h0, "after both resets while records were dropped");
+    `CHECK(core_halt_req === 1'b0, ("core_halt_req %b after both resets", core_halt_req))
+    status_expect("after both resets while records were dropped", 32'hFFFF_FFFF);
+
+    // CORE_DROPPED is 0 until a drop after the release
+    drop_config();
+    run_start(ctrl_word(1, 0, 0, 0, 0, 0, 7));
+    bus_cycles(8);
+    push_drop_beats(FIFO_DEPTH);
+    wait_beats();
+    bus_cycles(8);
+    expect_dropped(1'b0, "a full FIFO after both resets");
+
+    // ... and not before the third clk_bus edge after the drop
+    push_timed_beat(n_last, early, late);
+    edge_w = third_edge_after(early);
+    if (edge_w > 0) begin
+      status_at_edge(edge_w - 1, status);
+      `CHECK(status[10] === 1'b0, ("CORE_DROPPED %b before the third clk_bus edge after the drop", status[10]))
+    end
+    check_timed_beat(n_last, early, late);
+    wait_beats();
+    bus_cycles(6);
+    expect_dropped(1'b1, "the first drop after both resets");
+    run_stop();
+    episode_check(8);
+    bus_cycles(FIFO_DEPTH + 20);
+
+    // A run that starts while records are dropped, in two sweeps. Every
+    // point ends with a burst of records in consecutive clk_core cycles,
+    // then stops the run and starts the next with two CTRL writes back to
+    // back. In the first sweep bus records keep the FIFO full. In the second
+    // the old run writes a bus record only where the traced group is valid
+    // (QUAL 2), so about one clk_bus cycle in four takes a record from the
+    // FIFO. Each slot that frees lets in one marker, and the marker sent
+    // behind it is refused.
+    run_start(ctrl_word(0, 0, 0, 0, 0, 0, 7));
+    bus_cycles(8);
+    push_drop_beats(FIFO_DEPTH + 4);
+    wait_beats();
+    sweep_clear();
+    sweep_free = 0;
+    for (int point = 0; point < 18; point++) begin
+      if (point >= 9)
+        core_stretch = real'(rng.range(500, 5500)) / 1000.0;
+      start_sweep_point("full FIFO", point, point % 9, 1'b0);
+    end
+    sweep_close("full FIFO");
+    sweep_clear();
+    u_fab.valid_percent = 75;
+    for (int point = 0; point < MARKER_POINTS; point++) begin
+      core_stretch = real'(rng.range(0, 5900)) / 1000.0;
+      start_sweep_point("markers", point, MARKER_SHIFT[point % 6], 1'b1);
+    end
+    u_fab.valid_percent = 60;
+    sweep_close("markers");
+    run_stop();
+    episode_abandon();
+    bus_cycles(FIFO_DEPTH + 20);
+    finish_bench(60);
+  endtask
+
+  // ==========================================================================
+  // Run start sweeps
+  // ==========================================================================
+
+  // Points of a sweep: run starts after the last drop, before it, and at
+  // the same time, and the values read
+  int sweep_old;
+  int sweep_new;
+  int sweep_either;
+  int sweep_read0;
+  int sweep_read1;
+
+  // Bound on the free slots of the FIFO when the next burst starts
+  int sweep_free;
+
+  function automatic void sweep_clear();
+    sweep_old    = 0;
+    sweep_new    = 0;
+    sweep_either = 0;
+    sweep_read0  = 0;
+    sweep_read1  = 0;
+  endfunction
+
+  task automatic sweep_close(string name);
+    $display("core_dropped: %s sweep, %0d points with the last drop before edge W-1, %0d after it, %0d at it; %0d read 0 and %0d read 1",
+             name, sweep_old, sweep_new, sweep_either, sweep_read0, sweep_read1);
+    `CHECK(sweep_old > 0 && sweep_new > 0,
+           ("%s sweep: %0d points with the last drop before edge W-1 and %0d after it, both must be seen", name,
+            sweep_old, sweep_new))
+  endtask
+
+  // One point of a sweep. Only sweep_free records can enter the FIFO before
+  // the burst's first drop, and the burst is longer, so its last record
+  // meets outstanding drops and is counted at clk_core edge n+3 for its beat
+  // in cycle n. A run start whose edge W-1 comes after that edge must read
+  // CORE_DROPPED 0 in the new run, one whose W-1 comes before it must read
+  // 1, and one whose W-1 coincides with it may read either.
+  //
+  // In the sweep with markers the FIFO drains from the QUAL write on. A
+  // refused marker, which may follow the last drop by one or two clk_core
+  // edges, is no drop and must leave the new run at 0.
+  task automatic start_sweep_point(string name, int point, int shift, bit markers);
+    xfer_t       q[$];
+    result_t     res[$];
+    logic [31:0] status;
+    int          burst;
+    int          full_at;
+    int          w;
+    int          n_last;
+    realtime     counted;
+    realtime     boundary;
+
+    burst = markers ? sweep_free + MARKER_TAIL : DROP_BURST;
+    `CHECK(burst >= sweep_free + 2,
+           ("%s sweep, point %0d: %0d records after %0d free slots", name, point, burst, sweep_free))
+    @(posedge clk_bus);
+    #(0.2);
+    if (!markers)
+      u_ret.push_idle(shift);
+    push_drop_beats(burst, DROP_LAST);
+
+    // The first drop comes before any record leaves the FIFO
+    if (markers) begin
+      beats_left(burst - sweep_free - 1);
+      reg_write(A_CTRL, ctrl_word(0, 0, 0, 2, 0, 0, 7) | 32'h1);
+      full_at = u_ahb.last_done;
+      beats_left(shift);
+      @(posedge clk_bus);
+      #(0.2);
+    end else begin
+      bus_cycles(DROP_LEAD);
+    end
+    q.delete();
+    q.push_back(xfer(A_CTRL, 1'b1, ctrl_word(0, 0, 0, 0, 0, 0, 7)));
+    q.push_back(xfer(A_CTRL, 1'b1, ctrl_word(0, 0, 0, 0, 0, 0, 7) | 32'h1));
+    transfers(q, res);
+    w = res[1].done_cycle;
+    if (!markers)
+      full_at = res[0].done_cycle;
+
+    // No bus record is written from sample full_at-2 to sample w+1
+    sweep_free = w - full_at + 4;
+    wait_beats();
+    bus_cycles(12);
+    reg_read(A_STATUS, status);
+
+    n_last = -1;
+    for (int n = u_ret.cycle; n > u_ret.cycle - 400 && n_last < 0; n--)
+      if (u_ret.hist_valid[n % u_ret.HISTORY] && u_ret.hist_beat[n % u_ret.HISTORY].pc == DROP_LAST)
+        n_last = n;
+    `CHECK(n_last > 0, ("%s sweep, point %0d: last beat not found", name, point))
+    counted  = u_ret.edge_time[(n_last + 3) % u_ret.HISTORY];
+    boundary = u_fab.edge_time[(w - 1) % u_fab.HISTORY];
+    if (counted < boundary - SAME_EDGE) begin
+      sweep_old++;
+      `CHECK(status[10] === 1'b0,
+             ("%s sweep, point %0d: last drop at %0.3f ns, edge W-1 at %0.3f ns: CORE_DROPPED %b in the new run, expected 0",
+              name, point, counted, boundary, status[10]))
+    end else if (counted > boundary + SAME_EDGE) begin
+      sweep_new++;
+      `CHECK(status[10] === 1'b1,
+             ("%s sweep, point %0d: last drop at %0.3f ns, edge W-1 at %0.3f ns: CORE_DROPPED %b in the new run, expected 1",
+              name, point, counted, boundary, status[10]))
+    end else begin
+      sweep_either++;
+      `CHECK(status[10] !== 1'bx, ("%s sweep, point %0d: CORE_DROPPED unknown", name, point))
+    end
+    if (status[10] === 1'b1)
+      sweep_read1++;
+    else
+      sweep_read0++;
   endtask
