@@ -59,6 +59,15 @@ set_false_path -hold                                -from $status_levels -to $st
 set_max_delay $crossing_delay -ignore_clock_latency -from $snapshot_ack  -to $status_ack
 set_false_path -hold                                -from $snapshot_ack  -to $status_ack
 
+set stop_to_tck [get_pins {u_tap.u_status.u_stop_sync.meta_q*/D}]
+set stop_states [get_pins {u_tap.u_status.stop_state*/CLK}]
+
+# The state at the stop into a two-flop synchronizer on tck. It changes no
+# earlier than one clk_bus period after clk_stop falls, and the bound is
+# shorter than that period, so the fall of clk_stop reaches tck first.
+set_max_delay $crossing_delay -ignore_clock_latency -from $stop_states -to $stop_to_tck
+set_false_path -hold                                -from $stop_states -to $stop_to_tck
+
 # ==============================================================================
 # Qualified data
 # ==============================================================================

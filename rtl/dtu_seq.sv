@@ -162,6 +162,26 @@ module dtu_seq #(
   assign expired    = counter == 16'd0;
   assign in_final   = state == final_state;
 
+  // The trigger of a sample is decided in the cycle after the sample, when
+  // its transition has landed. FINAL_STATE, HALT_EN and CLK_STOP_EN reach
+  // that decision one register later, so that they apply from the same
+  // sample as every other field of CTRL.
+  logic [2:0] trig_final_state;
+  logic       trig_halt_en;
+  logic       trig_clk_stop_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_final_state <= 3'd0;
+      trig_halt_en     <= 1'b0;
+      trig_clk_stop_en <= 1'b0;
+    end else begin
+      trig_final_state <= final_state;
+      trig_halt_en     <= halt_en;
+      trig_clk_stop_en <= clk_stop_en;
+    end
+  end
+
   // T_CTRL: [0] EN, [1] CORE, [2] COUNT, [3] ALL, [6:4] TARGET
   function automatic logic fires(input logic [N-1:0] mask, input logic [3:0] ctrl,
                                  input logic [N-1:0] match_bits, input logic core, input logic expiry);
@@ -221,10 +241,12 @@ module dtu_seq #(
   logic        limit_on_now;
   logic        post_open;
   logic        stop_now;
+  logic        stop_at_trigger;
+  logic        stop_clk_en;
   logic        stop_delay1;
   logic        stop_delay2;
 
-  assign trigger       = acting & in_final & ~triggered;
+  assign trigger       = acting & (state == trig_final_state) & ~triggered;
   assign post_phase    = triggered | trigger;
   assign remaining_now = trigger ? post_count : remaining;
   assign limit_now     = trigger ? post_limit : limit;
@@ -236,6 +258,11 @@ module dtu_seq #(
                   & (remaining_now == 11'd0
                      | (record_write & remaining_now == 11'd1)
                      | (limit_on_now & limit_now == 24'd1));
+
+  // A stop with POST_COUNT 0 belongs to the trigger's sample. Every other
+  // stop belongs to the sample evaluated in its own cycle.
+  assign stop_at_trigger = trigger & (remaining_now == 11'd0);
+  assign stop_clk_en     = stop_at_trigger ? trig_clk_stop_en : clk_stop_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,8 +306,8 @@ module dtu_seq #(
       clk_stop     <= 1'b0;
     end else begin
       irq          <= trigger | (irq & ~irq_clear);
-      halt_trigger <= trigger & halt_en;
-      stop_delay1  <= stop_now & clk_stop_en & run_enable & ~run_stop;
+      halt_trigger <= trigger & trig_halt_en;
+      stop_delay1  <= stop_now & stop_clk_en & run_enable & ~run_stop;
       stop_delay2  <= stop_delay1 & ~run_stop;
       clk_stop     <= (clk_stop | stop_delay2) & ~run_stop;
     end

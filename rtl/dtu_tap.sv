@@ -105,6 +105,7 @@ module dtu_tap (
 
   dtu_tap_status u_status (
     .clk_bus        (clk_bus),
+    .bus_func_rst_n (bus_rst_n),
     .bus_rst_n      (bus_link_rst_n),
     .bus_trst_n     (bus_trst_n),
     .seq_state      (seq_state),
