@@ -15,11 +15,13 @@ SHELL          := /bin/bash
 TOP            := dtu
 N_BUS_CMP      ?=
 
-# BLOCK selects what is built: dtu, release 1.0's flow from the RTL, or an
-# ECO of it (dtu_eco1, release 1.1), which patches a copy of the sources in
-# its own build folder and edits 1.0's final database.
+# BLOCK selects what is built: dtu, the flow from the RTL, or an ECO block
+# listed in ECO_BLOCKS, which patches a copy of the sources in its own build
+# folder and edits the final database of dtu. No ECO block is listed. The
+# ECO block of release 1.1.1 (eco/dtu_eco1) builds at the commit that the
+# README names, since its patches are part of these sources.
 RELEASE_BLOCK  := dtu
-ECO_BLOCKS     := dtu_eco1
+ECO_BLOCKS     :=
 BLOCK          ?= $(RELEASE_BLOCK)
 BUILD_DIR      := build/$(BLOCK)
 
@@ -541,10 +543,10 @@ ci: antenna-strict-fault
 # of what the command does not measure. Every check runs, and the target
 # fails at the end if any of them failed. The run records its main figures
 # in runs/signoff.csv, which is committed with the layout's run record.
-# Takes about two and a half hours a block (run r62), most of it in the kit's
-# extra DRC rules. make signoff does this for the release block and then for
-# each ECO block, make signoff-block for BLOCK alone, and make own-checks
-# runs the own checks alone on the built layout.
+# Takes about two and a half hours a block, most of it in the kit's extra
+# DRC rules. make signoff does this for the release block and then for each
+# ECO block, make signoff-block for BLOCK alone, and make own-checks runs the
+# own checks alone on the built layout.
 OWN_FAILED     := $(SIGNOFF_DIR)/own.failed
 ANTENNA_LOG    := $(SIGNOFF_DIR)/antenna_strict.log
 ANTENNA_STATUS := $(SIGNOFF_DIR)/antenna_strict.status
@@ -617,12 +619,9 @@ signoff-block: check-tools
 # command, and its result joins the other own checks'. Run it from a clean
 # checkout with an empty build folder.
 
-.PHONY: release release-eco1 release-block
+.PHONY: release release-block
 release:
 	$(MAKE) release-block BLOCK=$(RELEASE_BLOCK)
-
-release-eco1:
-	$(MAKE) release-block BLOCK=dtu_eco1
 
 release-block: check-tools
 	$(MAKE) $(HANDOFF) $(GRID_CHECK)
