@@ -90,12 +90,12 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bus_cmp+stale_sample +seed=2",
-      "+test=tap+clock_select +seed=3",
+      "+test=tap+clock_select+stop_state_clocks+stop_state_trst +seed=3",
       "+test=core_events+core_dropped +seed=4",
-      "+test=reset_bus+halt_reset +seed=5",
-      "+test=reset_core +seed=6",
+      "+test=reset_bus+halt_reset+halt_enable_change +seed=5",
+      "+test=reset_core+final_state_change +seed=6",
       "+test=reset_cdc +seed=7",
-      "+test=post_trigger +seed=8",
+      "+test=post_trigger+clock_stop_change +seed=8",
       "+test=status_sync +seed=9",
       "+test=ahb +seed=10",
       "+test=fifo +seed=11",

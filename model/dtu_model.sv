@@ -693,6 +693,11 @@ package dtu_model_pkg;
         if (core_record_written && st.core_allowed)
           write_record(core_rec);
         lead_in--;
+
+        // With FINAL_STATE 0 the trigger fires as the first sample is
+        // evaluated, ahead of its record
+        if (lead_in == 0 && state == int'(c[18:16]) && !triggered)
+          fire_trigger();
         return;
       end
 
@@ -732,11 +737,13 @@ package dtu_model_pkg;
           decrement += core_events;
         counter = (counter > decrement) ? counter - decrement : 0;
       end
-      if (next >= 0) begin
+      if (next >= 0)
         state = next;
-        if (next == int'(c[18:16]) && !triggered)
-          fire_trigger();
-      end
+
+      // FINAL_STATE written with the state that the sequencer holds also
+      // fires the trigger, from the first sample that sees the write
+      if (state == int'(c[18:16]) && !triggered)
+        fire_trigger();
 
       stamp = stamp + 26'd1;
     endfunction

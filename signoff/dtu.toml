@@ -54,6 +54,11 @@ reason = "core event count, a 3-bit Gray count into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_core.u_core_rec.drop_gray"]
+reason = "dropped-record count, a 3-bit Gray count into a two-flop synchronizer for STATUS.CORE_DROPPED; it advances by two when two records drop in one cycle, and the bus side reads only a change of it"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_core_link.cmd_req", "u_core.cmd_ack", "u_core_link.halt_act_req", "u_core.u_halt.act_ack"]
 reason = "request and acknowledge levels of the four-phase core command and halt action handshakes"
 
@@ -66,6 +71,11 @@ reason = "command code and configuration shadows, held while cmd_req is high and
 scheme = "synchroniser"
 from   = ["u_seq.triggered", "u_seq.stopped", "u_seq.clk_stop", "u_tap.u_status.req", "u_tap.u_status.ack"]
 reason = "trigger, stop and clock-stop levels into tck, and the status snapshot request and acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.u_status.stop_state"]
+reason = "sequencer state at the stop into a two-flop synchronizer on tck; it is steady while clk_stop is high, and the tck end takes it only where it agrees at two edges with clk_stop high"
 
 [[crossing]]
 scheme = "qualified"
@@ -153,6 +163,35 @@ says    = "state_seen did not take the snapshot"
 patch   = "tests/faults/occ_control_gate.patch"
 command = "make occ-proof"
 says    = "DONE (FAIL"
+
+# ==============================================================================
+# Faults: testbench
+# ==============================================================================
+
+# A run start that leaves CORE_DROPPED set. The run without drops after one
+# with drops then reads 1.
+[[fault]]
+patch = "tests/faults/core_dropped_not_cleared.patch"
+fails = "bench"
+
+# A refused marker counted as a drop. A run that starts between the last drop
+# of a stream that fills the FIFO with markers and the refusal that follows
+# it then reads 1.
+[[fault]]
+patch = "tests/faults/marker_refused_counted.patch"
+fails = "bench"
+
+# The trigger reads FINAL_STATE one sample early, so a stop write that names
+# the held state fires it.
+[[fault]]
+patch = "tests/faults/trigger_final_state_early.patch"
+fails = "bench"
+
+# The tck end never takes the state at the stop, so TAP STATUS keeps the
+# state of the last handshake once clk_bus has stopped.
+[[fault]]
+patch = "tests/faults/tap_stop_path_cut.patch"
+fails = "bench"
 
 # ==============================================================================
 # Faults: own checks

@@ -78,10 +78,11 @@ module dtu_tb;
   // Clocks
   // ==========================================================================
 
-  bit  bus_clock_on = 1'b1;
-  bit  tck_on       = 1'b1;
-  real core_stretch = 0.0;
-  real tck_stretch  = 0.0;
+  bit  bus_clock_on  = 1'b1;
+  bit  core_clock_on = 1'b1;
+  bit  tck_on        = 1'b1;
+  real core_stretch  = 0.0;
+  real tck_stretch   = 0.0;
 
   initial begin
     forever begin
@@ -94,11 +95,13 @@ module dtu_tb;
   end
 
   // A stretch lengthens one low phase of clk_core, which moves its phase
-  // against clk_bus without ever shortening a period.
+  // against clk_bus without ever shortening a period. With core_clock_on
+  // low, clk_core stays low.
   initial begin
     #(core_phase);
     forever begin
-      clk_core = 1'b1;
+      if (core_clock_on)
+        clk_core = 1'b1;
       #(core_period / 2.0);
       clk_core = 1'b0;
       #(core_period / 2.0);
@@ -310,22 +313,27 @@ module dtu_tb;
     while (tests.size() > 0) begin
       name = tests.pop_front();
       case (name)
-        "workload":      test_workload();
-        "bus_cmp":       test_bus_cmp();
-        "tap":           test_tap();
-        "core_events":   test_core_events();
-        "reset_bus":     test_reset_bus();
-        "reset_core":    test_reset_core();
-        "reset_cdc":     test_reset_cdc();
-        "post_trigger":  test_post_trigger();
-        "status_sync":   test_status_sync();
-        "ahb":           test_ahb();
-        "fifo":          test_fifo();
-        "random":        test_random();
-        "clock_select":  test_clock_select();
-        "stale_sample":  test_stale_sample();
-        "halt_reset":    test_halt_reset();
-        "core_dropped":  test_core_dropped();
+        "workload":           test_workload();
+        "bus_cmp":            test_bus_cmp();
+        "tap":                test_tap();
+        "core_events":        test_core_events();
+        "reset_bus":          test_reset_bus();
+        "reset_core":         test_reset_core();
+        "reset_cdc":          test_reset_cdc();
+        "post_trigger":       test_post_trigger();
+        "status_sync":        test_status_sync();
+        "ahb":                test_ahb();
+        "fifo":               test_fifo();
+        "random":             test_random();
+        "clock_select":       test_clock_select();
+        "stale_sample":       test_stale_sample();
+        "halt_reset":         test_halt_reset();
+        "core_dropped":       test_core_dropped();
+        "final_state_change": test_final_state_change();
+        "halt_enable_change": test_halt_enable_change();
+        "clock_stop_change":  test_clock_stop_change();
+        "stop_state_clocks":  test_stop_state_clocks();
+        "stop_state_trst":    test_stop_state_trst();
         default: begin
           fail($sformatf("unknown test %s", name));
           finish_bench(0);

@@ -98,6 +98,8 @@ module dtu_tb_status_checks (
   input  logic       tck,
   input  logic       tck_link_rst_n,
   input  logic       take,
+  input  logic       stop_steady,
+  input  logic [2:0] stop_seen,
   input  logic [2:0] state_seen
 );
 
@@ -121,9 +123,33 @@ module dtu_tb_status_checks (
     take |-> snapshot == launched)
     else $error("tck took a snapshot that differs from the one launched with its request");
 
+  // While clk_stop is seen the state at the stop goes before a snapshot
   a_snapshot_taken: assert property (@(posedge tck) disable iff (!tck_link_rst_n)
-    take |=> state_seen == $past(snapshot))
+    (take && !stop_steady) |=> state_seen == $past(snapshot))
     else $error("state_seen did not take the snapshot");
+
+  a_stop_state_taken: assert property (@(posedge tck) disable iff (!tck_link_rst_n)
+    stop_steady |=> state_seen == $past(stop_seen))
+    else $error("state_seen did not take the state at the stop");
+
+endmodule
+
+// ============================================================================
+// State at the stop
+// ============================================================================
+
+module dtu_tb_stop_state_checks (
+  input  logic       clk_bus,
+  input  logic       bus_func_rst_n,
+  input  logic       clk_stop,
+  input  logic [2:0] stop_state
+);
+
+  // The edges at which clk_stop rises and falls count as inside the stop,
+  // because the tck end may see clk_stop high on either side of them.
+  a_stop_state_held: assert property (@(posedge clk_bus) disable iff (!bus_func_rst_n)
+    (clk_stop || $past(clk_stop)) |-> $stable(stop_state))
+    else $error("stop_state changed while clk_stop was high");
 
 endmodule
 
@@ -171,5 +197,14 @@ bind dtu_tap_status dtu_tb_status_checks u_status_checks (
   .tck            (tck),
   .tck_link_rst_n (tck_link_rst_n),
   .take           (take),
+  .stop_steady    (stop_steady),
+  .stop_seen      (stop_seen),
   .state_seen     (state_seen)
+);
+
+bind dtu_tap_status dtu_tb_stop_state_checks u_stop_state_checks (
+  .clk_bus        (clk_bus),
+  .bus_func_rst_n (bus_func_rst_n),
+  .clk_stop       (clk_stop),
+  .stop_state     (stop_state)
 );

@@ -100,6 +100,8 @@
     end
     if (x.addr != A_IRQ_CLEAR)
       image[x.addr] = x.wdata & field_mask(x.addr, n_bus_cmp);
+    if (x.addr == A_CTRL)
+      note_ctrl(r.done_cycle, image[x.addr]);
     if (in_episode)
       episode_writes.push_back('{r.done_cycle, x.addr, x.wdata});
     else
@@ -365,6 +367,9 @@
   // Bus-side monitor
   // ==========================================================================
 
+  // evt_irq rises this many edges after the sample that fired the trigger
+  localparam int IRQ_LATENCY = 5;
+
   bit  bus_judge       = 1'b0;
   bit  irq_prev        = 1'b0;
   bit  stop_prev       = 1'b0;
@@ -386,7 +391,7 @@
       end
       if (evt_irq === 1'b1 && !irq_prev) begin
         irq_rise_cycle = u_fab.cycle;
-        if (image_value(A_CTRL) & 32'h4) begin
+        if (ctrl_for_sample(u_fab.cycle - IRQ_LATENCY) & 32'h4) begin
           halt_action_open     = core_halt_req !== 1'b1;
           halt_action_optional = rst_core_n !== 1'b1;
           halt_action_time     = $realtime;
@@ -420,6 +425,26 @@
   int write_offset   = 0;
   int disable_offset = 0;
   bit calibrated     = 1'b0;
+
+  // CTRL as each sample saw it. The halt action of a trigger follows the
+  // HALT_EN of the sample that fired it, not the register at the rise of
+  // evt_irq.
+  write_log_t ctrl_writes[$];
+
+  function automatic void note_ctrl(int cycle, logic [31:0] data);
+    ctrl_writes.push_back('{cycle, A_CTRL, data});
+    while (ctrl_writes.size() > 16)
+      void'(ctrl_writes.pop_front());
+  endfunction
+
+  function automatic logic [31:0] ctrl_for_sample(int k);
+    logic [31:0] value;
+    value = 32'h0;
+    foreach (ctrl_writes[i])
+      if (ctrl_writes[i].cycle + disable_offset <= k)
+        value = ctrl_writes[i].data;
+    return value;
+  endfunction
 
   // A core event registered at time t is paired with the sample that the
   // sequencer evaluates two bus cycles later. The specification leaves this
@@ -463,6 +488,7 @@
 
   function automatic void note_bus_reset();
     image.delete();
+    ctrl_writes.delete();
     if (in_episode) begin
       episode_writes.push_back('{u_fab.cycle, EV_BUS_RESET, 32'h0});
       bus_reset_at.push_back($realtime);

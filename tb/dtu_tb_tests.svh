@@ -2965,3 +2965,397 @@
     else
       sweep_read0++;
   endtask
+
+  // ==========================================================================
+  // CTRL writes next to the trigger
+  // ==========================================================================
+
+  // Watches evt_irq after each of the bus edges first_edge to
+  // first_edge + edges - 1
+  task automatic expect_irq_low(int first_edge, int edges, string when);
+    int high;
+    `CHECK(u_fab.cycle < first_edge, ("%s: bus edge %0d passed before its check", when, first_edge))
+    high = -1;
+    while (u_fab.cycle < first_edge + edges - 1) begin
+      @(posedge clk_bus);
+      #(1.2);
+      if (u_fab.cycle >= first_edge && evt_irq !== 1'b0 && high < 0)
+        high = u_fab.cycle;
+    end
+    `CHECK(high < 0, ("%s: evt_irq high from bus edge %0d, no sample of the run fired the trigger", when, high))
+  endtask
+
+  // Latest bus edge that captured TRIGGER in group 1
+  function automatic int trigger_edge();
+    logic [15:0] valid;
+    for (int k = u_fab.cycle; k > 0 && k > u_fab.cycle - 200; k--) begin
+      valid = u_fab.valid_at(k);
+      if (valid[1] && group_value(u_fab.data_at(k), 1) == TRIGGER)
+        return k;
+    end
+    return -1;
+  endfunction
+
+  // Sends TRIGGER, captured at edge e, and writes CTRL with its data phase
+  // ending at edge w = e + offset. Both start at one bus edge: a pushed
+  // sample is driven after the next edge and captured at the one after, and
+  // a write called at an edge ends its data phase three edges later.
+  task automatic trigger_with_write(int offset, logic [31:0] ctrl, output int e, output int w);
+    int lead;
+    int wait_write;
+    lead       = offset < 2 ? 2 - offset : 0;
+    wait_write = offset < 2 ? 0 : offset - 2;
+    bus_cycles(1);
+    fork
+      begin
+        bus_cycles(lead);
+        push_trigger();
+      end
+      begin
+        bus_cycles(wait_write);
+        reg_write(A_CTRL, ctrl);
+      end
+    join
+    w = u_ahb.last_done;
+    e = trigger_edge();
+    `CHECK(e > 0 && w - e == offset, ("CTRL write meant for W = E%s%0d ended at bus edge %0d, TRIGGER captured at %0d",
+                                      offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, w, e))
+  endtask
+
+  // Comparator 0 finds TRIGGER in group 1, and state 0 goes to the final
+  // state 4 on it. States 0 and 4 trace.
+  task automatic change_config(int post_count);
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
+    clear_states();
+    set_state(0, 32'h1, tctrl(1, 0, 0, 0, 4), 0, 0, 0, 0, 0, 1);
+    set_state(4, 0, 0, 0, 0, 0, 0, 0, 1);
+    reg_write(A_POST_COUNT, 32'(post_count));
+    reg_write(A_POST_LIMIT, 32'h0);
+    u_fab.random_mode   = 1'b0;
+    u_fab.valid_percent = 50;
+  endtask
+
+  task automatic test_final_state_change();
+    logic [31:0] endings[2];
+    logic [31:0] status;
+    logic [31:0] trig_ptr;
+    int          rises;
+    int          w;
+    string       when;
+
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    if (core_halt_req === 1'b1)
+      halt_clear();
+    disable_bus_cmps();
+    clear_states(1'b1);
+    reg_write(A_POST_COUNT, 32'h0);
+    reg_write(A_POST_LIMIT, 32'h0);
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 50;
+
+    // ENABLE 0 with FINAL_STATE 0 in state 0, with and without HALT_EN and
+    // CLK_STOP_EN
+    endings = '{32'h0000_000C, 32'h0000_0000};
+    foreach (endings[i]) begin
+      run_start(32'h0007_0000);
+      bus_cycles(rng.range(10, 300));
+      irq_rise_cycle = -1;
+      rises          = halt_rises;
+      reg_write(A_CTRL, endings[i]);
+      w    = u_ahb.last_done;
+      when = $sformatf("CTRL %08h written in state 0 at bus edge W = %0d", endings[i], w);
+      expect_irq_low(w + 1, 12, when);
+      reg_read(A_STATUS, status);
+      `CHECK(status[3] === 1'b0 && status[9] === 1'b0,
+             ("%s: STATUS %03h shows TRIGGERED %b and IRQ %b, expected no trigger", when, status[10:0], status[3],
+              status[9]))
+      reg_read(A_TRIG_PTR, trig_ptr);
+      `CHECK(trig_ptr === 32'h0, ("%s: TRIG_PTR %0d, expected 0 with no trigger", when, trig_ptr))
+      bus_cycles(40);
+      rises = halt_rises - rises;
+      `CHECK(rises == 0 && core_halt_req === 1'b0,
+             ("%s: core_halt_req rose %0d times and is %b, expected no halt", when, rises, core_halt_req))
+      episode_check();
+      if (core_halt_req === 1'b1)
+        halt_clear();
+    end
+
+    // FINAL_STATE written with the state held, ENABLE staying 1. The trigger
+    // belongs to sample W-2 at the latest, so evt_irq rises by edge W+3.
+    clear_states();
+    run_start(32'h0007_0000);
+    bus_cycles(rng.range(10, 300));
+    irq_rise_cycle = -1;
+    reg_write(A_CTRL, 32'h0000_0001);
+    w    = u_ahb.last_done;
+    when = $sformatf("FINAL_STATE 0 written in state 0 at bus edge W = %0d", w);
+    bus_cycles(8);
+    `CHECK(irq_rise_cycle > w && irq_rise_cycle <= w + 3,
+           ("%s: evt_irq rose at bus edge %0d, expected by W+3", when, irq_rise_cycle))
+    reg_read(A_STATUS, status);
+    `CHECK((status & 32'h0000_021F) === 32'h0000_0218,
+           ("%s: STATUS %03h, expected TRIGGERED, STOPPED and IRQ in state 0", when, status[10:0]))
+    episode_check();
+    run_stop();
+    reg_write(A_IRQ_CLEAR, 32'h1);
+
+    // A run with FINAL_STATE 0 fires on its first sample
+    clear_states(1'b1);
+    reg_write(A_POST_COUNT, 32'd6);
+    run_start(32'h0000_0000);
+    bus_cycles(40);
+    episode_check();
+    check_post_records(6);
+    run_stop();
+    reg_write(A_IRQ_CLEAR, 32'h1);
+    finish_bench(30);
+  endtask
+
+  // HALT_EN set or cleared by a write that ends at W = E+1 to E+4 around
+  // the trigger of sample E. The trigger takes the new value where W-2 <= E.
+  task automatic test_halt_enable_change();
+    int    e;
+    int    w;
+    int    rises;
+    bit    old_value;
+    bit    new_value;
+    bit    expected;
+    string when;
+
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    if (core_halt_req === 1'b1)
+      halt_clear();
+    change_config(6);
+    for (int offset = 1; offset <= 4; offset++) begin
+      for (int setting = 0; setting < 2; setting++) begin
+        new_value = setting == 1;
+        old_value = !new_value;
+        expected  = offset <= 2 ? new_value : old_value;
+        when      = $sformatf("HALT_EN %0b to %0b at W = E+%0d", old_value, new_value, offset);
+        run_start(ctrl_word(0, old_value, 0, 0, 0, 1, 4));
+        bus_cycles(rng.range(8, 40));
+        irq_rise_cycle = -1;
+        rises          = halt_rises;
+        trigger_with_write(offset, ctrl_word(0, new_value, 0, 0, 0, 1, 4) | 32'h1, e, w);
+        bus_cycles(60);
+        rises = halt_rises - rises;
+        `CHECK(irq_rise_cycle == e + IRQ_LATENCY,
+               ("%s: evt_irq rose at bus edge %0d, TRIGGER captured at %0d", when, irq_rise_cycle, e))
+        `CHECK(rises == int'(expected) && core_halt_req === expected,
+               ("%s: core_halt_req rose %0d times and is %b after the trigger, expected HALT_EN %0b of sample E",
+                when, rises, core_halt_req, expected))
+        run_stop();
+        episode_check();
+        if (core_halt_req === 1'b1)
+          halt_clear();
+      end
+    end
+    finish_bench(40);
+  endtask
+
+  // CLK_STOP_EN set or cleared the same way, with POST_COUNT 0, so the stop
+  // belongs to the trigger's sample E
+  task automatic test_clock_stop_change();
+    int    e;
+    int    w;
+    bit    old_value;
+    bit    new_value;
+    bit    expected;
+    bit    rose;
+    string when;
+
+    change_config(0);
+    for (int offset = 1; offset <= 4; offset++) begin
+      for (int setting = 0; setting < 2; setting++) begin
+        new_value = setting == 1;
+        old_value = !new_value;
+        expected  = offset <= 2 ? new_value : old_value;
+        when      = $sformatf("CLK_STOP_EN %0b to %0b at W = E+%0d", old_value, new_value, offset);
+        run_start(ctrl_word(0, 0, old_value, 0, 0, 1, 4));
+        bus_cycles(rng.range(8, 40));
+        stop_rise_cycle = -1;
+        trigger_with_write(offset, ctrl_word(0, 0, new_value, 0, 0, 1, 4) | 32'h1, e, w);
+        while (u_fab.cycle < e + 12)
+          bus_cycles(1);
+        rose = stop_rise_cycle > e;
+        `CHECK(rose == expected && evt_clk_stop_req === expected,
+               ("%s: evt_clk_stop_req %s and is %b at bus edge %0d, expected CLK_STOP_EN %0b of sample E",
+                when, rose ? $sformatf("rose at bus edge %0d", stop_rise_cycle) : "did not rise",
+                evt_clk_stop_req, u_fab.cycle, expected))
+        episode_check();
+        run_stop();
+        u_fab.frozen       = 1'b0;
+        u_fab.frozen_cycle = -1;
+      end
+    end
+    finish_bench(40);
+  endtask
+
+  // ==========================================================================
+  // TAP status across a clock stop
+  // ==========================================================================
+
+  // The SoC answers evt_clk_stop_req: clk_bus stops after the edge that
+  // raised it, clk_core two of its periods later
+  task automatic soc_stop_clocks();
+    bus_clock_on = 1'b0;
+    #(2.0 * core_period);
+    core_clock_on = 1'b0;
+  endtask
+
+  task automatic soc_start_clocks();
+    core_clock_on = 1'b1;
+    bus_clock_on  = 1'b1;
+  endtask
+
+  task automatic tap_status_expect(logic [7:0] expected, string when);
+    logic [7:0] value;
+    tap_status(value);
+    `CHECK(value === expected, ("TAP: STATUS %02h %s, expected %02h", value, when, expected))
+  endtask
+
+  // Waits until the TAP shows state 0 with no flag, after a run start
+  task automatic tap_wait_idle_state(string when);
+    logic [7:0] value;
+    int         n;
+    n = 0;
+    do begin
+      tap_status(value);
+      n++;
+    end while (value !== 8'h00 && n < 20);
+    `CHECK(value === 8'h00, ("TAP: STATUS %02h %s, still not state 0 after %0d reads", value, when, n))
+  endtask
+
+  // Group 0 valid alone, which comparator 0 of test stop_state_clocks finds
+  task automatic push_group0();
+    logic [1023:0] data;
+    data = u_fab.random_data();
+    u_fab.push(data, 16'h0001);
+  endtask
+
+  // State 0 goes to state 4 on TRIGGER and state 4 to the final state 5 on
+  // the next sample. The clocks stop before the snapshot of state 4 has
+  // crossed, so only the state held at the stop can show state 5.
+  task automatic test_stop_state_clocks();
+    int n;
+    int first;
+
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    soc_start_clocks();
+    tck_on = 1'b1;
+    if (core_halt_req === 1'b1)
+      halt_clear();
+    disable_bus_cmps();
+    set_bus_cmp(0, {20'h0, 4'd0, 8'h01}, '0, '0, '0, '0);
+    set_bus_cmp(1, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
+    clear_states(1'b1);
+    set_state(0, 32'h2, tctrl(1, 0, 0, 0, 4), 0, 0, 0, 0, 0, 1);
+    set_state(4, 32'h1, tctrl(1, 0, 0, 0, 5), 0, 0, 0, 0, 0, 1);
+    reg_write(A_POST_COUNT, 32'h0);
+    reg_write(A_POST_LIMIT, 32'h0);
+    u_fab.random_mode = 1'b0;
+    tap_ir(IR_STATUS);
+
+    run_start(ctrl_word(0, 0, 1, 0, 0, 0, 5));
+    first = u_ahb.last_done + write_offset;
+    tap_wait_idle_state("in the run");
+    n = rng.range(200, 400);
+    `CHECK(u_fab.cycle < first + n - 1, ("stop_state_clocks: %0d samples of the run passed before TRIGGER",
+                                         u_fab.cycle - first))
+    while (u_fab.cycle < first + n - 1)
+      bus_cycles(1);
+    push_trigger();
+    push_group0();
+    for (int i = 0; i < 40 && evt_clk_stop_req !== 1'b1; i++) begin
+      @(posedge clk_bus);
+      #(0.5);
+    end
+    `CHECK(evt_clk_stop_req === 1'b1, ("stop_state_clocks: no clock-stop request after state 5"))
+    soc_stop_clocks();
+
+    tap_ir(IR_STATUS);
+    repeat (30)
+      @(posedge tck);
+    tap_status_expect(8'h3D, "30 tck cycles after STATUS was loaded, clocks stopped in state 5");
+    repeat (60)
+      @(posedge tck);
+    tap_status_expect(8'h3D, "with the clocks still stopped in state 5");
+
+    soc_start_clocks();
+    repeat (30)
+      @(posedge tck);
+    tap_status_expect(8'h3D, "30 tck cycles after the clocks came back");
+    episode_check();
+    run_stop();
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+    finish_bench(4);
+  endtask
+
+  // tap_trst_n for 200 ns, then the host resets the TAP with TMS and
+  // selects STATUS
+  task automatic tap_reset_pulse();
+    tap_trst_n = 1'b0;
+    #(200.0);
+    tap_trst_n = 1'b1;
+    u_jtag.resync();
+    tap_ir(IR_STATUS);
+  endtask
+
+  // tap_trst_n while both clocks are stopped resets the tck end, which has
+  // to find the state at the stop again with no help from clk_bus
+  task automatic test_stop_state_trst();
+    logic [31:0] status;
+
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    soc_start_clocks();
+    tck_on = 1'b1;
+    if (core_halt_req === 1'b1)
+      halt_clear();
+    disable_bus_cmps();
+    set_bus_cmp(1, {20'h0, 4'd1, 8'h03}, TRIGGER, '1, '0, '0);
+    clear_states(1'b1);
+    set_state(0, 32'h2, tctrl(1, 0, 0, 0, 5), 0, 0, 0, 0, 0, 1);
+    reg_write(A_POST_COUNT, 32'd300);
+    reg_write(A_POST_LIMIT, 32'h0);
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 50;
+
+    run_start(ctrl_word(0, 0, 1, 0, 0, 0, 5));
+    bus_cycles(rng.range(20, 100));
+    push_trigger();
+    for (int i = 0; i < 400 && evt_clk_stop_req !== 1'b1; i++)
+      bus_cycles(1);
+    `CHECK(evt_clk_stop_req === 1'b1, ("stop_state_trst: no clock-stop request 300 records after the trigger"))
+    tap_ir(IR_STATUS);
+    tap_status_expect(8'h3D, "after the clock-stop request");
+
+    // With clk_bus running, tap_trst_n also resets the bus end of the
+    // handshake
+    tap_reset_pulse();
+    tap_status_expect(8'h3D, "after tap_trst_n with the clocks running");
+
+    soc_stop_clocks();
+    tap_status_expect(8'h3D, "with the clocks stopped");
+    tap_reset_pulse();
+    tap_status_expect(8'h3D, "after tap_trst_n with the clocks stopped");
+
+    soc_start_clocks();
+    bus_cycles(4);
+    reg_read(A_STATUS, status);
+    `CHECK((status & 32'h0000_031F) === 32'h0000_031D,
+           ("stop_state_trst: STATUS %03h after the clocks came back, expected state 5 stopped", status[10:0]))
+    repeat (30)
+      @(posedge tck);
+    tap_status_expect(8'h3D, "30 tck cycles after the clocks came back");
+    episode_check();
+    run_stop();
+    u_fab.frozen       = 1'b0;
+    u_fab.frozen_cycle = -1;
+    finish_bench(7);
+  endtask
