@@ -232,14 +232,17 @@ Position Register              Field            Meaning
 The tester must keep the following protocol.
 
 1. Hold scan_clk and tck low whenever scan_en changes.
-2. Load the chains in shift, with the control bits of the table above at the
+2. Hold rst_bus_n, rst_core_n and tap_trst_n steady through shift and
+   capture, because with scan_mode set each reset bypasses its synchronizer
+   and reaches every flop that it clears directly.
+3. Load the chains in shift, with the control bits of the table above at the
    head of chain 15.
-3. Lower scan_en. Each enabled controller synchronizes the fall on its
+4. Lower scan_en. Each enabled controller synchronizes the fall on its
    free-running functional clock and then issues exactly the programmed
    number of pulses (one to four) at the functional frequency. Keep clk_bus
    and clk_core running.
-4. Pulse tck for the TAP and dump logic if the pattern needs it.
-5. Keep scan_en low for at least 75 ns, by which time the last pulse of
+5. Pulse tck for the TAP and dump logic if the pattern needs it.
+6. Keep scan_en low for at least 75 ns, by which time the last pulse of
    either controller has ended (Chiavari-DTU block specification, section
    5.1), then raise scan_en and unload.
 

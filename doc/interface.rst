@@ -85,7 +85,9 @@ scan_out[15:0]      out   scan   Scan chain outputs
 
 The unit has three functional clock domains and a test clock. They are
 asynchronous to each other, and every signal between them passes one of the
-crossings of section 3.3.
+crossings of section 3.3. clk_bus and clk_core may each run slower than rated
+in section 2, as long as clk_core stays at most twice as fast as clk_bus.
+Bounds counted in cycles of the other clock hold at the rated frequencies.
 
 3.2 Resets
 ----------
@@ -116,13 +118,16 @@ rst_core_n  the core comparators' working configuration   the sequencer, its sta
             the FIFO (both sides), a core command or      included), the trace buffer, evt_irq,
             halt action in flight                         evt_clk_stop_req
 tap_trst_n  the TAP controller (Test-Logic-Reset, IR =    everything else
-            IDCODE, DUMP_SEL = 0), dump_shift, the tck
-            side of the status crossing
+            IDCODE, DUMP_SEL = 0), dump_shift, dump_out
+            (0 until the TAP leaves reset), the tck side
+            of the status crossing
 =========== ============================================ =============================================
 
 A reset of one domain alone never shows the other domain an event, a halt, a
-count or a FIFO record that did not happen. While a domain is in reset, its
-ports accept nothing:
+count or a FIFO record that did not happen. A retire beat or watch-bus sample
+still in the unit's pipeline when its domain's reset is asserted may or may
+not give its event, record or halt. While a domain is in reset, its ports
+accept nothing:
 
 * Retire beats are ignored while rst_core_n is low and until the second
   clk_core rising edge after it rises. The beat presented in the third clk_core
@@ -142,10 +147,12 @@ ports accept nothing:
   with clk_bus stopped. core_halt_req goes low as soon as rst_core_n is
   asserted.
 
-The flops that drive SRAM pins, and the flops one stage ahead of them, take a
-synchronously asserted reset, so an asynchronous reset assertion never changes
-an SRAM pin inside its setup and hold window. The far ends of crossings whose
-output feeds logic that is not in reset are cleared the same way.
+The flops that drive the pins of the trace buffer's SRAMs, and the flops one
+stage ahead of them, take a synchronously asserted reset, so an asynchronous
+reset assertion never changes one of those pins inside its setup and hold
+window. The FIFO's read enable may change when rst_bus_n is asserted, which
+loses nothing because that reset empties the FIFO. The far ends of crossings
+whose output feeds logic that is not in reset are cleared the same way.
 
 3.3 Crossings
 -------------
@@ -164,6 +171,7 @@ Core command (apply, clear)     bus to core  level request with acknowledge
 Halt action                     bus to core  level request with acknowledge
 Status snapshot                 bus to tck   qualified snapshot with request and acknowledge
 Trigger, stop and clock stop    bus to tck   levels, two-flop synchronizers
+Sequencer state at the stop     bus to tck   two-flop synchronizer, taken while steady
 Resets                          each         reset synchronizers
 =============================== ============ =================================================
 
@@ -192,7 +200,7 @@ core          63:32      core_ret_addr of the beat
 core          31:0       core_ret_pc of the beat
 marker (11)   125:122    kind, 0001 is FIFO overflow
 marker        121:116    0
-marker        115:90     core timestamp when the marker was written into the FIFO
+marker        115:90     core timestamp of the marker (section 4.2)
 marker        89:16      0
 marker        15:0       number of core records dropped since the last marker, saturating at 65,535
 ============= ========== ================================================================
@@ -208,9 +216,8 @@ of a run carries 0. The timestamps of two bus records differ by exactly the
 number of clk_bus cycles between their samples. The core timestamp of a beat is the number of
 clk_core cycles from the third cycle after rst_core_n rises (timestamp 0, the
 first cycle whose beat is taken) to the cycle in which the beat is at the
-port. It is 26 bits wide and wraps. A marker carries the core timestamp of the
-cycle in which it is written, which is one more than that of a record written
-into the FIFO in the same cycle.
+port. It is 26 bits wide and wraps. A marker carries one more than the core
+timestamp of a record written into the FIFO in the same cycle.
 
 4.3 Which records are written
 -----------------------------
@@ -236,7 +243,12 @@ lowest-numbered comparator that matched the sample (CTRL.GROUP when none did).
 A core record or marker is taken from the FIFO in a cycle without a bus
 record. It is written when trace is enabled (as above, for the current state)
 and CTRL.CORE_TRACE is 1. Otherwise the packer takes it from the FIFO and
-discards it. Records leave the FIFO in the order they entered it.
+discards it. Records leave the FIFO in the order they entered it. A core
+record with core timestamp t can be taken from the clk_bus cycle that begins
+at the fourth clk_bus edge after the clk_core edge that ends cycle t+3 (t+2
+for a marker), or the fifth when a synchronizer resolves late, and is then
+taken in the first cycle without a bus record once the records ahead of it
+have left.
 
 Records are written at the write pointer (register WPTR), which then advances by one and wraps from 2,047 to 0. The first wrap sets
 STATUS.WRAPPED. Records are stored at consecutive indices, so record index r is
@@ -279,9 +291,11 @@ Offset  Name         Access Fields
 0x008   STATUS       RO     [2:0] STATE, [3] TRIGGERED, [4] STOPPED, [5] WRAPPED, [6] CORE_BUSY,
                             [7] HALT_PENDING, [8] CLK_STOP (evt_clk_stop_req), [9] IRQ (evt_irq),
                             [10] CORE_DROPPED (release 1.1, reads 0 in release 1.0)
-0x00C   IRQ_CLEAR    WO     [0] write 1 to clear evt_irq (reads as 0)
+0x00C   IRQ_CLEAR    WO     [0] write 1 to clear evt_irq at the first clk_bus edge after the data
+                            phase (reads as 0)
 0x010   POST_COUNT   RW     [10:0] records written after the trigger
-0x014   POST_LIMIT   RW     [23:0] clk_bus cycles after the trigger before the trace stops, 0 is no limit
+0x014   POST_LIMIT   RW     [23:0] post-trigger samples before the trace stops (section 5.4), 0 is
+                            no limit
 0x018   WPTR         RO     [10:0] index of the next record to be written
 0x01C   TRIG_PTR     RO     [10:0] WPTR when the trigger fired (first post-trigger record)
 0x020   TSTAMP       RO     [25:0] current bus timestamp
@@ -298,8 +312,10 @@ also clears evt_clk_stop_req. Other CTRL fields may be changed while ENABLE is
 
 A CTRL write whose data phase ends at clk_bus edge W starts a run with the
 sample captured at edge W+2, which carries timestamp 0. Writing ENABLE 0, and
-a change of any other field, applies from the sample captured at edge W-2,
-because that sample reaches the packer four cycles later.
+a change of any other field except GROUP and GROUP_AUTO, applies from the
+sample captured at edge W-2, because that sample reaches the packer four
+cycles later. GROUP applies from the sample captured at edge W+1 and
+GROUP_AUTO from the sample captured at edge W-1.
 
 STATUS.CORE_DROPPED is 1 once the core side has dropped a core record
 (section 6) since the run started. A run start clears it. It then stays 0
@@ -338,11 +354,11 @@ Each state s has eight registers at 0x100 + 0x20 * s, listed below.
 ======= ========== ===========================================================================
 Offset  Name       Fields
 ======= ========== ===========================================================================
-+0x00   T0_MASK    [31:0] bus matches that transition 0 uses
++0x00   T0_MASK    [N_BUS_CMP-1:0] bus matches that transition 0 uses
 +0x04   T0_CTRL    [0] EN, [1] CORE (core event), [2] COUNT (counter expired), [3] ALL, [6:4] TARGET
-+0x08   T1_MASK    [31:0] bus matches that transition 1 uses
++0x08   T1_MASK    [N_BUS_CMP-1:0] bus matches that transition 1 uses
 +0x0C   T1_CTRL    as T0_CTRL
-+0x10   CNT_MASK   [31:0] bus matches that decrement the counter
++0x10   CNT_MASK   [N_BUS_CMP-1:0] bus matches that decrement the counter
 +0x14   CNT_CTRL   [0] CORE (core events decrement), [1] CYCLES (every cycle decrements),
                    [2] RELOAD (load CNT_LOAD on entry to this state)
 +0x18   CNT_LOAD   [15:0] counter load value
@@ -373,11 +389,13 @@ clk_bus cycle of the run (the cycle with timestamp count 4). In the four cycles
 before it the sequencer holds state 0 and its counter, core events that arrive
 are not counted, the trigger cannot fire and no record is written.
 
-Entering CTRL.FINAL_STATE fires the trigger once per run. A transition into
-FINAL_STATE taken on a sample of the run fires the trigger, also when ENABLE 0
-applies from the next sample. With FINAL_STATE 0
-the trigger fires in the fifth cycle of the run, when the first sample is
-evaluated. TRIGGERED and
+Entering CTRL.FINAL_STATE fires the trigger once per run. Writing
+FINAL_STATE with the state that the sequencer holds, while ENABLE stays 1,
+also fires it. A transition into FINAL_STATE taken on a sample of the run
+fires the trigger, also when ENABLE 0 applies from the next sample. With
+FINAL_STATE 0 the trigger fires in the fifth cycle of the run, when the first
+sample is evaluated, and no sample is pre-trigger, so TRIG_PTR is 0 and the
+record of sample 0 is the first post-trigger record. TRIGGERED and
 evt_irq rise, TRIG_PTR takes WPTR, the post-trigger phase starts and, with
 HALT_EN set, a halt action is sent to the core side. The sequencer takes no
 transition out of the final state.
@@ -391,11 +409,14 @@ record of the sample whose match vector took the sequencer into the final
 state is the last pre-trigger record. The
 trace then stops and STOPPED is set. With POST_COUNT 0 the trace stops at the
 trigger and no post-trigger record is written. With POST_LIMIT not 0 the trace
-also stops when POST_LIMIT clk_bus cycles have passed since the trigger,
-however many records were written. Samples evaluated in the POST_LIMIT cycles
-after the trigger cycle can still be recorded. A core record written in the
-cycle of the trigger may fall on either side of TRIG_PTR (the order is free),
-but a bus record never does. When the trace stops and CLK_STOP_EN is
+also stops, however many records were written, once POST_LIMIT samples after
+the last pre-trigger sample have been evaluated, and no later sample is
+recorded. A core record written in the cycle of the trigger may fall on either
+side of TRIG_PTR (the order is free), but a bus record never does. POST_COUNT
+and POST_LIMIT are read when the trigger fires. FINAL_STATE must not be
+changed between the trigger and the end of the run. After edge W+2 of a CTRL
+write with ENABLE 0 (section 5.2) the post-trigger phase holds, and STOPPED is
+not set while ENABLE stays 0. When the trace stops and CLK_STOP_EN is
 set, evt_clk_stop_req rises two clk_bus cycles after STOPPED, when the last
 record has reached its SRAM, and stays high until ENABLE is written 0 or
 rst_bus_n is asserted. A CTRL write with ENABLE 0 also cancels a clock-stop
@@ -490,7 +511,8 @@ phase of the clocks. Every dropped record is counted in a marker.
 In release 1.1 every dropped record is also counted in the dropped-record
 count, which sets STATUS.CORE_DROPPED (section 5.2). A record of the beat in
 cycle n that meets outstanding drops is counted at clk_core edge n+3, and
-one that the FIFO refuses at edge n+4. When a record arrives in every
+one that the FIFO refuses at edge n+4 (clk_core edge k is the rising edge
+that begins cycle k). When a record arrives in every
 clk_core cycle, each record after the first dropped one meets outstanding
 drops, because the record that arrives with a marker is counted for the next
 marker. At most two records are dropped in one clk_core cycle, when the FIFO
@@ -523,7 +545,7 @@ unmapped offset, a write to a read-only register or to the trace buffer
 window.
 
 Writes complete without wait states, and every register takes the written
-value at the second clk_bus edge after the data phase ends, unless the written register is a core
+value at the first clk_bus edge after the data phase ends, unless the written register is a core
 shadow or CORE_CMD while CORE_BUSY is 1. Those wait until CORE_BUSY is 0 and
 are then taken. CORE_BUSY reads 1 from the cycle after the data phase of a
 CORE_CMD write with APPLY or HALT_CLEAR. Register reads complete with two wait
@@ -562,11 +584,11 @@ no time for a half-period path. A host that changes TMS and TDI on the falling
 edge and samples TDO on the rising edge sees the bit sequence of the standard.
 tap_tdo is 0 outside Shift-IR and Shift-DR.
 
-STATUS[2:0] is a snapshot that the bus side loads and hands to the tck side
-with a request and acknowledge, and reloads whenever the state has changed
-since. It always shows a state that the sequencer held, and a state held for
-at least 14 tck cycles is always seen. TRIGGERED, STOPPED and
-CLK_STOP are synchronized levels, so they stay valid when clk_bus stops.
+STATUS[2:0] always shows a state that the sequencer held, and a state held
+for at least 14 tck cycles is always seen. This holds also while clk_bus and
+clk_core are stopped on evt_clk_stop_req, after a tap_trst_n at any time, and
+when the clocks return. TRIGGERED, STOPPED and CLK_STOP are synchronized
+levels, so they stay valid when clk_bus stops.
 
 8.2 Dump
 --------
@@ -611,6 +633,11 @@ POST_COUNT 2,047                           One pre-trigger record survives.
 Trigger during an AHB read                 A register read returns the value either before or after the
                                            trigger (the order is free). A trace read behaves as above.
 HALT_CLEAR and a halt match together       The halt stays set.
+HALT_CLEAR and a halt action               A HALT_CLEAR whose data phase ends before the clk_bus edge at
+                                           which evt_irq rises for the trigger leaves the trigger's halt
+                                           set, and one that ends two or more edges after it clears that
+                                           halt. In between the order is free. The edges move later when
+                                           the halt action waits for that of the previous run.
 IRQ_CLEAR and a trigger together           evt_irq stays set.
 Stop and ENABLE 0 together                 evt_clk_stop_req is low from the second clk_bus edge after the
                                            write. It may have risen in the cycles before, or not at all.
