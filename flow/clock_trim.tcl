@@ -242,8 +242,12 @@ set report [open $build_dir/reports/route_clock_trim.rpt w]
 # A buffer below the largest size is sized up one step. A repeater would
 # delay the registers below it past the skew limit, so a miss at a driver
 # of the largest size stays, and the final report lists it.
+# A delay cell of a trunk has the weakest output of the chain and may drive
+# the root buffer of a tree over a long wire. It gets a buffer beside it,
+# which drives that wire instead. The buffer sits above every sink of the
+# tree, so it moves the insertion delay and leaves skew and leads alone.
 proc repair_slew {stage margin} {
-    global cts report
+    global cts route report block
     extract_routed
     set resized {}
     foreach item [slew_misses $margin] {
@@ -262,6 +266,19 @@ proc repair_slew {stage margin} {
             set_dont_touch [plain_name [$driver getName]]
             lappend resized $driver
             set action "$master -> $next"
+        } elseif {[string match {sg13g2_dlygate*} $master] && [lsearch -exact $cts(trunk_cells) $master] >= 0} {
+            if {[llength $resized] == 0} {
+                global_route -start_incremental
+            }
+            unset_dont_touch [plain_name [$driver getName]]
+            set name [get_full_name [insert_buffer -net [$net getName] -buffer_cell $route(trim_slew_buffer) \
+                          -buffer_name trim_slew_${stage}_[llength $resized] \
+                          -net_name trim_slew_${stage}_net_[llength $resized] \
+                          -location [location_of $driver]]]
+            set_dont_touch [plain_name [$driver getName]]
+            set_dont_touch $name
+            lappend resized [$block findInst $name]
+            set action "$master, $route(trim_slew_buffer) added"
         } else {
             set action "not repaired"
         }

@@ -184,12 +184,14 @@ set route(top_layer)         Metal5
 set route(end_iteration)     64
 # Clock trim on the routed layout: rounds, the insertion error and the
 # margin inside the SRAM lead window that start a round, and the margins
-# kept under the skew and slew limits (slew before the rounds and after)
+# kept under the skew and slew limits (slew before the rounds and after),
+# and the buffer that takes the wire of a trunk's delay cell
 set route(trim_rounds)       4
 set route(trim_insertion)    0.05
 set route(trim_lead_margin)  0.015
 set route(trim_skew_margin)  0.015
 set route(trim_slew_margin)  {0.010 0.003}
+set route(trim_slew_buffer)  sg13g2_buf_4
 # Setup slack that the last ECO aims for at the slow corner's maximum RC
 set route(eco_setup_margin)  0.05
 set route(rc_rules)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
