@@ -162,6 +162,11 @@ patch   = "tests/faults/stop_state_trst_reset.patch"
 command = "make cdc-checks"
 says    = "stop_state changed while clk_stop was high"
 
+[[fault]]
+patch   = "tests/faults/stop_path_takes_snapshot.patch"
+command = "make cdc-checks"
+says    = "state_seen did not take the state at the stop"
+
 # No testbench moves scan_clk while scan_en is low, so the control-bit bound
 # is proved instead, and the proof must fail on this fault.
 [[fault]]
