@@ -102,8 +102,13 @@ top-level testbench (``test=NAME``) or make targets.
        synchronizers, and Capture-DR can read 7 or 0.
      - medium
      - STATUS crosses as a qualified snapshot with a request and acknowledge.
+       While clk_stop is high, when clk_bus may be stopped, the state at the
+       stop crosses through a two-flop synchronizer of its own and is taken
+       only where it agrees at two tck edges.
      - ``test=status_sync``: state pairs stepped while Capture-DR runs at swept tck
        phases. Every captured value must be a state that was held.
+       ``test=stop_state_clocks`` and ``test=stop_state_trst``: STATUS with
+       clk_bus and clk_core stopped, and after tap_trst_n with them stopped.
    * - R9
      - The trace SRAM read stage needs 7.41 ns of 7.5 ns, so an SRAM clocked
        0.2 ns after its read register fails by 0.1 to 0.3 ns.
@@ -113,7 +118,7 @@ top-level testbench (``test=NAME``) or make targets.
      - ``make clock-report`` on the final layout with extracted parasitics:
        every read register 0.40 to 0.50 ns after its SRAM at the slow corner,
        after the clock trim of the routing stage (runs/r52, and the release
-       run r54). The whole
+       run r54, and run r66 for the layout of release 1.2). The whole
        sign-off run times the read paths with extracted parasitics.
    * - R10
      - Raising N_BUS_CMP towards 110,000 cells pushes the 55% outline over
@@ -256,7 +261,7 @@ ECO block, in the run ``test=core_events+core_dropped`` and in
        and rst_core_n alone, rst_bus_n alone and both together in
        mid-traffic give their stated outcomes with core_halt_req and the
        sequencer as the specification says. The sign-off crossing check
-       of the ECO layout (run r58).
+       of the ECO layout (run r58) and of the release 1.2 layout (run r66).
    * - E2
      - A new register hung on the nearest clock leaf may sit under a
        comparator's configuration clock gate, or on an ungated leaf that

@@ -544,3 +544,50 @@ Cells added and removed by the ECO         none             74 and 0 (r61)
 The static drop of release 1.1.1 was 0.20% on VDD and 0.17% on VSS (run
 r62).
 
+
+11 Release 1.2
+==============
+
+Release 1.2 is a new layout of the block from its sources, which hold the
+function of release 1.1 and two repairs of the RTL (Chiavari-DTU release
+1.2, section 2). Its GDS, abstract, netlists, timing views and parasitics
+replace those of releases 1.0 and 1.1.1, and are made and read back as in
+section 8. For the SoC the items below hold.
+
+=========================== ==================================================
+Item                        Release 1.2
+=========================== ==================================================
+ID[15:8], STATUS[10]        0x02 and CORE_DROPPED, as in release 1.1
+Pins, outline, supplies     as in sections 2 and 8.2, with the same pin
+                            places, power grid and supply feed points
+Clocks, resets, test modes  as in sections 3, 4 and 7
+Scan chains                 16, 1,134 to 1,135 cells
+Crossings                   one more, the sequencer state at the stop into
+                            tck (interface specification, section 3.3)
+=========================== ==================================================
+
+The SoC may stop clk_bus and clk_core on evt_clk_stop_req as before. TAP
+STATUS[2:0] then shows the state that the sequencer holds, also after a
+tap_trst_n while the clocks are stopped. The figures of the release 1.2
+layout are listed below, from the hand-off views of run r66
+(runs/r66_signoff.rst).
+
+========================================== ================ =======================
+Figure                                     Limit            Measured
+========================================== ================ =======================
+Insertion, clk_bus                         section 3        3.015 ns
+Insertion, clk_core                        section 3        2.677 ns
+Insertion, tck                             none             0.979 ns
+Insertion, scan_clk                        none             3.013 ns
+Skew, clk_bus                              section 3        0.568 ns
+Skew, clk_core                             section 3        0.075 ns
+Skew, tck                                  section 3        0.027 ns
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.408 to 0.481 ns
+Clock-path slew, slow corner               0.175 ns         0.171 ns
+Register clock-pin slew, typical corner    0.150 ns         0.085 ns
+Setup slack, worst mode and corner         0                +0.150 ns
+Hold slack, worst mode and corner          0                +0.074 ns
+========================================== ================ =======================
+
+The static drop of release 1.2 was 0.16% on VDD and 0.18% on VSS, and its
+power on the workload 44.07 mW at the typical corner (run r66).

@@ -220,8 +220,8 @@ the last register of its chain in func and capture.
 
 The exceptions and disabled arcs of the three modes are listed below by
 class. The endpoint counts come from the exception table
-(``make exception-table``, a generated report) on the final layout of run r52
-(commit 5c3286e), at the slow corner. Each bound and hold cut counts the
+(``make exception-table``, a generated report) on the final layout of run r65
+(commit bbe9080), at the slow corner. Each bound and hold cut counts the
 distinct endpoints of the paths that its own from and to objects select. In
 parentheses, a disabled arc gives the scan flops that lose it, and a case
 analysis the timing checks whose data pin it holds constant. A dash marks a
@@ -235,6 +235,8 @@ Bound        set_max_delay 6.0    wr_gray and evt_gray  synchronizers of 12     
                                                         evt_gray
 Bound        set_max_delay 6.0    free_gray registers   synchronizers of 9        0        9        Gray count of the FIFO free
                                                         free_gray                                   pointer
+Bound        set_max_delay 6.0    drop_gray registers   synchronizers of 3        0        3        Gray count of dropped core
+                                                        drop_gray                                   records
 Bound        set_max_delay 6.0    cmd_req and           request          2        0        2        four-phase request levels
                                   halt_act_req          synchronizers
                                   registers
@@ -246,41 +248,43 @@ Bound        set_max_delay 6.0    clk_stop, stopped,    status           4      
                                   registers
 Bound        set_max_delay 6.0    snapshot acknowledge  status ack       1        0        1        snapshot acknowledge
                                   register              synchronizer
+Bound        set_max_delay 6.0    stop_state registers  stop-state       3        0        3        held while clk_stop is high,
+                                                        synchronizer                                shorter than a clk_bus period
 Bound        set_max_delay 6.0    cmd_code, shadows     clk_core         594      0        594      held while cmd_req is high,
                                                                                                     taken on its synchronized level
 Bound        set_max_delay 6.0    status snapshot       tck              3        0        3        held until the acknowledge,
                                                                                                     taken on the synchronized request
 Bound        set_max_delay 6.0    control bits          pulse generators 0        8        0        static whenever a pulse
                                                                                                     generator reads them
-Bound        set_max_delay 6.0    reset ports           any              37       11,172   11,216   asserted asynchronously,
+Bound        set_max_delay 6.0    reset ports           any              37       11,202   11,246   asserted asynchronously,
                                                                                                     released through synchronizers
 Bound        set_max_delay 6.0    any                   scan_out         16       \-       16       last register of each chain, in
                                                                                                     its own domain
-No hold      set_false_path -hold the nine crossing                      same     same     same     as the bound above it
+No hold      set_false_path -hold the eleven crossing                    same     same     same     as the bound above it
                                   bounds above, each
                                   alone
-Disabled arc set_disable_timing   CLK of the scan flops SCD              (18,111) \-       \-       scan data check without a
+Disabled arc set_disable_timing   CLK of the scan flops SCD              (18,141) \-       \-       scan data check without a
                                                                                                     scan_en condition in the kit
-Disabled arc set_disable_timing   CLK of the scan flops D                \-       (18,111) \-       functional data check without
+Disabled arc set_disable_timing   CLK of the scan flops D                \-       (18,141) \-       functional data check without
                                                                                                     a scan_en condition in the kit
-Disabled arc set_disable_timing   CLK of the scan flops SCD              \-       \-       (18,111) as in func
+Disabled arc set_disable_timing   CLK of the scan flops SCD              \-       \-       (18,141) as in func
 Case         set_case_analysis 0  scan_mode             \-               \(2)     \-       \-       functional clocks and reset
                                                                                                     synchronizers
-Case         set_case_analysis 0  scan_en               \-               (18,563) \-       \-       functional data into the flops
+Case         set_case_analysis 0  scan_en               \-               (18,593) \-       \-       functional data into the flops
 Case         set_case_analysis 1  scan_mode             \-               \-       \(0)     \-       scan_clk on every tree
-Case         set_case_analysis 1  scan_en               \-               \-       (18,603) \-       chains shift
+Case         set_case_analysis 1  scan_en               \-               \-       (18,633) \-       chains shift
 Case         set_case_analysis 1  scan_mode             \-               \-       \-       \(0)     gated functional clocks, reset
                                                                                                     synchronizers bypassed
-Case         set_case_analysis 0  scan_en               \-               \-       \-       (18,563) functional data into the flops
+Case         set_case_analysis 0  scan_en               \-               \-       \-       (18,593) functional data into the flops
 ============ ==================== ===================== ================ ======== ======== ======== =================================
 
 The sign-off command counts each line of the constraints as one exception:
-20 bounds and hold cuts and 9 mode settings, 29 in all. It sums the endpoint
-counts of the bounds and hold cuts over the modes, which gives 24,981
-excepted endpoints of the 89,810 timed in the three modes. The reset bound
-gives 22,425 of them, nearly all in shift and capture, where scan_mode takes
+24 bounds and hold cuts and 9 mode settings, 33 in all. It sums the endpoint
+counts of the bounds and hold cuts over the modes, which gives 25,065
+excepted endpoints of the 89,990 timed in the three modes. The reset bound
+gives 22,485 of them, nearly all in shift and capture, where scan_mode takes
 each reset past its synchronizer to every flop. The command data give 2,376,
-and the other crossings and the scan outputs 180. No exception lies inside
+and the other crossings and the scan outputs 204. No exception lies inside
 one clock.
 
 Each line is as narrow as its reason. The synchronizer bounds start at the
@@ -307,7 +311,9 @@ sees the acknowledge fall (a_code_held, a_shadow_held), and that the core
 takes exactly the data present when the request reached it
 (a_capture_launched, a_load_taken). They also check that the status snapshot
 holds from its request until the acknowledge returns and that tck takes that
-snapshot (a_snapshot_held, a_snapshot_launched, a_snapshot_taken). No bench
+snapshot (a_snapshot_held, a_snapshot_launched, a_snapshot_taken), and that
+the state at the stop holds while clk_stop is high and is what tck takes
+while it sees clk_stop (a_stop_state_held, a_stop_state_taken). No bench
 pulses scan_clk while scan_en is low, so the control bits are covered by a
 proof instead (make occ-proof). It shows that no ctl_q of either
 controller changes while a pulse generator is out of reset, provided that
@@ -544,7 +550,16 @@ Commit      Change                                     Reason
 =========== ========================================== ==========================
 5d371a2     reset synchronizer bypass as a placed      sign-off crossings check of
             multiplexer cell (dtu_rst_mux)             run r48 (reset/rst_bus_n)
+5be9d22     STATUS.CORE_DROPPED and ID version 0x02    release 1.1, made by ECO
+            of release 1.1, from the ECO's patches     until release 1.1.1
+ebe8007     FINAL_STATE, HALT_EN and CLK_STOP_EN one   failing tests of the
+            register later for the trigger, and the    testbench (release 1.2
+            state at the stop into tck                 notes, section 2)
 =========== ========================================== ==========================
+
+The outline and the floorplan settings stayed as frozen. Release 1.2 is a
+new layout of the sources after commit ebe8007, which synthesize to 94,522
+cells in the sign-off command's count, with 18,141 scan flops.
 
 11 Verification
 ===============
@@ -657,9 +672,11 @@ print those faults.
 
 Release 1.1 adds STATUS.CORE_DROPPED and the version 0x02 (Chiavari-DTU
 interface specification, sections 5.2 and 6) by a functional ECO on the
-final database of release 1.0. The release's sources, constraints and flow
-are left as they are, so ``make`` still builds 1.0 byte for byte, and the ECO
-block ``dtu_eco1`` is built on top of it (``make BLOCK=dtu_eco1``).
+final database of release 1.0. The ECO block ``dtu_eco1`` is built on top of
+release 1.0 (``make BLOCK=dtu_eco1``) at the commits of releases 1.1 and
+1.1.1. Its changes are now part of the sources, and release 1.2 is a new
+layout of them, so this section and section 13 describe the method of those
+releases, whose patches and scripts stay in the tree outside the build.
 
 12.1 Patched sources
 --------------------

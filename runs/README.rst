@@ -87,6 +87,8 @@ r61 32         ECO          +0.483  +0.562   0.000    +0.079 0         0        
 r62 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r62_signoff
 r63 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0          6.59         r63_signoff
 r64 32         release      +0.483  +0.562   0.000    +0.079 0         0          6.59         r64_release
+r65 32         layout       +0.465  +0.649   0.000    +0.100 17        0          6.59         r65_layout
+r66 32         sign-off     +0.465  +0.649   0.000    +0.100 17        0          6.59         r66_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -177,3 +179,12 @@ figures are r61's. It ended SIGNOFF PASS under the release bars, with the
 figures equal to the record that r63 wrote and six of six planted faults
 caught, and every own check passed (r64_release).
 
+Run r65 is the layout of release 1.2, made again from synthesis from the
+sources that hold release 1.1's changes and the two RTL repairs. Its WNS and
+hold are the routing stage's own worst after extraction, and its overflow
+the global route's. The first layout missed the clock-path slew limit at the
+root of the clk_bus tree, and the routing stage was run again with the
+clock trim's new buffer step (r65_layout).
+
+Run r66, of commit d4b07be, is the whole ``make signoff`` of release 1.2 on
+the layout of r65 (r66_signoff).

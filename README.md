@@ -13,206 +13,148 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of release 1.0 (run r52, commit 5c3286e).
-
-![ECO layout of release 1.1.1](doc/layout_eco1.png)
-
-The ECO layout of release 1.1.1 with its three difference terms (green) and
-the other cells that the ECO added (red), made by `make BLOCK=dtu_eco1
-picture` (scripts/eco_picture.py) from the layout of run r61 (commit
-9f2abd2), which the whole sign-off runs r62 and r63 and the release run r64
-rebuilt byte for byte.
+final layout of release 1.2 (run r66, commit d4b07be).
 
 ## Status
 
-### Release 1.1.1
+### Release 1.2
 
-**Release 1.1.1, signed off.** The ECO layout of release 1.1.1 (block
-`dtu_eco1`) is released to chip integration at commit e4cf24f, whose layout
-the release sign-off run r64 checked: `make release-eco1` in a clean clone
-of that commit with an empty build folder, alone on the machine, ended
-**SIGNOFF PASS** under the sign-off command's release bars, with its
-figures equal to the record in runs/signoff.csv, six of six planted faults
-caught and nothing open, and every own check then passed on the same
-layout, the stricter antenna check with no marker among them
-(runs/r64_release.rst). It rebuilt release 1.0's final DEF and the ECO
-layout of run r61 byte for byte and took 1 hour 58 minutes. The release
-bars leave out the kit's extra DRC rules on a block of over 10,000 cells.
-They passed with no marker on the same layout in the whole sign-off of both
-blocks, `make signoff` in a clean clone of commit 5f8046e (run r63), which
-ended **SIGNOFF PASS** for release 1.0's block and for the ECO block with
-every own check passed on each (runs/r63_signoff.rst) and recorded the ECO
-block's figures in runs/signoff.csv (commit c37bcee). The commits after
-8277f49 change documents, comments and run records only. A whole `make
-signoff` took 5 hours 17 minutes for both blocks on 15 cores (run r63),
-most of it in the kit's extra DRC rules.
+**Release 1.2, signed off.** The block `dtu` is laid out again from its
+sources, which now hold the function of release 1.1 (ID version 0x02,
+STATUS.CORE_DROPPED) and two repairs of the RTL. The layout was made in run
+r65 (runs/r65_layout.rst) and signed off in the whole sign-off run r66,
+`make signoff` of commit d4b07be: the sign-off command ended **SIGNOFF
+PASS** with 30 checks passed, the kit's extra DRC rules and 19 planted
+faults among them, and every own check then passed on the same layout, the
+stricter antenna check with no marker among them (runs/r66_signoff.rst). It
+replaces releases 1.0 and 1.1.1 for chip integration (doc/release_1_2.rst,
+doc/integration.rst section 11). The release run under the sign-off
+command's release bars (`make release`) has not been made for release 1.2.
+The commits after d4b07be change documents and run records only.
 
-Release 1.1.1 has the function and pins of release 1.1 (ID version 0x02,
-STATUS.CORE_DROPPED) and makes the same change by a far smaller ECO on
-release 1.0's final database (doc/plan.rst section 13, doc/release_1_1_1.rst).
+Release 1.2 differs from release 1.1.1 at the ports only in the cases
+below (doc/release_1_2.rst, section 2):
 
-Closed for release 1.1.1:
+* A CTRL write with ENABLE 0 fires the trigger only through a transition
+  into the FINAL_STATE in force for the run's last sample, so a stop write
+  such as CTRL = 0 never fires it on the state that the sequencer holds.
+* FINAL_STATE, HALT_EN and CLK_STOP_EN apply to the trigger, its halt action
+  and its clock stop from the sample captured at edge W-2 of their write,
+  like every other field.
+* TAP STATUS[2:0] shows the state that the sequencer holds while clk_bus
+  and clk_core are stopped on evt_clk_stop_req, after a tap_trst_n at any
+  time, and when the clocks return.
 
-* The three changed read data bits keep their release 1.0 cones and take one
-  gate each (`flow/dtu_eco1_rectify.tcl`). Bits 8 and 10 are rectified on the
-  register-read branch, ahead of the merge with trace read data (review
-  finding F1). Synthesis merged both branches of bit 9 into one gate at D,
-  so its term sits at D with the register-read load condition, which 1.0's
-  sign-off slack of 0.733 ns there allowed. It keeps 0.584 ns (run r61).
-* The cones of the 13 new registers end at release 1.0 nets of the same
-  function, found by random simulation of both netlists (`eco/match_nets.py`),
-  so 39 gates are copied where release 1.1 copied 419. No 1.0 cell is
-  removed. `make BLOCK=dtu_eco1 equiv` and the sign-off command's equiv and
-  rtl checks prove the ECO layout netlist equal to the patched RTL, and the
-  planted equivalence fault still fails it: built by hand on the layout of
-  run r63, and planted by the sign-off command in the release run r64.
-* The ECO's nets are routed with every other net's wires held as fixed
-  special wiring, in a session of their own, and the stage writes their
-  wiring into its database (`scripts/eco_held_route.py`,
-  `flow/eco_held_route.tcl`). The router could not pass 15 held nets, which
-  were let go and rerouted.
-* The ECO's goals were set afresh before the first run of the new stage
-  (commit aa1f201) and are met: 74 cells added (at most 150), none removed or
-  moved, 180 nets rerouted (at most 330), against 645, 94 and 1,352 in
-  release 1.1. `signoff/pending` lists nothing.
-* The patched bench judges every point of its run-start sweeps, adds a sweep
-  in which markers fill the FIFO, and fails on a planted fault that counts a
-  refused marker as a drop. The specification lets a drop counted at edge
-  W-1 of a run start belong to either run. The bench keeps twelve runs,
-  reaches 99.45% of lines and 95.81% of branches, and catches 30 of 30
-  mutants and 20 of 20 in control logic.
-* `make signoff` ran whole for both blocks (run r63): SIGNOFF PASS for
-  release 1.0's block and the ECO block with the kit's extra DRC rules, no
-  DRC marker, the ECO's goals met, five of five planted faults of the ECO
-  block that a whole sign-off plants caught, every release 1.0 figure equal
-  to its record, and every own check passed on both, the stricter antenna
-  check with no marker among them. The stricter antenna check runs beside
-  the sign-off command of each block, as in the release run.
+Closed for release 1.2:
 
-Open for release 1.1.1:
+* Five tests of the testbench fail on the earlier RTL and pass now
+  (`test=final_state_change`, `halt_enable_change`, `clock_stop_change`,
+  `stop_state_clocks`, `stop_state_trst`). They ride on existing runs, so
+  the bench keeps twelve runs.
+* The sign-off command plants two bench faults of the earlier behaviour
+  (the early FINAL_STATE and the cut stop path), two faults that the new
+  crossing assertions must catch, and the two CORE_DROPPED faults of
+  release 1.1, now on the sources.
+* The clock trim puts a buffer beside a trunk delay cell that misses the
+  clock-path slew limit. The new layout's clk_bus trunk drove its root at
+  0.201 ns against 0.175 ns before (run r65).
+* The interface specification and the integration notes were corrected
+  where they were false against the design or left out a rule.
+* The timing exceptions are 33 lines over 25,065 excepted endpoints, with
+  the bounds of the dropped-record and stop-state crossings (doc/plan.rst,
+  section 5.3).
 
-* The matches of new cone nets to release 1.0 nets come from random
-  simulation (8,192 patterns under two seeds). Only the equivalence check of
-  the whole layout netlist proves them.
-* The held route lets go of held nets that block it: 15 were rerouted, one
-  of them a clock leaf net, and it takes about eight of the stage's twelve
-  minutes.
-* A drop whose clk_core edge coincides with a clk_bus edge that the
-  specification counts from is not simulated. The bench accepts either
-  outcome at edge W-1 of a run start, but no sweep point has landed on it.
-* The marker sweep catches the refused-marker fault only where a refusal
-  follows the last drop by one or two clk_core edges, which depends on the
-  phase of the clocks. It was caught with each of the seeds 1 to 12 of that
-  test. The run that holds the new sweeps comes close to the sign-off
-  command's 40 s note on a loaded machine.
-* The equivalence fault on the ECO's gates ends without a proof rather than
-  with a counterexample, because the equivalence job names no reset. The
-  check fails either way.
-* The open points of release 1.0 below stand.
+Open for release 1.2:
 
-The figures of release 1.1.1 are listed below. Every other target of
-release 1.0's table holds with the same value.
+* The release run under the release bars has not been made.
+* If FINAL_STATE is changed after the stop while ENABLE stays 1, which the
+  specification forbids, TAP STATUS[2:0] keeps the state at the stop while
+  clk_stop is high, and no handshake sends the new state after ENABLE 0.
+  No test covers it.
+* A CLK_STOP_EN change next to a stop that a post-trigger count or limit
+  makes is not tested, and the test of a FINAL_STATE write on the held
+  state accepts evt_irq at either of two edges.
+* The ID register still reads version 0x02, so software cannot tell
+  release 1.2 from release 1.1.1 by it.
+* The bench runs took 74 s in all in run r66, over the sign-off
+  command's note of 40 s.
+* Mutant 26 (u_wb_in.sample_live stuck at 1) was set aside by the sign-off
+  command's rule, without proof, in run r66, and survived in a check run of
+  the same RTL before it (listed below).
+* The two faults that only a release plants were not planted on this
+  layout. The clock-tree fault expects the number of clock pins over the
+  limit that release 1.0's layout gave.
 
-| Target | Specification | Measured | Status |
+The figures of release 1.2 are listed below, all from the whole sign-off
+run r66 of commit d4b07be: the sign-off command and the project's own
+checks on the same build.
+
+| Target | Specification | Measured (r66) | Status |
 |---|---|---|---|
-| Setup and hold, all modes and corners | slack >= 0 | 57 of 57 slack items; worst setup +0.061 ns, worst hold +0.081 ns (r61, r63) | met |
-| Slack at the rectified pins (review F1) | no trace read path lengthened | ahb_hrdata[9]/D setup 0.733 to 0.584 ns; bits 8 and 10 over 1.05 ns from register paths (r61) | met |
-| Insertion delay, clk_bus and clk_core | 3.0 and 2.7 +/- 0.15 ns | 3.031 ns and 2.742 ns (r61) | met |
-| Skew within each domain | <= 0.6 ns | clk_bus 0.565 ns, clk_core 0.148 ns, tck 0.026 ns (r61) | met |
-| Trace SRAM clock lead | 0.40 to 0.50 ns | 0.416 to 0.469 ns (r61) | met |
-| Clock-path slew, register clock pins | <= 0.175 ns, <= 0.150 ns at typical | 0.171 ns, 0.083 ns (r61) | met |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree kept | kept, with 13 registers and one leaf buffer listed (r61) | met |
-| ECO goals | moved 0, added <= 150, removed 0, rerouted <= 330 | 0, 74, 0, 180 (r61) | met |
-| Equivalence to the patched RTL | proof | sign-off equiv and rtl, `make BLOCK=dtu_eco1 equiv` (r61) | met |
-| Scan | every flop on 16 chains | 18,124 flops, chains of 1,133 to 1,135; shift simulation passes (r61) | met |
-| Coverage, mutants | 90%; 85% and 70% | checks passed (r63, r64); 99.45% and 95.81%, 30 of 30 and 20 of 20 measured at commit 84154dd | met |
-| Static IR drop | <= 2% per rail | 0.20% VDD, 0.17% VSS (r62) | met |
-| LVS, routing, gate-level bench, power | clean, passing | passed (r63, r64) | met |
-| DRC and stricter antenna check | no violation, no marker | 862 rules with the extra rules, no marker (r63); the main rules at release, no marker; stricter antenna check, no marker (r63, r64) | met |
+| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.150 ns (func and capture, slow), worst hold +0.074 ns (shift, fast) | met |
+| At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
+| Uncertainty, derates, port budgets | 3% setup, 50 ps hold, 5% OCV | sign-off sdc check | met |
+| Trace throughput | >= 17 Gb/s | 17.07 Gb/s (test=workload) | met |
+| Retire-port match to halt request | <= 5 clk_core cycles | 3 cycles (test=workload) | met |
+| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.015 ns | met |
+| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.677 ns | met |
+| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.568 ns, clk_core 0.075 ns, tck 0.027 ns (slow, the worst corner) | met |
+| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.408 to 0.481 ns | met |
+| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.171 ns at slow (worst pin) | met |
+| Register clock-pin slew | <= 0.150 ns at typical | 0.085 ns | met |
+| Full scan and clock gating | every flop on 16 chains | 18,141 scan flops, 18,147 chain cells, chains of 1,134 to 1,135; shift simulation (2,424 edges) and TAP capture simulation pass | met |
+| Outline | rectangle, 55% start, < 7 mm2 | 0.55 at the freeze, 6.59 mm2 (2,712.48 x 2,430.54 um) | met |
+| Signal layers | Metal1 to Metal5 | route check and sign-off routing, 0 router violations | met |
+| Static IR drop | <= 2% per rail | 0.163% VDD, 0.183% VSS, fed only at the strap ends | met |
+| TM2.bR | 5 um beside wide TopMetal2 | no TopMetal2 line wider than 5 um beside another (`make tm2-check`) | met |
+| DRC and LVS | no violation | 0 with 862 rules, the kit's extra rules among them, and LVS clean | met |
+| Antenna, stricter deck | no marker | 0 (`make antenna-strict`) | met |
+| Controller checks | exact pulses, no edge in shift | pass alone, in the final netlist and as a proof (`make occ-check`, `occ-check-final`, `occ-proof`) | met |
+| Four-state reset check | no control output unknown after reset | pass on RTL and netlist, 61 checks each (`make reset-check`) | met |
+| Crossing data stable while read | assertion or proof | assertions pass in every testbench run (`make cdc-checks`), control bits proved (`make occ-proof`) | met |
+| Equivalence of the layout netlist to the RTL | proof | sign-off equiv and rtl checks, and `make equiv` EQUIVALENT | met |
+| Coverage | 90% lines and branches | 99.47% lines, 95.92% branches | met |
+| Mutants | 85% all modules, 70% control | 30 of 30 (three set aside by the command's rule and redrawn, mutant 26 among them), 20 of 20 | met |
 
-To build the releases again:
+To build release 1.2 again, from a clean checkout of commit d4b07be with an
+empty build folder:
 
-    make release          # release 1.0, block dtu
-    make release-eco1     # release 1.1.1, block dtu_eco1, on top of release 1.0
-    git checkout 9ee0a07 && make release-eco1   # release 1.1
+    make signoff
 
-### Release 1.1
+### Earlier releases
 
-**Release 1.1, replaced by release 1.1.1.** Release 1.1 made the same change
-by copying the whole fan-in cones of the new and changed registers (block
-`dtu_eco1` at commit 9ee0a07, doc/plan.rst section 12). Its release run
-r59, `make release-eco1` in a clean checkout of commit 9ee0a07 with an
-empty build folder, ended **SIGNOFF FAIL** on one item, the ECO's own goal
-of at most 1,200 rerouted nets, missed at 1,352 (runs/r59_release.rst). The
-other 31 checks and every own check passed. doc/release_1_1.rst lists its
-contents, figures and open points, and `git checkout 9ee0a07 && make
-release-eco1` builds it again.
+The earlier releases were the layout of release 1.0 and two ECOs on it.
+Their records stay in `runs/` and their notes in `doc/`, and each builds
+again from its own commit.
 
-### Release 1.0
+| Release | State | Commit | Runs | Build |
+|---|---|---|---|---|
+| 1.1.1 | signed off, replaced by 1.2 | e4cf24f | r63 (whole sign-off), r64 (release) | `git checkout e4cf24f && make release-eco1` |
+| 1.1 | SIGNOFF FAIL on the ECO's goal of at most 1,200 rerouted nets (1,352), replaced by 1.1.1 | 9ee0a07 | r59 (release) | `git checkout 9ee0a07 && make release-eco1` |
+| 1.0 | signed off, replaced by 1.2 | 8163e92 | r52 (whole sign-off), r54 (release) | `git checkout 8163e92 && make release` |
 
-**Release 1.0, signed off.** The block is released to chip integration at commit
-8163e92, whose layout the release sign-off run r54 checked: `make release`
-in a clean checkout of that commit with an empty build folder ended
-**SIGNOFF PASS** under the sign-off command's release bars, with its
-figures compared against the record in runs/signoff.csv and nothing open,
-and every own check then passed on the same layout (runs/r54_release.rst).
-The release bars leave out the kit's extra DRC rules on a block of over
-10,000 cells. They passed, with no violation, on the same layout in the
-whole sign-off run r52 of commit 5c3286e (runs/r52_signoff.rst), whose
-final DEF the release run rebuilt byte for byte. A first release run, r53
-of commit c7c077e, ended SIGNOFF FAIL on one planted fault: the weakened
-clock-tree buffer of the clock report's fault drove only leaf buffers on
-the released layout and broke no target, so commit 8163e92 weakens the leaf buffer
-itself (runs/r53_release.rst). doc/release.rst lists what release 1.0
-contains, its figures and its open points. The commits after 8163e92 leave
-release 1.0's RTL, constraints and flow as they are, and the release run
-r59 of release 1.1 rebuilt 1.0's final DEF byte for byte on the way. The
-whole sign-off of that layout, `make signoff` in a clean clone of commit
-8277f49, rebuilt it byte for byte and passed every check, the kit's extra
-DRC rules among them, with every figure equal to the record, and every own
-check (run r62), and so did the whole sign-off run r63 of commit 5f8046e.
-The release run r64 of release 1.1.1 rebuilt it byte for byte again.
+Release 1.1.1 is the ECO block `dtu_eco1`, which patches a copy of the
+sources and edits the final database of release 1.0
+(doc/release_1_1_1.rst). Its patches, ECO stage, held-wire route and
+sign-off configuration (`eco/`, `flow/eco*.tcl`, `flow/dtu_eco1_rectify.tcl`,
+`scripts/eco_*.py`, `signoff/dtu_eco1.toml`) stay in the tree outside the
+build and CI, and run at commit e4cf24f, which also holds its layout
+picture. Releases 1.0 and 1.1 are described in doc/release.rst and
+doc/release_1_1.rst.
 
-The RTL is frozen at 32 bus comparators, with the outline fixed at 55%
-starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x 2,430.54 um
-(6.59 mm2), which the specification's limits pin. One RTL change followed
-the freeze, the reset bypass cell of commit 5d371a2, whose reason the run r48
-gave (doc/plan.rst, section 10). The block has 94,065 synthesized cells at
-N_BUS_CMP = 32, the top of its range (80,490 without buffers), and 18,111 scan
-flops on 16 chains. The 110,000 cells of the statement of work were an
-estimate that the full function does not reach.
-
-A fresh clone of commit 8163e92 passed CI (`make ci`) in 33 minutes, beside the release run.
-
-Closed for the release, since run r51:
-
-* The timing exceptions are as narrow as their reasons: the synchronizer
-  bounds start at the launching registers, and no hold cut stands where no
-  hold check exists. 29 exceptions cover 24,981 excepted endpoints, from 31
-  over 47,438 (doc/plan.rst, section 5.3).
-* The slow and fast parasitics of the hand-off views, the clock trim and
-  the setup ECO use the capacitance factors of the sign-off RC corners
-  (1.12 and 0.88).
-* The LEF abstract leaves TopMetal2 free between each strap end and the
-  outline, so the SoC can feed every strap from outside. The view read-back
-  fails on a strap end under an obstruction.
-* The kit's antenna deck, made stricter so that a diode counts only where a
-  layer reaches it, runs on the merged GDS as an own check
-  (`make antenna-strict`) and found no marker.
-* `make release` runs the release sign-off and every own check.
-
-`signoff/pending` lists no item of release 1.0. Open points that the
-sign-off command does not judge:
+`signoff/pending` lists no item. Open points that the sign-off command does
+not judge:
 
 * Mutant 26 (u_wb_in.sample_live stuck at 1) survives `test=stale_sample`,
   which starts runs with a matching sample left in the capture flops. It is
   held to be invisible at the ports, because the run-start warm-up keeps the
   sequencer from acting on the one cycle where the mutant differs; that was
   argued from the RTL, not proved.
-* Neither the timer's slew check (report_check_types) nor the sign-off
-  command's electrical check reported a clock pin at 0.1775 ns against the
-  constraints' clock-path limit of 0.175 ns on the r50 layout. The clock
-  report (`make clock-report`) is therefore the only check of that limit.
+* The sign-off command's electrical check does not see a clock pin over the
+  constraints' clock-path limit of 0.175 ns: it passed on the first layout
+  of run r65 with a pin at 0.201 ns, as the timer's slew check did with one
+  at 0.1775 ns on the r50 layout. The clock report (`make clock-report`) is
+  therefore the only check of that limit.
 * The TAP capture simulation does not tell the gates ahead of u_tap.state[1]
   and u_tap.state[2] from their duals.
 * The controller checks and the TAP capture simulation run without delays.
@@ -225,35 +167,15 @@ sign-off command does not judge:
 * No ATPG pattern set or fault coverage figure was made. The shift and TAP
   capture simulations check the chains and the capture path only.
 
-The targets and the measured results are listed below. Every figure comes
-from the release run r54 of commit 8163e92: the sign-off command with its
-release bars, and the project's own checks on the same build.
-
-| Target | Specification | Measured (r54) | Status |
-|---|---|---|---|
-| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.061 ns (func and capture, slow), worst hold +0.079 ns (fast) | met |
-| At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
-| Uncertainty, derates, port budgets | 3% setup, 50 ps hold, 5% OCV | sign-off sdc check | met |
-| Trace throughput | >= 17 Gb/s | 17.07 Gb/s (test=workload) | met |
-| Retire-port match to halt request | <= 5 clk_core cycles | 3 cycles (test=workload) | met |
-| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.026 ns | met |
-| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.740 ns | met |
-| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.565 ns, clk_core 0.149 ns, tck 0.026 ns (slow, the worst corner) | met |
-| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.416 to 0.469 ns | met |
-| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.171 ns at slow (worst pin) | met |
-| Register clock-pin slew | <= 0.150 ns at typical | 0.083 ns | met |
-| Full scan and clock gating | every flop on 16 chains | 18,111 scan flops, chains of 1,132 to 1,133; shift and TAP capture simulations pass | met |
-| Outline | rectangle, 55% start, < 7 mm2 | 0.55 at the freeze, 6.59 mm2 (2,712.48 x 2,430.54 um) | met |
-| Signal layers | Metal1 to Metal5 | route check and sign-off routing | met |
-| Static IR drop | <= 2% per rail | 0.199% VDD, 0.170% VSS, fed only at the strap ends | met |
-| TM2.bR | 5 um beside wide TopMetal2 | no TopMetal2 line wider than 5 um beside another (`make tm2-check`) | met |
-| DRC and LVS | no violation | 0 with the main rules and LVS clean (r54), 0 with the extra rules (r52, same layout) | met |
-| Antenna, stricter deck | no marker | 0 (`make antenna-strict`) | met |
-| Controller checks | exact pulses, no edge in shift | pass alone, in the final netlist and as a proof (`make occ-check`, `occ-check-final`, `occ-proof`) | met |
-| Four-state reset check | no control output unknown after reset | pass on RTL and netlist (`make reset-check`) | met |
-| Crossing data stable while read | assertion or proof | assertions pass in every testbench run (`make cdc-checks`), control bits proved (`make occ-proof`) | met |
-| Coverage | 90% lines and branches | 99.4% lines, 95.7% branches | met |
-| Mutants | 85% all modules, 70% control | 29 of 30 (96.7%), 20 of 20 (100%); survivor 26 listed above | met |
+The RTL has 32 bus comparators, and the outline stays fixed at the freeze's
+55% starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x
+2,430.54 um (6.59 mm2), which the specification's limits pin. The RTL
+changes after the freeze are listed in doc/plan.rst, section 10. The block
+has 94,522 synthesized cells at N_BUS_CMP = 32, the top of its range (80,693
+without buffers, in the sign-off command's count), and 18,141 scan flops on
+16 chains. The 110,000 cells of
+the statement of work were an estimate that the full function does not
+reach.
 
 ## Documents
 
@@ -262,6 +184,7 @@ release bars, and the project's own checks on the same build.
 | `doc/plan.rst` | block specification: units, pipelines, memories, clocks, clock trees, test modes, floorplan, sizes, RTL freeze |
 | `doc/interface.rst` | ports, registers, records and behaviour at the ports |
 | `doc/integration.rst` | pins, supplies, clocks, resets, test modes, the tester protocol and the hand-off views |
+| `doc/release_1_2.rst` | release 1.2, the new layout of the repaired RTL: changes, sign-off runs, figures and open points |
 | `doc/release.rst` | release 1.0: contents, sign-off runs, figures and open points |
 | `doc/release_1_1.rst` | release 1.1, the first ECO: contents, sign-off runs, figures and open points |
 | `doc/release_1_1_1.rst` | release 1.1.1, the ECO at its points of change: contents, sign-off runs, figures and open points |
@@ -288,31 +211,15 @@ check, the route check, the controller checks on the routed netlist, the
 clock-tree measurement, the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
-to the RTL, and the stricter antenna check on a bad case. For the ECO block
-it then runs the sign-off command's lock, design and bench checks on the
-patched sources, the ECO stage on release 1.0's routed database with its
-held-wire route, the route check of the ECO layout against
-`signoff/pending`, and the sign-off command's crossing and frozen checks.
-`make ci` in a fresh clone of commit 471390e, alone on the machine with 15
-cores, passed in 67 minutes (4,011 s); the CI run of commit e4cf24f's
-landing passed in 71 minutes (4,268 s). CI of commit ea73bdb, with the same
-ECO stage, passed in 43 minutes (2,580 s, the CI run of that commit's
-landing); that of commit 709b277, with release 1.1's ECO stage, took 44
-minutes.
-`make signoff` rebuilds the layout of release 1.0 to GDS
-and the hand-off views, runs the whole sign-off and then every own check on
-the final layout, does the same for the ECO block, and fails
-at the end if any of them failed (`make signoff-block BLOCK=dtu_eco1` for one
-block). `make release` does the same for release 1.0 with the sign-off
-command's release bars, and `make release-eco1` for release 1.1.1.
+to the RTL, and the stricter antenna check on a bad case. `make ci` in a
+fresh clone of commit 471390e, which also ran the ECO block's steps, passed
+in 67 minutes (4,011 s) alone on the machine with 15 cores. `make ci` of
+release 1.2's sources has not been timed here.
 
-Every target of the table below works on release 1.0's block by default,
-and on the ECO block of release 1.1.1 with `BLOCK=dtu_eco1`, which builds in
-`build/dtu_eco1/`. There, `make source` copies the sources into
-`build/dtu_eco1/src` and applies the patches of `eco/dtu_eco1/`, `make
-synth` runs the copy's own synthesis script, and `make eco` runs the ECO
-stage (`flow/eco.tcl`) on release 1.0's final database, which it builds
-first if needed.
+`make signoff` builds the layout to GDS and the hand-off views, runs the
+whole sign-off and then every own check on the final layout, and fails at
+the end if any of them failed. `make release` does the same with the
+sign-off command's release bars.
 
 | Target | Result |
 |---|---|
@@ -335,8 +242,7 @@ first if needed.
 | `make equiv` | equivalence of the last layout netlist to the RTL |
 | `make antenna-strict`, `antenna-strict-fault` | the kit's antenna deck without whole-net diode credit on the merged GDS, and the same on a bad case |
 | `make own-checks` | every own check on the built layout |
-| `make signoff` | the whole sign-off and every own check on the final layout, for every block |
-| `make release`, `release-eco1` | the release sign-off and every own check on the final layout of release 1.0 or 1.1.1 |
-| `make BLOCK=dtu_eco1 source`, `synth`, `eco` | patched copy of the sources, its synthesis, the ECO stage on 1.0's final database |
+| `make signoff` | the whole sign-off and every own check on the final layout |
+| `make release` | the release sign-off and every own check on the final layout |
 
 `build/` holds every result and is not kept in the repository.
