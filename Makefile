@@ -476,6 +476,9 @@ ir-sources: $(BUILD_DIR)/2_pdn.def
 # ----------------------------------------------------------------------------
 # The sign-off checks of the sources first, then the flow at full size
 # through detailed routing and the project's own checks on its last layout.
+# The clock report reads the final layout with the timing views' parasitics
+# of each corner, as in sign-off, since the routing stage's single nominal
+# extraction can move an SRAM lead by a few picoseconds.
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci
@@ -487,7 +490,9 @@ ci: check-tools
 	$(MAKE) check-floorplan
 	$(MAKE) ci-route
 	$(MAKE) occ-check-final
-	$(MAKE) clock-report || { grep -q '^clock_report ' signoff/pending && echo "ci: the clock-tree misses are listed in signoff/pending"; }
+	$(MAKE) finish $(VIEW_TIMING)
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(TOP)_{corner}.spef || \
+	  { grep -q '^clock_report ' signoff/pending && echo "ci: the clock-tree misses are listed in signoff/pending"; }
 	$(MAKE) scan-shift
 	$(MAKE) tap-capture
 	$(MAKE) reset-check
