@@ -20,8 +20,8 @@ chip integration.
 Release 1.2 is signed off. The whole sign-off run r66, ``make signoff`` of
 commit d4b07be, ended SIGNOFF PASS with 30 checks passed, the kit's extra
 DRC rules and 19 planted faults among them, and every own check passed on
-the same layout (section 3). The commits after d4b07be change documents and
-run records only.
+the same layout (section 3). The commits after d4b07be change documents, run
+records and the CI target only.
 
 To build it again, from a clean checkout of commit d4b07be with an empty
 build folder::

@@ -157,4 +157,10 @@ placed layout) and ``make ci-route`` passed on the same layout:
   clock pins over the limit on release 1.0's layout.
 * ``make ci`` was not run on this commit here. Its steps that the whole
   sign-off leaves out, ``make early`` and ``make ci-route``, passed on the
-  same layout during the run.
+  same layout during the run. After the run, CI's clock report, which read
+  the routed layout with the routing stage's single nominal extraction,
+  failed on this layout with ``u_trace_buf.g_bank[1].u_lo.u_macro leads its
+  read registers by 0.399 to 0.427 ns, outside 0.40 to 0.50`` at the slow
+  corner, where the hand-off views give 0.408 ns. CI now builds the final
+  database and its timing views and reads those, as the own check does. That
+  CI target has not been run whole.

@@ -30,7 +30,9 @@ stricter antenna check with no marker among them (runs/r66_signoff.rst). It
 replaces releases 1.0 and 1.1.1 for chip integration (doc/release_1_2.rst,
 doc/integration.rst section 11). The release run under the sign-off
 command's release bars (`make release`) has not been made for release 1.2.
-The commits after d4b07be change documents and run records only.
+The commits after d4b07be change documents, run records and the CI target,
+whose clock report now reads the final layout with the timing views'
+parasitics, as sign-off does.
 
 Release 1.2 differs from release 1.1.1 at the ports only in the cases
 below (doc/release_1_2.rst, section 2):
@@ -208,7 +210,8 @@ checks, the read-back of the hand-off views on a bad case, the clock
 controller checks, the flow at full size through detailed routing, the early
 sign-off on the placed layout in all three modes, the floorplan and scan
 check, the route check, the controller checks on the routed netlist, the
-clock-tree measurement, the scan shift simulation, the TAP capture
+final database and its timing views, the clock-tree measurement on them,
+the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
 to the RTL, and the stricter antenna check on a bad case. `make ci` in a
