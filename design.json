@@ -94,7 +94,7 @@
       "+test=core_events+core_dropped +seed=4",
       "+test=reset_bus+halt_reset+halt_enable_change +seed=5",
       "+test=reset_core+final_state_change +seed=6",
-      "+test=reset_cdc +seed=7",
+      "+test=reset_cdc+reset_in_read +seed=7",
       "+test=post_trigger+clock_stop_change +seed=8",
       "+test=status_sync +seed=9",
       "+test=ahb +seed=10",

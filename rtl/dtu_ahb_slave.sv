@@ -178,11 +178,12 @@ module dtu_ahb_slave #(
     end
   end
 
-  // Read data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahb_hrdata <= 32'd0;
-    end else if (stalled && kind_q == KIND_READ && read_wait) begin
+  // Read data. No reset: the master samples it at the edge that ends a
+  // read, so a reset asserted in that read's last cycle must leave it as it
+  // was loaded. It changes only when a read's data is taken, and is unknown
+  // until the first read after power-on.
+  always_ff @(posedge clk) begin
+    if (stalled && kind_q == KIND_READ && read_wait) begin
       ahb_hrdata <= reg_rd_data;
     end else if (stalled && kind_q == KIND_READ_TRACE && issued && trace_rd_ready) begin
       ahb_hrdata <= trace_rd_data;

@@ -203,6 +203,12 @@ fails = "bench"
 patch = "tests/faults/tap_stop_path_cut.patch"
 fails = "bench"
 
+# The read data register takes the asynchronous bus reset again, so a reset
+# asserted in the last cycle of a read clears the data under an OKAY.
+[[fault]]
+patch = "tests/faults/read_data_reset.patch"
+fails = "bench"
+
 # ==============================================================================
 # Faults: own checks
 # ==============================================================================

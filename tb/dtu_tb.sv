@@ -334,6 +334,7 @@ module dtu_tb;
         "clock_stop_change":  test_clock_stop_change();
         "stop_state_clocks":  test_stop_state_clocks();
         "stop_state_trst":    test_stop_state_trst();
+        "reset_in_read":      test_reset_in_read();
         default: begin
           fail($sformatf("unknown test %s", name));
           finish_bench(0);

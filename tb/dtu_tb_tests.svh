@@ -3359,3 +3359,165 @@
     u_fab.frozen_cycle = -1;
     finish_bench(7);
   endtask
+
+  // ==========================================================================
+  // rst_bus_n asserted across a read
+  // ==========================================================================
+
+  // One read of `addr`, with rst_bus_n asserted `offset` ns after the rising
+  // clk_bus edge that opens the read's address phase, and held RESET_NS. The
+  // master model takes the response 1.5 ns after an edge, so the response is
+  // also sampled here 10 ps ahead of each edge, where an AHB master takes it.
+  // A read that completes with OKAY must return `expected`.
+  task automatic read_across_reset(int addr, realtime offset, logic [31:0] expected, string what,
+                                   inout int n_before, inout int n_held);
+    xfer_t       q[$];
+    result_t     res[$];
+    bit          aligned;
+    bit          completed;
+    logic        resp_at_edge;
+    logic [31:0] data_at_edge;
+    realtime     asserted_at;
+    realtime     done_at;
+
+    q.push_back(xfer(addr, 1'b0));
+    aligned   = 1'b0;
+    completed = 1'b0;
+    // The master is run here, not through transfers(), whose wait-state
+    // check does not allow for a read held in reset
+    fork
+      u_ahb.run(q, res);
+      begin
+        @(posedge clk_bus);
+        #(offset);
+        asserted_at = $realtime;
+        assert_bus_reset();
+        #(RESET_NS);
+        rst_bus_n = 1'b1;
+      end
+      begin
+        @(posedge clk_bus);
+        #(bus_period - 0.01);
+        aligned = ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b0 &&
+                  ahb_haddr === 16'(addr) && ahb_hready === 1'b1;
+        for (int i = 0; i < 400 && !completed; i++) begin
+          @(posedge clk_bus);
+          #(bus_period - 0.01);
+          if (ahb_hreadyout === 1'b1) begin
+            completed    = 1'b1;
+            resp_at_edge = ahb_hresp;
+            data_at_edge = ahb_hrdata;
+            done_at      = $realtime + 0.01;
+          end
+        end
+      end
+    join
+    `CHECK(aligned, ("reset_in_read: %s at offset %0.3f ns: the address phase was not in the cycle after the edge",
+                     what, offset))
+    `CHECK(completed && resp_at_edge === 1'b0 && data_at_edge === expected,
+           ("reset_in_read: %s, rst_bus_n %0.3f ns after the address phase opened: completed %0b, HRESP %b, HRDATA %08h at the edge, expected OKAY and %08h",
+            what, offset, completed, resp_at_edge, data_at_edge, expected))
+    `CHECK(!res[0].error && res[0].rdata === expected,
+           ("reset_in_read: %s at offset %0.3f ns: the master model took %08h (error %0b), expected %08h",
+            what, offset, res[0].rdata, res[0].error, expected))
+    if (completed && done_at < asserted_at + RESET_NS)
+      n_before++;
+    else
+      n_held++;
+    bus_cycles(4);
+  endtask
+
+  // Interface specification, section 3.2: a read is completed with OKAY only
+  // with its value. rst_bus_n falls at each eighth of a clk_bus period (at
+  // the middle of each eighth, so never on an edge) from the start of the
+  // address phase to the end of the data phase, for a register read (ID)
+  // and for a trace read of a record that a run has written.
+  task automatic test_reset_in_read();
+    logic [31:0] id;
+    logic [31:0] word;
+    logic [31:0] again;
+    xfer_t       q[$];
+    result_t     res[$];
+    int          cycles;
+    int          points;
+    int          n_before;
+    int          n_held;
+    int          first_wptr;
+    int          written;
+    int          index;
+    int          w;
+    int          addr;
+    record_t     rec;
+
+    u_ret.random_beats = 1'b0;
+    wait_beats();
+    if (core_halt_req === 1'b1)
+      halt_clear();
+    points = 0;
+
+    // Register read: its waits, from one read without a reset
+    id = {ID_MAGIC, ID_VERSION, 8'(n_bus_cmp)};
+    q.push_back(xfer(A_ID, 1'b0));
+    transfers(q, res);
+    `CHECK(res[0].rdata === id && !res[0].error, ("reset_in_read: ID reads %08h", res[0].rdata))
+    cycles = 2 + res[0].waits;
+    n_before = 0;
+    n_held   = 0;
+    for (int k = 0; k < 8 * cycles; k++)
+      read_across_reset(A_ID, (real'(k) + 0.5) * bus_period / 8.0, id, "ID read", n_before, n_held);
+    points += 8 * cycles;
+    $display("reset_in_read: ID read, %0d cycles, %0d points: %0d completed while rst_bus_n was low, %0d held and performed after it rose",
+             cycles, 8 * cycles, n_before, n_held);
+    `CHECK(n_before > 0 && n_held > 0, ("reset_in_read: ID read: %0d completed in the reset and %0d after it",
+                                    n_before, n_held))
+
+    // A run writes records; ENABLE is written 0
+    disable_bus_cmps();
+    clear_states(1'b1);
+    u_fab.random_mode   = 1'b1;
+    u_fab.valid_percent = 70;
+    first_wptr = model.wptr;
+    run_start(ctrl_word(0, 0, 0, 0, 1, 0, 7));
+    bus_cycles(160);
+    run_stop();
+    episode_check();
+    written = model.wptr - first_wptr;
+    if (written < 0)
+      written += TRACE_DEPTH;
+    `CHECK(written >= 64, ("reset_in_read: the run wrote %0d records, 64 wanted", written))
+
+    // A word of one of the records that is not 0, read once without a reset
+    word = '0;
+    for (int tries = 0; tries < 64 && word == '0; tries++) begin
+      index = (model.wptr - 1 - rng.range(0, 63) + TRACE_DEPTH) % TRACE_DEPTH;
+      w     = rng.range(0, 3);
+      rec   = model.trace[index];
+      word  = rec[32 * w +: 32];
+    end
+    `CHECK(word != '0, ("reset_in_read: no record word other than 0 among the last 64"))
+    addr = A_TRACE + 16 * index + 4 * w;
+    q.delete();
+    q.push_back(xfer(addr, 1'b0));
+    transfers(q, res);
+    `CHECK(res[0].rdata === word && !res[0].error,
+           ("reset_in_read: word %0d of record %0d reads %08h, the model holds %08h", w, index, res[0].rdata, word))
+    cycles = 2 + res[0].waits;
+    n_before = 0;
+    n_held   = 0;
+    for (int k = 0; k < 8 * cycles; k++)
+      read_across_reset(addr, (real'(k) + 0.5) * bus_period / 8.0, word,
+                        $sformatf("trace read of word %0d of record %0d", w, index), n_before, n_held);
+    points += 8 * cycles;
+    $display("reset_in_read: trace read, %0d cycles, %0d points: %0d completed while rst_bus_n was low, %0d held and performed after it rose",
+             cycles, 8 * cycles, n_before, n_held);
+    `CHECK(n_before > 0 && n_held > 0, ("reset_in_read: trace read: %0d completed in the reset and %0d after it",
+                                    n_before, n_held))
+
+    // The record is unchanged in the buffer
+    q.delete();
+    q.push_back(xfer(addr, 1'b0));
+    transfers(q, res);
+    again = res[0].rdata;
+    `CHECK(again === word, ("reset_in_read: the record word reads %08h after the resets, %08h before", again, word))
+    finish_bench(3 * points + 7);
+  endtask
