@@ -335,16 +335,17 @@ can take the new count at W-1 or one edge later. CORE_DROPPED is 1 from the
 third clk_bus edge after the clk_core edge that counts the drop, where a
 clk_bus edge that coincides with that clk_core edge is not counted.
 
-The ID register gives the release of the unit in its version field.
-Release 1.1 adds CORE_DROPPED and the dropped-record count, and changes
-nothing else at the ports or in the register map.
+The version field of the ID register gives the version of the register
+map, not the release of the unit: releases that keep the register map read
+the same version. Version 0x02 adds CORE_DROPPED and the dropped-record
+count to the register map of version 0x01, and changes nothing else in it.
 
-======= =======
-Release Version
-======= =======
-1.0     0x01
-1.1     0x02
-======= =======
+==================== =======
+Release              Version
+==================== =======
+1.0                  0x01
+1.1, 1.1.1, 1.2      0x02
+==================== =======
 
 5.3 Sequencer
 -------------

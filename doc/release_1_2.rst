@@ -49,8 +49,8 @@ FINAL_STATE (CTRL = 0 among them)               only through a transition into t
                                                 FINAL_STATE in force for the run's last sample.
 FINAL_STATE, HALT_EN or CLK_STOP_EN changed     The trigger, its halt action and its clock
 near a trigger on sample E                      stop use the value in force for sample E,
-                                                which a write with W = E+2 or later changes
-                                                and one with W = E+3 does not.
+                                                which a write with W = E+2 or earlier changes
+                                                and one with W = E+3 or later does not.
 TAP STATUS[2:0] with clk_bus and clk_core       The state that the sequencer holds, also when
 stopped on evt_clk_stop_req                     it was entered just before the stop.
 TAP STATUS[2:0] after tap_trst_n with the       The held state, while the clocks are stopped
