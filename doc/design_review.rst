@@ -171,12 +171,20 @@ design as it stands.
      - ``test=post_trigger``: a quiet bus after the trigger with POST_LIMIT set.
    * - R14
      - An AHB write in the first cycle after the bus reset, or during it,
-       completes with OKAY but is lost.
+       completes with OKAY but is lost. A read in whose last cycle the bus
+       reset is asserted completes with OKAY and data 0.
      - high
      - The slave's address-phase capture has no reset and holds such a
-       transfer with hreadyout low until the bus side leaves reset.
+       transfer with hreadyout low until the bus side leaves reset. The
+       read data register has no reset either, so a reset in a read's last
+       cycle leaves the data that the master samples.
      - ``test=reset_bus``: a write in the first cycle after the reset and
-       one during it, read back afterwards.
+       one during it, read back afterwards. ``test=reset_in_read``:
+       rst_bus_n falls at each eighth of a clk_bus period over the address
+       phase and every data-phase cycle of an ID read and of a trace read,
+       and each read that completes with OKAY must return its value, taken
+       10 ps ahead of the clk_bus edge; the bench fault read_data_reset,
+       planted by the sign-off command, must fail it.
    * - R15
      - Two state changes within 15 ns load two snapshots, the tck side misses
        both, and STATUS keeps an old state for good.

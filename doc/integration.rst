@@ -154,7 +154,10 @@ margin (Chiavari-DTU block specification, section 6). At power-on all three
 are asserted together. Each domain may be reset alone. The trace buffer keeps
 its contents through every reset, so software can read a trace after an SoC
 reset of the bus domain. An AHB transfer to the DTU during its bus reset is
-held with hreadyout low until the reset has ended. The retire port ignores
+held with hreadyout low until the reset has ended. A read in whose last
+cycle rst_bus_n falls completes with OKAY and the value read, since the
+read data register has no reset; ahb_hrdata is unknown from power-on until
+the first read. The retire port ignores
 beats until the second clk_core edge after rst_core_n rises.
 
 5 Events

@@ -137,8 +137,12 @@ accept nothing:
   once the bus side leaves reset. The address-phase register, ``ahb_hreadyout``
   and ``ahb_hresp`` have no reset of their own for this reason. They are
   rewritten from the bus in every cycle, and settle at the first clk_bus edge
-  of a reset, at which HTRANS is IDLE and HREADY is high. A transfer is therefore never
-  completed with OKAY and lost.
+  of a reset, at which HTRANS is IDLE and HREADY is high. The read data
+  register (``ahb_hrdata``) has no reset either. It changes only when a
+  read's data is taken, so a reset asserted in the last cycle of a read
+  leaves the value that the master samples with OKAY at the end of that
+  cycle. From power-on until the first read it is unknown. A transfer is
+  therefore never completed with OKAY and lost.
 * CORE_BUSY is 1 while the core side is in reset (from the second clk_bus edge
   after rst_core_n falls to the second after it rises). Shadow and CORE_CMD
   writes wait in that time, so an APPLY written just after a core reset is
@@ -344,7 +348,7 @@ count to the register map of version 0x01, and changes nothing else in it.
 Release              Version
 ==================== =======
 1.0                  0x01
-1.1, 1.1.1, 1.2      0x02
+1.1, 1.1.1, 1.2, 1.3 0x02
 ==================== =======
 
 5.3 Sequencer
@@ -655,4 +659,5 @@ Drop while a run starts                    Counted in the earlier run before clk
                                            (section 5.2).
 tap_trst_n alone                           Only the TAP and the tck side of the status crossing reset.
 AHB transfer during or just after a reset  Held with hreadyout low, then performed (section 3.2).
+rst_bus_n in the last cycle of a read      The read completes with OKAY and the value read (section 3.2).
 ========================================== ==================================================================
