@@ -253,7 +253,16 @@ needs   = ["build/dtu/final.def"]
 name    = "tap_shift_gate"
 build   = "python3 tests/faults/damage_def.py build/dtu/final.def dual 'u_tap.dr[5]$_DFFE_PP_:D'"
 command = "make -o build/dtu/final.def tap-capture TAP_DEF=build/dtu/final.def"
-says    = "TAP CAPTURE FAIL cases=3"
+says    = "TAP CAPTURE FAIL cases=22"
+needs   = ["build/dtu/final.def"]
+
+# A gate of the TAP controller's next-state logic turned into its dual,
+# which the check's first three cases did not tell apart
+[[fault]]
+name    = "tap_state_gate"
+build   = "python3 tests/faults/damage_def.py build/dtu/final.def dual 'u_tap.state[1]$_DFF_PN1_:D'"
+command = "make -o build/dtu/final.def tap-capture TAP_DEF=build/dtu/final.def"
+says    = "TAP CAPTURE FAIL cases=22"
 needs   = ["build/dtu/final.def"]
 
 # The netlist is not rebuilt from the patched RTL, so only the RTL run fails.

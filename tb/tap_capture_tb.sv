@@ -11,7 +11,7 @@ module tap_capture_tb;
   // ==========================================================================
 
   localparam int CHAINS        = 16;
-  localparam int CASES         = 3;
+  localparam int CASES         = 22;
   localparam int SCAN_PERIOD   = 40000;
   localparam int BUS_HALF      = 3750;
   localparam int CORE_HALF     = 3000;
@@ -25,11 +25,27 @@ module tap_capture_tb;
   localparam int CAPTURE_WAIT  = 100000;
 
   // TAP states and instructions
+  localparam logic [3:0] EXIT2_DR    = 4'h0;
+  localparam logic [3:0] EXIT1_DR    = 4'h1;
   localparam logic [3:0] SHIFT_DR    = 4'h2;
+  localparam logic [3:0] PAUSE_DR    = 4'h3;
+  localparam logic [3:0] SELECT_IR   = 4'h4;
+  localparam logic [3:0] UPDATE_DR   = 4'h5;
   localparam logic [3:0] CAPTURE_DR  = 4'h6;
+  localparam logic [3:0] SELECT_DR   = 4'h7;
+  localparam logic [3:0] EXIT2_IR    = 4'h8;
+  localparam logic [3:0] EXIT1_IR    = 4'h9;
+  localparam logic [3:0] SHIFT_IR    = 4'hA;
+  localparam logic [3:0] PAUSE_IR    = 4'hB;
+  localparam logic [3:0] RUN_IDLE    = 4'hC;
+  localparam logic [3:0] UPDATE_IR   = 4'hD;
+  localparam logic [3:0] CAPTURE_IR  = 4'hE;
+  localparam logic [3:0] RESET_STATE = 4'hF;
   localparam logic [3:0] IR_IDCODE   = 4'b0001;
   localparam logic [3:0] IR_STATUS   = 4'b0010;
+  localparam logic [3:0] IR_DUMP_SEL = 4'b0011;
   localparam logic [3:0] IR_DUMP     = 4'b0100;
+  localparam logic [3:0] IR_BYPASS   = 4'b1111;
 
   // ==========================================================================
   // Cases
@@ -37,7 +53,11 @@ module tap_capture_tb;
 
   // Each case loads its own pattern, with the TAP's state and instruction
   // set by name, and pulses tck once. In a shift case scan_en stays high, so
-  // the TAP must hold.
+  // the TAP must hold. Every instruction is captured and shifted once, with
+  // tdi at both values and its own random pattern, so that each gate of the
+  // data register's next-state logic sees more than one input combination.
+  // Every state of the controller is loaded at least once, the others with
+  // tms at the value that the first cases do not give them.
   typedef struct {
     string      label;
     logic       shift;
@@ -55,6 +75,25 @@ module tap_capture_tb;
     cases[0] = '{"Shift-DR, IDCODE",   1'b0, 1'b0, 1'b1, 1'b1, 4'b0110, SHIFT_DR,   IR_IDCODE};
     cases[1] = '{"Capture-DR, STATUS", 1'b0, 1'b1, 1'b0, 1'b1, 4'b1001, CAPTURE_DR, IR_STATUS};
     cases[2] = '{"Shift-DR, DUMP",     1'b1, 1'b0, 1'b1, 1'b1, 4'b0101, SHIFT_DR,   IR_DUMP};
+    cases[3] = '{"Shift-DR, STATUS",   1'b0, 1'b0, 1'b0, 1'b1, 4'b0011, SHIFT_DR,   IR_STATUS};
+    cases[4] = '{"Capture-DR, IDCODE", 1'b0, 1'b0, 1'b1, 1'b1, 4'b1100, CAPTURE_DR, IR_IDCODE};
+    cases[5] = '{"Shift-DR, DUMP_SEL", 1'b0, 1'b0, 1'b1, 1'b1, 4'b1010, SHIFT_DR,   IR_DUMP_SEL};
+    cases[6] = '{"Capture-DR, DUMP_SEL", 1'b0, 1'b1, 1'b0, 1'b1, 4'b0110, CAPTURE_DR, IR_DUMP_SEL};
+    cases[7] = '{"Shift-DR, BYPASS",   1'b0, 1'b1, 1'b1, 1'b1, 4'b1001, SHIFT_DR,   IR_BYPASS};
+    cases[8] = '{"Update-DR, DUMP_SEL", 1'b0, 1'b0, 1'b0, 1'b1, 4'b0101, UPDATE_DR,  IR_DUMP_SEL};
+    cases[9] = '{"Shift-IR, STATUS",   1'b0, 1'b0, 1'b1, 1'b1, 4'b1110, SHIFT_IR,   IR_STATUS};
+    cases[10] = '{"Exit1-DR, IDCODE",  1'b0, 1'b0, 1'b0, 1'b1, 4'b0001, EXIT1_DR,   IR_IDCODE};
+    cases[11] = '{"Pause-DR, STATUS",  1'b0, 1'b1, 1'b1, 1'b1, 4'b0010, PAUSE_DR,   IR_STATUS};
+    cases[12] = '{"Select-DR, DUMP",   1'b0, 1'b0, 1'b0, 1'b1, 4'b0100, SELECT_DR,  IR_DUMP};
+    cases[13] = '{"Run-Test/Idle, IDCODE", 1'b0, 1'b1, 1'b1, 1'b1, 4'b1000, RUN_IDLE, IR_IDCODE};
+    cases[14] = '{"Exit2-IR, STATUS",  1'b0, 1'b0, 1'b0, 1'b1, 4'b0111, EXIT2_IR,   IR_STATUS};
+    cases[15] = '{"Capture-IR, DUMP_SEL", 1'b0, 1'b1, 1'b1, 1'b1, 4'b1011, CAPTURE_IR, IR_DUMP_SEL};
+    cases[16] = '{"Test-Logic-Reset, IDCODE", 1'b0, 1'b0, 1'b0, 1'b1, 4'b1101, RESET_STATE, IR_IDCODE};
+    cases[17] = '{"Select-IR, BYPASS", 1'b0, 1'b1, 1'b1, 1'b1, 4'b1111, SELECT_IR,  IR_BYPASS};
+    cases[18] = '{"Pause-IR, DUMP",    1'b0, 1'b0, 1'b0, 1'b1, 4'b0000, PAUSE_IR,   IR_DUMP};
+    cases[19] = '{"Exit2-DR, STATUS",  1'b0, 1'b1, 1'b1, 1'b1, 4'b1001, EXIT2_DR,   IR_STATUS};
+    cases[20] = '{"Update-IR, IDCODE", 1'b0, 1'b0, 1'b1, 1'b1, 4'b0110, UPDATE_IR,  IR_IDCODE};
+    cases[21] = '{"Exit1-IR, DUMP_SEL", 1'b0, 1'b1, 1'b0, 1'b1, 4'b1010, EXIT1_IR,   IR_DUMP_SEL};
   end
 
   // ==========================================================================
