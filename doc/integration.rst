@@ -447,9 +447,10 @@ The limitations of the block and of its checks are listed below.
    delays. They show the order of edges, but not glitches or races from real
    delays at the controllers' gates and muxes, which only the timing of the
    enables covers.
-6. The three cases of the TAP capture check do not tell the gates ahead of
-   u_tap.state[1] and u_tap.state[2] from their duals, and a swap of either
-   gate passes the check.
+6. The TAP capture check runs 22 cases. On the release 1.3 layout it tells
+   the gates ahead of u_tap.dr[5], u_tap.state[1] and u_tap.state[2] from
+   their duals, which its earlier three cases did not; no other gate of the
+   TAP was swapped to try it.
 7. The kit's density rules were not run on the block. The block carries no
    metal or active fill, so the SoC's fill and its density check cover the
    block's area.
@@ -594,3 +595,52 @@ Hold slack, worst mode and corner          0                +0.074 ns
 
 The static drop of release 1.2 was 0.16% on VDD and 0.18% on VSS, and its
 power on the workload 44.07 mW at the typical corner (run r66).
+
+12 Release 1.3
+==============
+
+Release 1.3 is a new layout of the block from its sources, which hold the
+function of release 1.2 and one repair of the AHB slave (Chiavari-DTU
+release 1.3, section 2). It is not signed off: its whole sign-off run r67
+ended SIGNOFF FAIL on one planted fault of the project's TAP capture check,
+with every check of the layout and the design passed (Chiavari-DTU release
+1.3, section 3). Once signed off, its GDS, abstract, netlists, timing views
+and parasitics replace those of release 1.2, and are made and read back as
+in section 8. For the SoC the items below hold.
+
+=========================== ==================================================
+Item                        Release 1.3
+=========================== ==================================================
+ID[15:8], STATUS[10]        0x02 and CORE_DROPPED, as in release 1.2
+AHB read and rst_bus_n      a read in whose last cycle rst_bus_n falls
+                            completes with OKAY and the value read
+                            (section 4)
+Pins, outline, supplies     as in sections 2 and 8.2, with the same pin
+                            places, power grid and supply feed points
+Clocks, resets, test modes  as in sections 3, 4 and 7
+Scan chains                 16, 1,134 to 1,135 cells
+Crossings                   as in release 1.2
+=========================== ==================================================
+
+The figures of the release 1.3 layout are listed below, from the hand-off
+views of run r67 (runs/r67_signoff.rst).
+
+========================================== ================ =======================
+Figure                                     Limit            Measured
+========================================== ================ =======================
+Insertion, clk_bus                         section 3        3.047 ns
+Insertion, clk_core                        section 3        2.719 ns
+Insertion, tck                             none             1.103 ns
+Insertion, scan_clk                        none             3.037 ns
+Skew, clk_bus                              section 3        0.572 ns
+Skew, clk_core                             section 3        0.101 ns
+Skew, tck                                  section 3        0.014 ns
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.405 to 0.464 ns
+Clock-path slew, slow corner               0.175 ns         0.166 ns
+Register clock-pin slew, typical corner    0.150 ns         0.087 ns
+Setup slack, worst mode and corner         0                +0.169 ns
+Hold slack, worst mode and corner          0                +0.085 ns
+========================================== ================ =======================
+
+The static drop of release 1.3 was 0.18% on VDD and 0.15% on VSS, and its
+power on the workload 43.63 mW at the typical corner (run r67).

@@ -220,8 +220,9 @@ the last register of its chain in func and capture.
 
 The exceptions and disabled arcs of the three modes are listed below by
 class. The endpoint counts come from the exception table
-(``make exception-table``, a generated report) on the final layout of run r65
-(commit bbe9080), at the slow corner. Each bound and hold cut counts the
+(``make exception-table``, a generated report) on the final layout of commit
+cd912e3, at the slow corner, in the build of CI run r68, whose final DEF is
+byte for byte that of sign-off run r67. Each bound and hold cut counts the
 distinct endpoints of the paths that its own from and to objects select. In
 parentheses, a disabled arc gives the scan flops that lose it, and a case
 analysis the timing checks whose data pin it holds constant. A dash marks a
@@ -256,7 +257,7 @@ Bound        set_max_delay 6.0    status snapshot       tck              3      
                                                                                                     taken on the synchronized request
 Bound        set_max_delay 6.0    control bits          pulse generators 0        8        0        static whenever a pulse
                                                                                                     generator reads them
-Bound        set_max_delay 6.0    reset ports           any              37       11,202   11,246   asserted asynchronously,
+Bound        set_max_delay 6.0    reset ports           any              37       11,170   11,214   asserted asynchronously,
                                                                                                     released through synchronizers
 Bound        set_max_delay 6.0    any                   scan_out         16       \-       16       last register of each chain, in
                                                                                                     its own domain
@@ -280,9 +281,9 @@ Case         set_case_analysis 0  scan_en               \-               \-     
 
 The sign-off command counts each line of the constraints as one exception:
 24 bounds and hold cuts and 9 mode settings, 33 in all. It sums the endpoint
-counts of the bounds and hold cuts over the modes, which gives 25,065
-excepted endpoints of the 89,990 timed in the three modes. The reset bound
-gives 22,485 of them, nearly all in shift and capture, where scan_mode takes
+counts of the bounds and hold cuts over the modes, which gives 25,001
+excepted endpoints of the 89,894 timed in the three modes. The reset bound
+gives 22,421 of them, nearly all in shift and capture, where scan_mode takes
 each reset past its synchronizer to every flop. The command data give 2,376,
 and the other crossings and the scan outputs 204. No exception lies inside
 one clock.
@@ -555,10 +556,13 @@ Commit      Change                                     Reason
 ebe8007     FINAL_STATE, HALT_EN and CLK_STOP_EN one   failing tests of the
             register later for the trigger, and the    testbench (release 1.2
             state at the stop into tck                 notes, section 2)
+cd912e3     AHB read data register without reset       failing test of the
+                                                       testbench (release 1.3
+                                                       notes, section 2)
 =========== ========================================== ==========================
 
-The outline and the floorplan settings stayed as frozen. Release 1.2 is a
-new layout of the sources after commit ebe8007, which synthesize to 94,522
+The outline and the floorplan settings stayed as frozen. Release 1.3 is a
+new layout of the sources of commit cd912e3, which synthesize to 93,921
 cells in the sign-off command's count, with 18,141 scan flops.
 
 11 Verification
@@ -620,9 +624,11 @@ damaged DEF with the views' SPEF); the release run r54 planted it again.
      - SCAN SHIFT FAIL chains=16 edges=2420 errors=1289
      - 6
    * - tap-capture
-     - final DEF, gate ahead of u_tap.dr[5]/D turned from o21ai into a21oi
-     - TAP CAPTURE FAIL cases=3 errors=1 first: u_tap.dr[5]
-     - 10
+     - final DEF, gate ahead of u_tap.dr[5]/D turned from o21ai into a21oi;
+       and the same for the gate ahead of u_tap.state[1]/D
+     - TAP CAPTURE FAIL cases=22 errors=1 first: u_tap.dr[5]; and
+       cases=22 errors=4 first: u_tap.state[1] (run r69)
+     - 35
    * - reset-check
      - RTL, halt_req of dtu_halt without its reset
      - rtl: RESET CHECK FAIL (the netlist run passes)
@@ -646,10 +652,13 @@ damaged DEF with the views' SPEF); the release run r54 planted it again.
      - 1
 
 A damaged gate is named by the register pin that it drives, so a fault keeps
-its place when synthesis renames the gates. Two other swaps in the next-state
-logic of the TAP state register (the gates ahead of u_tap.state[1] and
-u_tap.state[2]) left the TAP capture check passing, because its three cases
-do not tell those gates from their duals. The equivalence fault ran for
+its place when synthesis renames the gates. With three cases, the TAP
+capture check did not tell the gates ahead of u_tap.state[1] and
+u_tap.state[2] from their duals, and on the layout of release 1.3 (run r67)
+not the gate ahead of u_tap.dr[5] either. It now loads each of the 16
+controller states at least once and each instruction in capture and in
+shift, in 22 cases, and fails on all three duals on that layout (run r69
+and a run by hand for u_tap.state[2]). No other gate of the TAP was swapped. The equivalence fault ran for
 128 s by hand on the same input, so it is planted only at a release.
 
 The crossing assertions (``make cdc-checks``) and the control-bit proof
@@ -674,8 +683,8 @@ Release 1.1 adds STATUS.CORE_DROPPED and the version 0x02 (Chiavari-DTU
 interface specification, sections 5.2 and 6) by a functional ECO on the
 final database of release 1.0. The ECO block ``dtu_eco1`` is built on top of
 release 1.0 (``make BLOCK=dtu_eco1``) at the commits of releases 1.1 and
-1.1.1. Its changes are now part of the sources, and release 1.2 is a new
-layout of them, so this section and section 13 describe the method of those
+1.1.1. Its changes are now part of the sources, and releases 1.2 and 1.3 are new
+layouts of them, so this section and section 13 describe the method of those
 releases, whose patches and scripts stay in the tree outside the build.
 
 12.1 Patched sources

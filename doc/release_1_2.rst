@@ -14,14 +14,16 @@ has the function and pins of release 1.1 (ID version 0x02,
 STATUS.CORE_DROPPED) and two repairs of the sequencer and the TAP status
 crossing (section 2). The floorplan, pins, outline, supplies, power grid
 and flow settings are those of release 1.0, and the clock trim takes one
-added step (section 3). Release 1.2 replaces releases 1.0 and 1.1.1 for
-chip integration.
+added step (section 3). Release 1.2 replaced releases 1.0 and 1.1.1 for
+chip integration, and release 1.3 replaces it (Chiavari-DTU release 1.3).
 
 Release 1.2 is signed off. The whole sign-off run r66, ``make signoff`` of
 commit d4b07be, ended SIGNOFF PASS with 30 checks passed, the kit's extra
 DRC rules and 19 planted faults among them, and every own check passed on
-the same layout (section 3). The commits after d4b07be change documents, run
-records and the CI target only.
+the same layout (section 3). That run was made in the working checkout and
+reused the flow stages of run r65 instead of rebuilding them; no run built
+release 1.2 from a clean checkout with an empty build folder. The commits
+after d4b07be change documents, run records and the CI target only.
 
 To build it again, from a clean checkout of commit d4b07be with an empty
 build folder::

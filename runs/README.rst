@@ -89,6 +89,10 @@ r63 32         sign-off     +0.483  +0.550   0.000    +0.100 43        0        
 r64 32         release      +0.483  +0.562   0.000    +0.079 0         0          6.59         r64_release
 r65 32         layout       +0.465  +0.649   0.000    +0.100 17        0          6.59         r65_layout
 r66 32         sign-off     +0.465  +0.649   0.000    +0.100 17        0          6.59         r66_signoff
+r67 32         sign-off     +0.454  +0.387   0.000    +0.081 23        0          6.59         r67_signoff
+r68 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r68_ci
+r69 32         faults       n/a     n/a      n/a      n/a    n/a       n/a        6.59         r69_faults
+r70 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r70_ci
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -188,3 +192,16 @@ clock trim's new buffer step (r65_layout).
 
 Run r66, of commit d4b07be, is the whole ``make signoff`` of release 1.2 on
 the layout of r65 (r66_signoff).
+
+Run r67, of commit cd912e3, is the whole ``make signoff`` of release 1.3 in
+a clean clone with an empty build folder, from synthesis on. Its WNS and
+hold are the routing stage's own worst after extraction, and its overflow
+the global route's. It ended SIGNOFF FAIL on one planted fault of the TAP
+capture check, with every other check and every own check passed
+(r67_signoff).
+
+Runs r68 and r70 are ``make ci`` in clean clones of commits e9ffc5b and
+e00b8d7. Both rebuilt r67's layout byte for byte, so their rows give r67's
+figures (r68_ci, r70_ci). Run r69 is the sign-off command's faults check
+alone at commit e00b8d7 on that layout (r69_faults).
+

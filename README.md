@@ -13,62 +13,76 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of release 1.2 (run r66, commit d4b07be).
+final layout of release 1.3 (run r67, commit cd912e3).
 
 ## Status
 
-### Release 1.2
+### Release 1.3, not signed off
 
-**Release 1.2, signed off.** The block `dtu` is laid out again from its
-sources, which now hold the function of release 1.1 (ID version 0x02,
-STATUS.CORE_DROPPED) and two repairs of the RTL. The layout was made in run
-r65 (runs/r65_layout.rst) and signed off in the whole sign-off run r66,
-`make signoff` of commit d4b07be: the sign-off command ended **SIGNOFF
-PASS** with 30 checks passed, the kit's extra DRC rules and 19 planted
-faults among them, and every own check then passed on the same layout, the
-stricter antenna check with no marker among them (runs/r66_signoff.rst). It
-replaces releases 1.0 and 1.1.1 for chip integration (doc/release_1_2.rst,
-doc/integration.rst section 11). The release run under the sign-off
-command's release bars (`make release`) has not been made for release 1.2.
-The commits after d4b07be change documents, run records and the CI target,
-whose clock report now reads the final layout with the timing views'
-parasitics, as sign-off does.
+**Release 1.3 is not signed off.** The block `dtu` is laid out again from
+its sources, which hold the function of release 1.2 and one repair of the
+AHB slave (doc/release_1_3.rst). Run r67, `make signoff` in a clean clone of
+commit cd912e3 with an empty build folder, built the layout from synthesis
+to GDS. The sign-off command ended **SIGNOFF FAIL**: 29 checks passed, the
+kit's extra DRC rules, LVS, timing in every mode and corner and IR drop
+among them, and the faults check failed on one of its 20 planted faults.
+That fault, the dual of the gate ahead of u_tap.dr[5]/D, passed the
+project's TAP capture check, whose three cases did not tell the two gates
+apart on this layout. Every own check passed on the same layout, the
+stricter antenna check with no marker among them (runs/r67_signoff.rst).
 
-Release 1.2 differs from release 1.1.1 at the ports only in the cases
-below (doc/release_1_2.rst, section 2):
+The TAP capture check now has 22 cases (commit e00b8d7). Run r69, the
+sign-off command's faults check alone at that commit on the r67 layout,
+caught 21 of 21 faults, that one and a new one on the TAP controller among
+them (runs/r69_faults.rst). No whole sign-off run has been made of a commit
+with the new check, so release 1.3 stays unsigned until one ends SIGNOFF
+PASS. Release 1.2 (below) stays the signed-off release until then, with the
+AHB read fault that release 1.3 repairs.
 
-* A CTRL write with ENABLE 0 fires the trigger only through a transition
-  into the FINAL_STATE in force for the run's last sample, so a stop write
-  such as CTRL = 0 never fires it on the state that the sequencer holds.
-* FINAL_STATE, HALT_EN and CLK_STOP_EN apply to the trigger, its halt action
-  and its clock stop from the sample captured at edge W-2 of their write,
-  like every other field.
-* TAP STATUS[2:0] shows the state that the sequencer holds while clk_bus
-  and clk_core are stopped on evt_clk_stop_req, after a tap_trst_n at any
-  time, and when the clocks return.
+`make ci` passed in clean clones with empty build folders: of commit
+e9ffc5b (the sources of cd912e3) in 74 minutes (4,466 s, run r68, beside
+the sign-off command), and of commit e00b8d7, the last commit that changes
+what CI runs, in 67 minutes (4,014 s, run r70). The commits after e00b8d7 change
+documents and run records only.
 
-Closed for release 1.2:
+Release 1.3 differs from release 1.2 at the ports only in the cases below
+(doc/release_1_3.rst, section 2):
 
-* Five tests of the testbench fail on the earlier RTL and pass now
-  (`test=final_state_change`, `halt_enable_change`, `clock_stop_change`,
-  `stop_state_clocks`, `stop_state_trst`). They ride on existing runs, so
-  the bench keeps twelve runs.
-* The sign-off command plants two bench faults of the earlier behaviour
-  (the early FINAL_STATE and the cut stop path), two faults that the new
-  crossing assertions must catch, and the two CORE_DROPPED faults of
-  release 1.1, now on the sources.
-* The clock trim puts a buffer beside a trunk delay cell that misses the
-  clock-path slew limit. The new layout's clk_bus trunk drove its root at
-  0.201 ns against 0.175 ns before (run r65).
-* The interface specification and the integration notes were corrected
-  where they were false against the design or left out a rule.
-* The timing exceptions are 33 lines over 25,065 excepted endpoints, with
-  the bounds of the dropped-record and stop-state crossings (doc/plan.rst,
-  section 5.3).
+* A read in whose last cycle rst_bus_n is asserted, after ahb_hreadyout
+  has risen, completes with OKAY and the value read. Release 1.2 gave
+  OKAY with ahb_hrdata 0.
+* ahb_hrdata keeps the last read's value through rst_bus_n, and is unknown
+  from power-on until the first read.
 
-Open for release 1.2:
+Closed for release 1.3:
 
-* The release run under the release bars has not been made.
+* The read data register of the AHB slave has no reset. ahb_hreadyout and
+  ahb_hresp had none already, so no output that the master samples at the
+  end of a transfer changes on a reset asserted in its last cycle.
+* The new test `test=reset_in_read` (bench run 7) asserts rst_bus_n at the
+  middle of each eighth of a clk_bus period over the address phase and
+  every data-phase cycle of an ID read (32 points) and of a trace read (40
+  points). It failed with 20 errors on the RTL of release 1.2 and passes
+  now. The sign-off command plants the earlier reset as the bench fault
+  read_data_reset, and the bench caught it in runs r67 and r69.
+* The interface specification gives the read data register's reset
+  behaviour (section 3.2) and says that the ID version field gives the
+  register map's version (section 5.2). The release 1.2 notes give the W-2
+  boundary of a trigger's fields the right way round.
+* Release 1.3 was built and checked from a clean clone with an empty build
+  folder (r67), and `make ci` was run whole (r68, r70).
+* The TAP capture check tells the gates ahead of u_tap.dr[5],
+  u_tap.state[1] and u_tap.state[2] from their duals on this layout.
+
+Open for release 1.3:
+
+* The whole sign-off run r67 ended SIGNOFF FAIL on the fault
+  tap_shift_gate, and no whole sign-off has been run with the TAP capture
+  check of 22 cases.
+* The release run under the release bars has not been made, so the two
+  faults that only a release plants were not planted on this layout. The
+  clock-tree fault expects the number of clock pins over the limit that
+  release 1.0's layout gave.
 * If FINAL_STATE is changed after the stop while ENABLE stays 1, which the
   specification forbids, TAP STATUS[2:0] keeps the state at the stop while
   clk_stop is high, and no handshake sends the new state after ENABLE 0.
@@ -76,38 +90,40 @@ Open for release 1.2:
 * A CLK_STOP_EN change next to a stop that a post-trigger count or limit
   makes is not tested, and the test of a FINAL_STATE write on the held
   state accepts evt_irq at either of two edges.
-* The ID register still reads version 0x02, so software cannot tell
-  release 1.2 from release 1.1.1 by it.
-* The bench runs took 74 s in all in run r66, over the sign-off
-  command's note of 40 s.
+* The ID register reads version 0x02 in releases 1.1 to 1.3, so software
+  cannot tell release 1.3 from release 1.2 by it.
+* The testbench's AHB master model takes the response 1.5 ns after the
+  clk_bus edge, not at the edge. Only `test=reset_in_read` also samples it
+  just ahead of the edge, so the other tests would not see a response that
+  changes later in the cycle.
+* The bench runs took 65 s in all in run r67, over the sign-off command's
+  note of 40 s.
 * Mutant 26 (u_wb_in.sample_live stuck at 1) was set aside by the sign-off
-  command's rule, without proof, in run r66, and survived in a check run of
-  the same RTL before it (listed below).
-* The two faults that only a release plants were not planted on this
-  layout. The clock-tree fault expects the number of clock pins over the
-  limit that release 1.0's layout gave.
+  command's rule, without proof, in runs r67 and r68, and survived in CI run
+  r70, where the command drew it (listed below).
 
-The figures of release 1.2 are listed below, all from the whole sign-off
-run r66 of commit d4b07be: the sign-off command and the project's own
-checks on the same build.
+The figures of release 1.3 are listed below, all from the whole sign-off
+run r67 of commit cd912e3: the sign-off command and the project's own
+checks on the same build. Every target below is met; the run failed only
+the planted fault named above.
 
-| Target | Specification | Measured (r66) | Status |
+| Target | Specification | Measured (r67) | Status |
 |---|---|---|---|
-| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.150 ns (func and capture, slow), worst hold +0.074 ns (shift, fast) | met |
+| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.169 ns (func and capture, slow), worst hold +0.085 ns (func and capture, fast) | met |
 | At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
 | Uncertainty, derates, port budgets | 3% setup, 50 ps hold, 5% OCV | sign-off sdc check | met |
 | Trace throughput | >= 17 Gb/s | 17.07 Gb/s (test=workload) | met |
 | Retire-port match to halt request | <= 5 clk_core cycles | 3 cycles (test=workload) | met |
-| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.015 ns | met |
-| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.677 ns | met |
-| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.568 ns, clk_core 0.075 ns, tck 0.027 ns (slow, the worst corner) | met |
-| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.408 to 0.481 ns | met |
-| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.171 ns at slow (worst pin) | met |
-| Register clock-pin slew | <= 0.150 ns at typical | 0.085 ns | met |
+| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.047 ns | met |
+| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.719 ns | met |
+| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.572 ns, clk_core 0.101 ns, tck 0.014 ns (slow, the worst corner) | met |
+| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.405 to 0.464 ns | met |
+| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.166 ns at slow (worst pin) | met |
+| Register clock-pin slew | <= 0.150 ns at typical | 0.087 ns | met |
 | Full scan and clock gating | every flop on 16 chains | 18,141 scan flops, 18,147 chain cells, chains of 1,134 to 1,135; shift simulation (2,424 edges) and TAP capture simulation pass | met |
 | Outline | rectangle, 55% start, < 7 mm2 | 0.55 at the freeze, 6.59 mm2 (2,712.48 x 2,430.54 um) | met |
 | Signal layers | Metal1 to Metal5 | route check and sign-off routing, 0 router violations | met |
-| Static IR drop | <= 2% per rail | 0.163% VDD, 0.183% VSS, fed only at the strap ends | met |
+| Static IR drop | <= 2% per rail | 0.180% VDD, 0.153% VSS, fed only at the strap ends | met |
 | TM2.bR | 5 um beside wide TopMetal2 | no TopMetal2 line wider than 5 um beside another (`make tm2-check`) | met |
 | DRC and LVS | no violation | 0 with 862 rules, the kit's extra rules among them, and LVS clean | met |
 | Antenna, stricter deck | no marker | 0 (`make antenna-strict`) | met |
@@ -115,22 +131,23 @@ checks on the same build.
 | Four-state reset check | no control output unknown after reset | pass on RTL and netlist, 61 checks each (`make reset-check`) | met |
 | Crossing data stable while read | assertion or proof | assertions pass in every testbench run (`make cdc-checks`), control bits proved (`make occ-proof`) | met |
 | Equivalence of the layout netlist to the RTL | proof | sign-off equiv and rtl checks, and `make equiv` EQUIVALENT | met |
-| Coverage | 90% lines and branches | 99.47% lines, 95.92% branches | met |
+| Coverage | 90% lines and branches | 99.47% lines, 95.91% branches | met |
 | Mutants | 85% all modules, 70% control | 30 of 30 (three set aside by the command's rule and redrawn, mutant 26 among them), 20 of 20 | met |
 
-To build release 1.2 again, from a clean checkout of commit d4b07be with an
-empty build folder:
+To build release 1.3 again and sign it off, from a clean checkout of the
+last commit with an empty build folder:
 
     make signoff
 
 ### Earlier releases
 
-The earlier releases were the layout of release 1.0 and two ECOs on it.
-Their records stay in `runs/` and their notes in `doc/`, and each builds
-again from its own commit.
+The earlier releases were the layout of release 1.0, two ECOs on it and the
+layout of release 1.2. Their records stay in `runs/` and their notes in
+`doc/`, and each builds again from its own commit.
 
 | Release | State | Commit | Runs | Build |
 |---|---|---|---|---|
+| 1.2 | signed off, to be replaced by 1.3; its sign-off run r66 was made in the working checkout and reused the flow stages of run r65, and no run built it from a clean checkout | d4b07be | r65 (layout), r66 (whole sign-off) | `git checkout d4b07be && make signoff` |
 | 1.1.1 | signed off, replaced by 1.2 | e4cf24f | r63 (whole sign-off), r64 (release) | `git checkout e4cf24f && make release-eco1` |
 | 1.1 | SIGNOFF FAIL on the ECO's goal of at most 1,200 rerouted nets (1,352), replaced by 1.1.1 | 9ee0a07 | r59 (release) | `git checkout 9ee0a07 && make release-eco1` |
 | 1.0 | signed off, replaced by 1.2 | 8163e92 | r52 (whole sign-off), r54 (release) | `git checkout 8163e92 && make release` |
@@ -151,14 +168,17 @@ not judge:
   which starts runs with a matching sample left in the capture flops. It is
   held to be invisible at the ports, because the run-start warm-up keeps the
   sequencer from acting on the one cycle where the mutant differs; that was
-  argued from the RTL, not proved.
+  argued from the RTL, not proved. It survived in a check run before run
+  r66 and in CI run r70; in runs r66, r67 and r68 the sign-off command set
+  it aside by its rule.
 * The sign-off command's electrical check does not see a clock pin over the
   constraints' clock-path limit of 0.175 ns: it passed on the first layout
   of run r65 with a pin at 0.201 ns, as the timer's slew check did with one
   at 0.1775 ns on the r50 layout. The clock report (`make clock-report`) is
   therefore the only check of that limit.
-* The TAP capture simulation does not tell the gates ahead of u_tap.state[1]
-  and u_tap.state[2] from their duals.
+* The TAP capture simulation was tried only on the duals of the gates ahead
+  of u_tap.dr[5], u_tap.state[1] and u_tap.state[2]; it fails on all three
+  since it has 22 cases (runs r69 and by hand on the r67 layout).
 * The controller checks and the TAP capture simulation run without delays.
 * The LEF leaves TopMetal2 free in the west and east margins of the outline.
   SoC wires other than the strap feeds there are not in the block's
@@ -173,9 +193,9 @@ The RTL has 32 bus comparators, and the outline stays fixed at the freeze's
 55% starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x
 2,430.54 um (6.59 mm2), which the specification's limits pin. The RTL
 changes after the freeze are listed in doc/plan.rst, section 10. The block
-has 94,522 synthesized cells at N_BUS_CMP = 32, the top of its range (80,693
+has 93,921 synthesized cells at N_BUS_CMP = 32, the top of its range (80,707
 without buffers, in the sign-off command's count), and 18,141 scan flops on
-16 chains. The 110,000 cells of
+16 chains (run r67). The 110,000 cells of
 the statement of work were an estimate that the full function does not
 reach.
 
@@ -186,6 +206,7 @@ reach.
 | `doc/plan.rst` | block specification: units, pipelines, memories, clocks, clock trees, test modes, floorplan, sizes, RTL freeze |
 | `doc/interface.rst` | ports, registers, records and behaviour at the ports |
 | `doc/integration.rst` | pins, supplies, clocks, resets, test modes, the tester protocol and the hand-off views |
+| `doc/release_1_3.rst` | release 1.3, the new layout with the AHB read repair: changes, sign-off runs, figures and open points |
 | `doc/release_1_2.rst` | release 1.2, the new layout of the repaired RTL: changes, sign-off runs, figures and open points |
 | `doc/release.rst` | release 1.0: contents, sign-off runs, figures and open points |
 | `doc/release_1_1.rst` | release 1.1, the first ECO: contents, sign-off runs, figures and open points |
@@ -215,9 +236,9 @@ the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
 to the RTL, and the stricter antenna check on a bad case. `make ci` in a
-fresh clone of commit 471390e, which also ran the ECO block's steps, passed
-in 67 minutes (4,011 s) alone on the machine with 15 cores. `make ci` of
-release 1.2's sources has not been timed here.
+fresh clone of commit e00b8d7 passed in 67 minutes (4,014 s, run r70), and of commit
+e9ffc5b, which had the TAP capture check of three cases, in 74 minutes
+(4,466 s, run r68, beside a sign-off run).
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off and then every own check on the final layout, and fails at
