@@ -118,7 +118,8 @@ top-level testbench (``test=NAME``) or make targets.
      - ``make clock-report`` on the final layout with extracted parasitics:
        every read register 0.40 to 0.50 ns after its SRAM at the slow corner,
        after the clock trim of the routing stage (runs/r52, and the release
-       run r54, and run r66 for the layout of release 1.2). The whole
+       run r54, run r66 for the layout of release 1.2 and run r71 for
+       that of release 1.3). The whole
        sign-off run times the read paths with extracted parasitics.
    * - R10
      - Raising N_BUS_CMP towards 110,000 cells pushes the 55% outline over
@@ -269,7 +270,8 @@ ECO block, in the run ``test=core_events+core_dropped`` and in
        and rst_core_n alone, rst_bus_n alone and both together in
        mid-traffic give their stated outcomes with core_halt_req and the
        sequencer as the specification says. The sign-off crossing check
-       of the ECO layout (run r58) and of the release 1.2 layout (run r66).
+       of the ECO layout (run r58), of the release 1.2 layout (run r66)
+       and of the release 1.3 layout (run r71).
    * - E2
      - A new register hung on the nearest clock leaf may sit under a
        comparator's configuration clock gate, or on an ungated leaf that

@@ -601,12 +601,10 @@ power on the workload 44.07 mW at the typical corner (run r66).
 
 Release 1.3 is a new layout of the block from its sources, which hold the
 function of release 1.2 and one repair of the AHB slave (Chiavari-DTU
-release 1.3, section 2). It is not signed off: its whole sign-off run r67
-ended SIGNOFF FAIL on one planted fault of the project's TAP capture check,
-with every check of the layout and the design passed (Chiavari-DTU release
-1.3, section 3). Once signed off, its GDS, abstract, netlists, timing views
-and parasitics replace those of release 1.2, and are made and read back as
-in section 8. For the SoC the items below hold.
+release 1.3, section 2). It is signed off by the whole sign-off run r71
+(Chiavari-DTU release 1.3, section 3). Its GDS, abstract, netlists, timing
+views and parasitics replace those of release 1.2, and are made and read
+back as in section 8. For the SoC the items below hold.
 
 =========================== ==================================================
 Item                        Release 1.3
@@ -623,7 +621,7 @@ Crossings                   as in release 1.2
 =========================== ==================================================
 
 The figures of the release 1.3 layout are listed below, from the hand-off
-views of run r67 (runs/r67_signoff.rst).
+views of run r71 (runs/r71_signoff.rst).
 
 ========================================== ================ =======================
 Figure                                     Limit            Measured
@@ -643,4 +641,4 @@ Hold slack, worst mode and corner          0                +0.085 ns
 ========================================== ================ =======================
 
 The static drop of release 1.3 was 0.18% on VDD and 0.15% on VSS, and its
-power on the workload 43.63 mW at the typical corner (run r67).
+power on the workload 43.63 mW at the typical corner (run r71).

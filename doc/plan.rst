@@ -657,8 +657,8 @@ capture check did not tell the gates ahead of u_tap.state[1] and
 u_tap.state[2] from their duals, and on the layout of release 1.3 (run r67)
 not the gate ahead of u_tap.dr[5] either. It now loads each of the 16
 controller states at least once and each instruction in capture and in
-shift, in 22 cases, and fails on all three duals on that layout (run r69
-and a run by hand for u_tap.state[2]). No other gate of the TAP was swapped. The equivalence fault ran for
+shift, in 22 cases, and fails on all three duals on that layout (runs r69
+and r71, and a run by hand for u_tap.state[2]). No other gate of the TAP was swapped. The equivalence fault ran for
 128 s by hand on the same input, so it is planted only at a release.
 
 The crossing assertions (``make cdc-checks``) and the control-bit proof

@@ -15,26 +15,19 @@ has the function and pins of release 1.2 and one repair of the AHB slave
 settings and clock trim are those of release 1.2. Release 1.3 replaces
 release 1.2 for chip integration.
 
-Release 1.3 is not signed off. The whole sign-off run r67, ``make
-signoff`` in a clean clone of commit cd912e3 with an empty build folder,
-built the layout from synthesis to GDS and ended SIGNOFF FAIL: 29 checks
-passed, the kit's extra DRC rules, LVS, timing and IR drop among them, and
-the faults check failed on one of its 20 planted faults, a gate of the TAP
-that the project's TAP capture check did not tell from its dual on this
-layout (section 3). Every own check passed on the same layout. The TAP
-capture check was strengthened after the run, and its faults were planted
-again on the same layout (run r69), but no whole sign-off run has yet been
-made of a commit with that check. Until one ends SIGNOFF PASS, release 1.2
-stays the signed-off release, and release 1.3 is its replacement once
-signed off.
+Release 1.3 is signed off. The whole sign-off run r71, ``make signoff``
+in a clean clone of commit 4a510d7 with an empty build folder, built the
+layout from synthesis to GDS and the hand-off views, ended SIGNOFF PASS
+with 30 checks passed, and every own check passed on the same layout
+(section 3).
 
 To build it again, from a clean checkout with an empty build folder::
 
     make signoff          # layout, views, whole sign-off and own checks
 
 The layout is the same at commit cd912e3 and at every later commit, since
-the changes after it touch no input of the flow; runs r67, r68 and r70
-built the same final DEF byte for byte.
+the changes after it touch no input of the flow; every clean build of
+these commits made the same final DEF byte for byte (runs/README.rst).
 
 2 Changes at the ports
 ======================
@@ -71,36 +64,32 @@ register map is unchanged (Chiavari-DTU interface specification, section
 
 The release rests on the runs below.
 
-* r67, ``make signoff`` in a clean clone of commit cd912e3 with an empty
+* r71, ``make signoff`` in a clean clone of commit 4a510d7 with an empty
   build folder: synthesis, the layout with the flow and clock trim of
   release 1.2, the GDS, hand-off views and pictures, the whole sign-off
   with ``--record`` and the stricter antenna check beside it, then every
-  own check (runs/r67_signoff.rst). It ended SIGNOFF FAIL with 29 checks
-  passed and the faults check failed: the fault tap_shift_gate, the dual
-  of the gate ahead of u_tap.dr[5]/D, passed the TAP capture check's three
-  cases. Every own check passed.
-* r68, ``make ci`` in a clean clone of commit e9ffc5b (the sources of
-  cd912e3) with an empty build folder, passed (runs/r68_ci.rst).
-* r69, the sign-off command's faults check alone (``signoff run --only
-  faults``) at commit e00b8d7, whose TAP capture check has 22 cases, on the
-  layout of r67 as CI run r68 had rebuilt it (runs/r69_faults.rst).
-* r70, ``make ci`` in a clean clone of commit e00b8d7 with an empty build
-  folder, passed in 67 minutes (runs/r70_ci.rst).
+  own check (runs/r71_signoff.rst). It ended SIGNOFF PASS: 30 checks
+  passed, the kit's DRC decks with 862 rules and no marker, LVS, timing in
+  every mode and corner, IR drop and the faults check with 21 of 21 planted
+  faults caught among them. Every own check passed, the TAP capture check
+  with 22 cases and the stricter antenna check with no marker among them.
+* r72, ``make ci`` in a clean clone of the same commit with an empty build
+  folder, passed in 69 minutes (runs/r72_ci.rst).
 
-The testbench's new test ``test=reset_in_read`` (run 7) asserts rst_bus_n
-at the middle of each eighth of a clk_bus period over the address phase
-and every data-phase cycle of an ID read and of a trace read, and checks
-that each read that completes with OKAY returns its value. On the RTL of
-release 1.2 it fails at the eight points of each read that fall in its last
-cycle, with 20 errors; on release 1.3 it passes. The sign-off command
-planted the earlier reset of the read data register as the bench fault
-read_data_reset in run r67, and the bench caught it. The release run under
-the release bars (``make release``) has not been made.
+The testbench's test ``test=reset_in_read`` (run 7) asserts rst_bus_n at
+the middle of each eighth of a clk_bus period over the address phase and
+every data-phase cycle of an ID read and of a trace read, and checks that
+each read that completes with OKAY returns its value. On the RTL of release
+1.2 it fails at the eight points of each read that fall in its last cycle,
+with 20 errors; on release 1.3 it passes. The sign-off command planted the
+earlier reset of the read data register as the bench fault read_data_reset
+in run r71, and the bench caught it. The release run under the release bars
+(``make release``) has not been made.
 
 4 Figures
 =========
 
-The figures of release 1.3 from run r67 are listed below beside those of
+The figures of release 1.3 from run r71 are listed below beside those of
 release 1.2 from run r66.
 
 ========================================== ================ ================
@@ -130,21 +119,19 @@ the mutant check caught 30 of 30 and 20 of 20 in control logic.
 =============
 
 The open points of release 1.2 stand (Chiavari-DTU release 1.2, section 5),
-with the figures of run r67 where they have one:
+with the figures of run r71 where they have one:
 
-* Release 1.3 is not signed off: the whole sign-off run r67 failed on the
-  planted fault tap_shift_gate, and no whole sign-off has been run with the
-  TAP capture check of 22 cases.
 * The release run under the release bars has not been made, so the two
   faults that only a release plants were not planted on this layout.
 * The testbench's AHB master model takes the response 1.5 ns after the
   clk_bus edge. Only ``test=reset_in_read`` also samples it 10 ps ahead of
   the edge, where a master takes it, so the other tests would not see a
   response that changes later in the cycle.
-* The bench runs took 65 s in all in run r67, over the sign-off command's
+* The bench runs took 78 s in all in run r71, over the sign-off command's
   note of 40 s.
 * Mutant 26 (u_wb_in.sample_live stuck at 1) was set aside by the sign-off
-  command's rule, without proof, in runs r67 and r68, and survived in CI run
-  r70 (29 of 30 caught there, over the 85% limit).
+  command's rule, without proof, in run r71; in CI run r72 it
+  was set aside too. It survives the bench when it is drawn, and is held to
+  be invisible at the ports, which was argued from the RTL and not proved.
 * The ID register reads version 0x02, as in releases 1.1 to 1.2, so
   software cannot tell release 1.3 from release 1.2 by it.

@@ -93,6 +93,8 @@ r67 32         sign-off     +0.454  +0.387   0.000    +0.081 23        0        
 r68 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r68_ci
 r69 32         faults       n/a     n/a      n/a      n/a    n/a       n/a        6.59         r69_faults
 r70 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r70_ci
+r71 32         sign-off     +0.454  +0.387   0.000    +0.081 23        0          6.59         r71_signoff
+r72 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r72_ci
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -204,4 +206,10 @@ Runs r68 and r70 are ``make ci`` in clean clones of commits e9ffc5b and
 e00b8d7. Both rebuilt r67's layout byte for byte, so their rows give r67's
 figures (r68_ci, r70_ci). Run r69 is the sign-off command's faults check
 alone at commit e00b8d7 on that layout (r69_faults).
+
+Run r71, of commit 4a510d7, is the whole ``make signoff`` of release 1.3 in
+a clean clone with an empty build folder, with the TAP capture check of 22
+cases. It rebuilt r67's layout byte for byte and ended SIGNOFF PASS, with
+every own check passed (r71_signoff). Run r72 is ``make ci`` of the same
+commit in a clean clone with an empty build folder (r72_ci).
 

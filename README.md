@@ -13,40 +13,27 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of release 1.3 (run r67, commit cd912e3).
+final layout of release 1.3 (run r71, commit 4a510d7).
 
 ## Status
 
-### Release 1.3, not signed off
+### Release 1.3, signed off
 
-**Release 1.3 is not signed off.** The block `dtu` is laid out again from
-its sources, which hold the function of release 1.2 and one repair of the
-AHB slave (doc/release_1_3.rst). Run r67, `make signoff` in a clean clone of
-commit cd912e3 with an empty build folder, built the layout from synthesis
-to GDS. The sign-off command ended **SIGNOFF FAIL**: 29 checks passed, the
-kit's extra DRC rules, LVS, timing in every mode and corner and IR drop
-among them, and the faults check failed on one of its 20 planted faults.
-That fault, the dual of the gate ahead of u_tap.dr[5]/D, passed the
-project's TAP capture check, whose three cases did not tell the two gates
-apart on this layout. Every own check passed on the same layout, the
-stricter antenna check with no marker among them (runs/r67_signoff.rst).
+**Release 1.3 is signed off.** Run r71, `make signoff` in a clean clone of
+commit 4a510d7 with an empty build folder, built the block `dtu` from
+synthesis to GDS and the hand-off views and ended **SIGNOFF PASS**: 30
+checks passed, the kit's DRC decks with the extra rules, LVS, timing in
+every mode and corner, IR drop and the faults check with 21 of 21 planted
+faults caught among them, and every own check passed on the same layout,
+the stricter antenna check with no marker among them
+(runs/r71_signoff.rst). `make ci` passed in a clean clone of the same
+commit with an empty build folder in 69 minutes (4,160 s, run
+r72). The commits after 4a510d7 change documents and run records only.
 
-The TAP capture check now has 22 cases (commit e00b8d7). Run r69, the
-sign-off command's faults check alone at that commit on the r67 layout,
-caught 21 of 21 faults, that one and a new one on the TAP controller among
-them (runs/r69_faults.rst). No whole sign-off run has been made of a commit
-with the new check, so release 1.3 stays unsigned until one ends SIGNOFF
-PASS. Release 1.2 (below) stays the signed-off release until then, with the
-AHB read fault that release 1.3 repairs.
-
-`make ci` passed in clean clones with empty build folders: of commit
-e9ffc5b (the sources of cd912e3) in 74 minutes (4,466 s, run r68, beside
-the sign-off command), and of commit e00b8d7, the last commit that changes
-what CI runs, in 67 minutes (4,014 s, run r70). The commits after e00b8d7 change
-documents and run records only.
-
-Release 1.3 differs from release 1.2 at the ports only in the cases below
-(doc/release_1_3.rst, section 2):
+Release 1.3 is a new layout of the block from its sources, which hold the
+function of release 1.2 and one repair of the AHB slave
+(doc/release_1_3.rst). It differs from release 1.2 at the ports only in the
+cases below (doc/release_1_3.rst, section 2):
 
 * A read in whose last cycle rst_bus_n is asserted, after ahb_hreadyout
   has risen, completes with OKAY and the value read. Release 1.2 gave
@@ -59,30 +46,30 @@ Closed for release 1.3:
 * The read data register of the AHB slave has no reset. ahb_hreadyout and
   ahb_hresp had none already, so no output that the master samples at the
   end of a transfer changes on a reset asserted in its last cycle.
-* The new test `test=reset_in_read` (bench run 7) asserts rst_bus_n at the
+* The test `test=reset_in_read` (bench run 7) asserts rst_bus_n at the
   middle of each eighth of a clk_bus period over the address phase and
   every data-phase cycle of an ID read (32 points) and of a trace read (40
-  points). It failed with 20 errors on the RTL of release 1.2 and passes
-  now. The sign-off command plants the earlier reset as the bench fault
-  read_data_reset, and the bench caught it in runs r67 and r69.
+  points). It fails with 20 errors on the RTL of release 1.2 and passes on
+  release 1.3. The sign-off command plants the earlier reset as the bench
+  fault read_data_reset, and the bench caught it in run r71.
 * The interface specification gives the read data register's reset
   behaviour (section 3.2) and says that the ID version field gives the
   register map's version (section 5.2). The release 1.2 notes give the W-2
   boundary of a trigger's fields the right way round.
-* Release 1.3 was built and checked from a clean clone with an empty build
-  folder (r67), and `make ci` was run whole (r68, r70).
-* The TAP capture check tells the gates ahead of u_tap.dr[5],
-  u_tap.state[1] and u_tap.state[2] from their duals on this layout.
+* Release 1.3 was built from a clean clone with an empty build folder and
+  signed off by that run (r71), and `make ci` was run whole (r72).
+* The TAP capture check has 22 cases, which cover every controller state
+  and every instruction, and fails on the planted faults tap_shift_gate and
+  tap_state_gate, the duals of the gates ahead of u_tap.dr[5] and
+  u_tap.state[1] (r71).
 
-Open for release 1.3:
+`signoff/pending` lists no item. Open points, which the sign-off command
+does not judge:
 
-* The whole sign-off run r67 ended SIGNOFF FAIL on the fault
-  tap_shift_gate, and no whole sign-off has been run with the TAP capture
-  check of 22 cases.
-* The release run under the release bars has not been made, so the two
-  faults that only a release plants were not planted on this layout. The
-  clock-tree fault expects the number of clock pins over the limit that
-  release 1.0's layout gave.
+* The release run under the release bars (`make release`) has not been
+  made of release 1.3, so the two faults that only a release plants were
+  not planted on its layout. The clock-tree fault expects the number of
+  clock pins over the limit that release 1.0's layout gave.
 * If FINAL_STATE is changed after the stop while ENABLE stays 1, which the
   specification forbids, TAP STATUS[2:0] keeps the state at the stop while
   clk_stop is high, and no handshake sends the new state after ENABLE 0.
@@ -96,18 +83,37 @@ Open for release 1.3:
   clk_bus edge, not at the edge. Only `test=reset_in_read` also samples it
   just ahead of the edge, so the other tests would not see a response that
   changes later in the cycle.
-* The bench runs took 65 s in all in run r67, over the sign-off command's
+* The bench runs took 78 s in all in run r71, over the sign-off command's
   note of 40 s.
-* Mutant 26 (u_wb_in.sample_live stuck at 1) was set aside by the sign-off
-  command's rule, without proof, in runs r67 and r68, and survived in CI run
-  r70, where the command drew it (listed below).
+* Mutant 26 (u_wb_in.sample_live stuck at 1) survives `test=stale_sample`,
+  which starts runs with a matching sample left in the capture flops. It is
+  held to be invisible at the ports, because the run-start warm-up keeps the
+  sequencer from acting on the one cycle where the mutant differs; that was
+  argued from the RTL, not proved. The sign-off command set it aside by its
+  rule, without proof, in run r71 and in CI run r72, so it was not drawn
+  there.
+* The sign-off command's electrical check does not see a clock pin over the
+  constraints' clock-path limit of 0.175 ns: it passed on the first layout
+  of run r65 with a pin at 0.201 ns, as the timer's slew check did with one
+  at 0.1775 ns on the r50 layout. The clock report (`make clock-report`) is
+  therefore the only check of that limit.
+* The TAP capture simulation was tried only on the duals of the gates ahead
+  of u_tap.dr[5], u_tap.state[1] and u_tap.state[2].
+* The controller checks and the TAP capture simulation run without delays.
+* The LEF leaves TopMetal2 free in the west and east margins of the outline.
+  SoC wires other than the strap feeds there are not in the block's
+  parasitics (doc/integration.rst, section 8.5).
+* The kit's density rules were not run: the sign-off configuration does not
+  ask for them, and the block carries no metal or active fill. Fill and
+  density are left to the SoC (doc/integration.rst, section 8.5).
+* No ATPG pattern set or fault coverage figure was made. The shift and TAP
+  capture simulations check the chains and the capture path only.
 
 The figures of release 1.3 are listed below, all from the whole sign-off
-run r67 of commit cd912e3: the sign-off command and the project's own
-checks on the same build. Every target below is met; the run failed only
-the planted fault named above.
+run r71 of commit 4a510d7: the sign-off command and the project's own
+checks on the same build.
 
-| Target | Specification | Measured (r67) | Status |
+| Target | Specification | Measured (r71) | Status |
 |---|---|---|---|
 | Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.169 ns (func and capture, slow), worst hold +0.085 ns (func and capture, fast) | met |
 | At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
@@ -147,7 +153,7 @@ layout of release 1.2. Their records stay in `runs/` and their notes in
 
 | Release | State | Commit | Runs | Build |
 |---|---|---|---|---|
-| 1.2 | signed off, to be replaced by 1.3; its sign-off run r66 was made in the working checkout and reused the flow stages of run r65, and no run built it from a clean checkout | d4b07be | r65 (layout), r66 (whole sign-off) | `git checkout d4b07be && make signoff` |
+| 1.2 | SIGNOFF PASS in run r66, made in the working checkout on the flow stages of run r65 and never rebuilt from a clean checkout; replaced by 1.3 | d4b07be | r65 (layout), r66 (whole sign-off) | `git checkout d4b07be && make signoff` |
 | 1.1.1 | signed off, replaced by 1.2 | e4cf24f | r63 (whole sign-off), r64 (release) | `git checkout e4cf24f && make release-eco1` |
 | 1.1 | SIGNOFF FAIL on the ECO's goal of at most 1,200 rerouted nets (1,352), replaced by 1.1.1 | 9ee0a07 | r59 (release) | `git checkout 9ee0a07 && make release-eco1` |
 | 1.0 | signed off, replaced by 1.2 | 8163e92 | r52 (whole sign-off), r54 (release) | `git checkout 8163e92 && make release` |
@@ -161,41 +167,13 @@ build and CI, and run at commit e4cf24f, which also holds its layout
 picture. Releases 1.0 and 1.1 are described in doc/release.rst and
 doc/release_1_1.rst.
 
-`signoff/pending` lists no item. Open points that the sign-off command does
-not judge:
-
-* Mutant 26 (u_wb_in.sample_live stuck at 1) survives `test=stale_sample`,
-  which starts runs with a matching sample left in the capture flops. It is
-  held to be invisible at the ports, because the run-start warm-up keeps the
-  sequencer from acting on the one cycle where the mutant differs; that was
-  argued from the RTL, not proved. It survived in a check run before run
-  r66 and in CI run r70; in runs r66, r67 and r68 the sign-off command set
-  it aside by its rule.
-* The sign-off command's electrical check does not see a clock pin over the
-  constraints' clock-path limit of 0.175 ns: it passed on the first layout
-  of run r65 with a pin at 0.201 ns, as the timer's slew check did with one
-  at 0.1775 ns on the r50 layout. The clock report (`make clock-report`) is
-  therefore the only check of that limit.
-* The TAP capture simulation was tried only on the duals of the gates ahead
-  of u_tap.dr[5], u_tap.state[1] and u_tap.state[2]; it fails on all three
-  since it has 22 cases (runs r69 and by hand on the r67 layout).
-* The controller checks and the TAP capture simulation run without delays.
-* The LEF leaves TopMetal2 free in the west and east margins of the outline.
-  SoC wires other than the strap feeds there are not in the block's
-  parasitics (doc/integration.rst, section 8.5).
-* The kit's density rules were not run: the sign-off configuration does not
-  ask for them, and the block carries no metal or active fill. Fill and
-  density are left to the SoC (doc/integration.rst, section 8.5).
-* No ATPG pattern set or fault coverage figure was made. The shift and TAP
-  capture simulations check the chains and the capture path only.
-
 The RTL has 32 bus comparators, and the outline stays fixed at the freeze's
 55% starting utilization: core 2,672.16 x 2,385.18 um, die 2,712.48 x
 2,430.54 um (6.59 mm2), which the specification's limits pin. The RTL
 changes after the freeze are listed in doc/plan.rst, section 10. The block
-has 93,921 synthesized cells at N_BUS_CMP = 32, the top of its range (80,707
-without buffers, in the sign-off command's count), and 18,141 scan flops on
-16 chains (run r67). The 110,000 cells of
+has 93,921 synthesized cells at N_BUS_CMP = 32, the top of its range (80,709
+without buffers in the synthesis report, 80,707 in the sign-off command's
+count), and 18,141 scan flops on 16 chains (run r71). The 110,000 cells of
 the statement of work were an estimate that the full function does not
 reach.
 
@@ -236,9 +214,7 @@ the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
 to the RTL, and the stricter antenna check on a bad case. `make ci` in a
-fresh clone of commit e00b8d7 passed in 67 minutes (4,014 s, run r70), and of commit
-e9ffc5b, which had the TAP capture check of three cases, in 74 minutes
-(4,466 s, run r68, beside a sign-off run).
+fresh clone of commit 4a510d7 passed in 69 minutes (4,160 s, run r72).
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off and then every own check on the final layout, and fails at
