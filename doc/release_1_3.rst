@@ -73,8 +73,9 @@ The release rests on the runs below.
   every mode and corner, IR drop and the faults check with 21 of 21 planted
   faults caught among them. Every own check passed, the TAP capture check
   with 22 cases and the stricter antenna check with no marker among them.
-* r72, ``make ci`` in a clean clone of the same commit with an empty build
-  folder, passed in 69 minutes (runs/r72_ci.rst).
+* r72 and r73, ``make ci`` in clean clones with empty build folders of the
+  same commit and of commit 9612475, which adds only documents and run
+  records, passed in 69 and 66 minutes (runs/r72_ci.rst, runs/r73_ci.rst).
 
 The testbench's test ``test=reset_in_read`` (run 7) asserts rst_bus_n at
 the middle of each eighth of a clk_bus period over the address phase and

@@ -95,6 +95,7 @@ r69 32         faults       n/a     n/a      n/a      n/a    n/a       n/a      
 r70 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r70_ci
 r71 32         sign-off     +0.454  +0.387   0.000    +0.081 23        0          6.59         r71_signoff
 r72 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r72_ci
+r73 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r73_ci
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -210,6 +211,8 @@ alone at commit e00b8d7 on that layout (r69_faults).
 Run r71, of commit 4a510d7, is the whole ``make signoff`` of release 1.3 in
 a clean clone with an empty build folder, with the TAP capture check of 22
 cases. It rebuilt r67's layout byte for byte and ended SIGNOFF PASS, with
-every own check passed (r71_signoff). Run r72 is ``make ci`` of the same
-commit in a clean clone with an empty build folder (r72_ci).
+every own check passed (r71_signoff). Runs r72 and r73 are ``make ci`` in
+clean clones with empty build folders of the same commit and of commit
+9612475, which adds only documents and run records; both rebuilt r71's
+layout byte for byte (r72_ci, r73_ci).
 

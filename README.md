@@ -26,9 +26,10 @@ checks passed, the kit's DRC decks with the extra rules, LVS, timing in
 every mode and corner, IR drop and the faults check with 21 of 21 planted
 faults caught among them, and every own check passed on the same layout,
 the stricter antenna check with no marker among them
-(runs/r71_signoff.rst). `make ci` passed in a clean clone of the same
-commit with an empty build folder in 69 minutes (4,160 s, run
-r72). The commits after 4a510d7 change documents and run records only.
+(runs/r71_signoff.rst). `make ci` passed in clean clones with empty build
+folders of the same commit in 69 minutes (4,160 s, run r72) and of commit
+9612475, which adds only documents and run records, in 66 minutes (3,953 s,
+run r73). The commits after 4a510d7 change documents and run records only.
 
 Release 1.3 is a new layout of the block from its sources, which hold the
 function of release 1.2 and one repair of the AHB slave
@@ -57,7 +58,7 @@ Closed for release 1.3:
   register map's version (section 5.2). The release 1.2 notes give the W-2
   boundary of a trigger's fields the right way round.
 * Release 1.3 was built from a clean clone with an empty build folder and
-  signed off by that run (r71), and `make ci` was run whole (r72).
+  signed off by that run (r71), and `make ci` was run whole (r72, r73).
 * The TAP capture check has 22 cases, which cover every controller state
   and every instruction, and fails on the planted faults tap_shift_gate and
   tap_state_gate, the duals of the gates ahead of u_tap.dr[5] and
@@ -214,7 +215,7 @@ the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
 to the RTL, and the stricter antenna check on a bad case. `make ci` in a
-fresh clone of commit 4a510d7 passed in 69 minutes (4,160 s, run r72).
+fresh clone of commit 9612475 passed in 66 minutes (3,953 s, run r73).
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off and then every own check on the final layout, and fails at
