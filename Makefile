@@ -116,10 +116,10 @@ $(STAMP_DIR)/cts.sha: FORCE
 	$(call write_stamp,sha256sum $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/cts.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/cts_*.tcl)); $(call settings,common floorplan cts); $(PNR) --version)
 
 $(STAMP_DIR)/route.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/clock_trim.tcl flow/route.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common floorplan cts route finish); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/common.tcl flow/clock_procs.tcl flow/clock_trim.tcl flow/extract.tcl flow/route.tcl $(patsubst $(CURDIR)/%,%,$(wildcard $(PNR_HOOKS)/route_*.tcl)); $(call settings,common floorplan cts route finish); $(PNR) --version)
 
 $(STAMP_DIR)/finish.sha: FORCE
-	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
+	$(call write_stamp,sha256sum $(BUILD_DIR)/5_route.def flow/common.tcl flow/extract.tcl flow/finish.tcl; $(call settings,common route finish); $(PNR) --version)
 endif
 
 $(STAMP_DIR)/views.sha: FORCE

@@ -207,7 +207,7 @@ proc clock_figures {} {
 # the nominal extraction is scaled as for the slow timing view.
 proc extract_routed {} {
     global route finish build_dir
-    extract_parasitics -ext_model_file $route(rc_rules)
+    extract_layout
     write_spef $build_dir/trim_nominal.spef
     set scale   [dict get $finish(view_rc) slow]
     set nominal [open $build_dir/trim_nominal.spef]
@@ -239,9 +239,14 @@ set report [open $build_dir/reports/route_clock_trim.rpt w]
 # ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
-# A buffer below the largest size is sized up one step. A repeater would
-# delay the registers below it past the skew limit, so a miss at a driver
-# of the largest size stays, and the final report lists it.
+# A buffer below the largest size that a tree buffer drives is sized up one
+# step. Any other buffer gets a repeater of its own size halfway along the
+# wire to the load with the worst slew, which takes all of the net's loads:
+# a buffer of the largest size cannot grow, and a larger buffer behind a
+# clock gate would pass the miss on to the gate's weak output. The registers
+# below a repeater come a little later, and the rounds that follow tune the
+# trunks and SRAM branches on that. A miss at any other driver stays, and
+# the final report lists it.
 # A delay cell of a trunk has the weakest output of the chain and may drive
 # the root buffer of a tree over a long wire. It gets a buffer beside it,
 # which drives that wire instead. The buffer sits above every sink of the
@@ -256,7 +261,9 @@ proc repair_slew {stage margin} {
         set master [[$driver getMaster] getName]
         set sizes  [lsearch -all -inline -glob $cts(macro_sizes) sg13g2_buf_*]
         set index  [lsearch -exact $sizes $master]
-        if {$index >= 0 && $index < [llength $sizes] - 1} {
+        set above  [expr {$index >= 0 ? [driver_of [[$driver findITerm A] getNet]] : "NULL"}]
+        set fed    [expr {$above ne "NULL" && [lsearch -exact $sizes [[[$above getInst] getMaster] getName]] >= 0}]
+        if {$index >= 0 && $index < [llength $sizes] - 1 && $fed} {
             set next [lindex $sizes [expr {$index + 1}]]
             if {[llength $resized] == 0} {
                 global_route -start_incremental
@@ -279,6 +286,22 @@ proc repair_slew {stage margin} {
             set_dont_touch $name
             lappend resized [$block findInst $name]
             set action "$master, $route(trim_slew_buffer) added"
+        } elseif {$index >= 0} {
+            if {[llength $resized] == 0} {
+                global_route -start_incremental
+            }
+            set from  [location_of $driver]
+            set to    [location_of [$load getInst]]
+            set where [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] \
+                            [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
+            unset_dont_touch [plain_name [$driver getName]]
+            set name [get_full_name [insert_buffer -net [$net getName] -buffer_cell $master \
+                          -buffer_name trim_repeat_${stage}_[llength $resized] \
+                          -net_name trim_repeat_${stage}_net_[llength $resized] -location $where]]
+            set_dont_touch [plain_name [$driver getName]]
+            set_dont_touch $name
+            lappend resized [$block findInst $name]
+            set action [format "%s, repeater %s at (%.1f, %.1f)" $master $master {*}$where]
         } else {
             set action "not repaired"
         }

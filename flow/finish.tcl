@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 read_libraries
 read_db $build_dir/5_route.odb
@@ -28,5 +29,5 @@ write_verilog -remove_cells $route(fill_cells) $build_dir/final.v
 # ----------------------------------------------------------------------------
 # Nominal extraction. The clock report reads it as it is, and each timing
 # view scales it to its own RC corner.
-extract_parasitics -ext_model_file $route(rc_rules)
+extract_layout
 write_spef $build_dir/final.spef

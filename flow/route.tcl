@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # ----------------------------------------------------------------------------
 # Libraries and design
@@ -239,7 +240,7 @@ detailed_route \
     -droute_end_iter      $route(end_iteration) \
     -verbose              1
 
-extract_parasitics -for_timing -ext_model_file $route(rc_rules)
+extract_layout -for_timing
 report_stage_timing routed
 
 # ----------------------------------------------------------------------------
@@ -302,7 +303,7 @@ save_stage 5_route
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $route(rc_rules)
+extract_layout -for_timing
 write_spef $build_dir/5_route.spef
 report_stage_timing route
 report_design_area > $build_dir/reports/route_area.rpt

@@ -195,6 +195,11 @@ set route(trim_slew_buffer)  sg13g2_buf_4
 # Setup slack that the last ECO aims for at the slow corner's maximum RC
 set route(eco_setup_margin)  0.05
 set route(rc_rules)          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Resistance of one cut of each via layer (ohms), as the kit's technology LEF
+# and sign-off's extraction give it. The platform's RC script leaves the via
+# layers at a thousandth of these values in the database, which would make
+# every via free in extraction.
+set route(via_res)           {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ----------------------------------------------------------------------------
 # Finishing and views
