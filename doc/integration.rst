@@ -304,8 +304,9 @@ listed below with how each is made and what it serves.
      - Flat timing with the SPEF (dtu.v), LVS (dtu_pg.v)
    * - Parasitics
      - dtu_slow.spef, dtu_typ.spef, dtu_fast.spef
-     - Nominal extraction of the routed wires, with every capacitance scaled
-       to the corner (table below). Resistance is not scaled.
+     - Nominal extraction of the routed wires, with the technology LEF's
+       resistance of each via cut and every capacitance scaled to the
+       corner (table below). Resistance is not scaled.
      - Flat timing with dtu.v
    * - Constraints
      - dtu_func.sdc, dtu_shift.sdc, dtu_capture.sdc
@@ -601,10 +602,13 @@ power on the workload 44.07 mW at the typical corner (run r66).
 
 Release 1.3 is a new layout of the block from its sources, which hold the
 function of release 1.2 and one repair of the AHB slave (Chiavari-DTU
-release 1.3, section 2). It is signed off by the whole sign-off run r71
-(Chiavari-DTU release 1.3, section 3). Its GDS, abstract, netlists, timing
-views and parasitics replace those of release 1.2, and are made and read
-back as in section 8. For the SoC the items below hold.
+release 1.3, section 2). Its whole sign-off run r71 ended SIGNOFF PASS
+(Chiavari-DTU release 1.3, section 3), but its layout has two clock pins
+over the constraints' clock-path slew limit and a clk_bus skew over 0.6 ns
+once the vias are priced (run r74), and release 1.3.1 replaces it (section
+13). Its GDS, abstract, netlists, timing views and parasitics replaced those
+of release 1.2, and were made and read back as in section 8. For the SoC
+the items below hold, and hold for release 1.3.1 as well.
 
 =========================== ==================================================
 Item                        Release 1.3
@@ -621,7 +625,8 @@ Crossings                   as in release 1.2
 =========================== ==================================================
 
 The figures of the release 1.3 layout are listed below, from the hand-off
-views of run r71 (runs/r71_signoff.rst).
+views of run r71 (runs/r71_signoff.rst), whose parasitics priced each via
+at 0.002 ohm. The clock figures with the vias priced are in run r74.
 
 ========================================== ================ =======================
 Figure                                     Limit            Measured
@@ -642,3 +647,39 @@ Hold slack, worst mode and corner          0                +0.085 ns
 
 The static drop of release 1.3 was 0.18% on VDD and 0.15% on VSS, and its
 power on the workload 43.63 mW at the typical corner (run r71).
+
+13 Release 1.3.1
+================
+
+Release 1.3.1 is a new layout of the sources of release 1.3, made by a
+routing stage that extracts with each via cut at the technology LEF's
+resistance and repeats long clock-tree wires (Chiavari-DTU release 1.3.1,
+section 2). It is signed off by the whole sign-off run r75, and replaces
+release 1.3. Its GDS, abstract, netlists, timing views and parasitics
+replace those of release 1.3, and are made and read back as in section 8;
+its parasitics carry the vias' resistance. The items of section 12 hold
+unchanged: pins, outline, supplies, power grid, feed points, clocks,
+resets, test modes, scan chains and crossings.
+
+The figures of the release 1.3.1 layout are listed below, from the hand-off
+views of run r75 (runs/r75_signoff.rst).
+
+========================================== ================ =======================
+Figure                                     Limit            Measured
+========================================== ================ =======================
+Insertion, clk_bus                         section 3        3.031 ns
+Insertion, clk_core                        section 3        2.657 ns
+Insertion, tck                             none             1.112 ns
+Insertion, scan_clk                        none             3.019 ns
+Skew, clk_bus                              section 3        0.557 ns
+Skew, clk_core                             section 3        0.092 ns
+Skew, tck                                  section 3        0.013 ns
+Trace SRAM lead over its read registers    0.40 to 0.50 ns  0.418 to 0.481 ns
+Clock-path slew, slow corner               0.175 ns         0.166 ns
+Register clock-pin slew, typical corner    0.150 ns         0.088 ns
+Setup slack, worst mode and corner         0                +0.166 ns
+Hold slack, worst mode and corner          0                +0.078 ns
+========================================== ================ =======================
+
+The static drop of release 1.3.1 was 0.18% on VDD and 0.15% on VSS, and its
+power on the workload 43.62 mW at the typical corner (run r75).

@@ -370,8 +370,14 @@ the bar holds with about 30 ps to spare for the spread of that ratio. The
 tree builder works to 0.165 ns, because the routed long nets of the trees
 came out up to 0.010 ns slower than its estimate, and the delay cells of the
 SRAM branches, which are short nets, to 0.172 ns. After detailed routing the
-drivers of tree nets over 0.165 ns at the slow corner with the maximum RC are
-sized up before the trim rounds, and those over 0.172 ns after them.
+tree nets over 0.165 ns at the slow corner with the maximum RC are repaired
+before the trim rounds, and those over 0.172 ns after them. A buffer that a
+tree buffer drives is sized up one step. A buffer of the largest size, or one
+behind a clock gate, gets a repeater of its own size halfway to its worst
+load, since a larger buffer there would load the gate's weak output. The
+routed wires are extracted with the technology LEF's resistance of each via
+cut (20 ohm on Via1 to Via4), as sign-off extracts them; a long tree net
+that changes layer many times owes a large part of its slew to its vias.
 
 The clock report reads the slew at every pin of the clock network (ports,
 buffers, delay cells, gates, muxes and clock pins) in each mode at the slow,

@@ -12,14 +12,22 @@ Chiavari-DTU release 1.3
 Release 1.3 is a new layout of the block ``dtu`` from its sources. The RTL
 has the function and pins of release 1.2 and one repair of the AHB slave
 (section 2). The floorplan, pins, outline, supplies, power grid, flow
-settings and clock trim are those of release 1.2. Release 1.3 replaces
-release 1.2 for chip integration.
+settings and clock trim are those of release 1.2. Release 1.3 replaced
+release 1.2, and is replaced by release 1.3.1 (Chiavari-DTU release
+1.3.1), a new layout of the same sources.
 
-Release 1.3 is signed off. The whole sign-off run r71, ``make signoff``
-in a clean clone of commit 4a510d7 with an empty build folder, built the
-layout from synthesis to GDS and the hand-off views, ended SIGNOFF PASS
-with 30 checks passed, and every own check passed on the same layout
-(section 3).
+The whole sign-off run r71, ``make signoff`` in a clean clone of commit
+4a510d7 with an empty build folder, built the layout from synthesis to GDS
+and the hand-off views, ended SIGNOFF PASS with 30 checks passed, and every
+own check passed on the same layout (section 3). The layout nonetheless
+breaks the constraints' clock-path slew limit of 0.175 ns at two pins,
+clkbuf_3_1_0__001194_/A at 0.1925 ns and clkbuf_3_0_0__001194_/A at 0.1919
+ns at the slow corner in func, shift and capture mode, in sign-off's
+parasitics. The sign-off command's electrical check of this machine does
+not report them, and the flow's parasitics, which priced each via at 0.002
+ohm, hid them from the clock report. With the vias priced, the clock report
+also reads a clk_bus skew of 0.610 ns, over 0.6 ns (run r74). The figures of
+sections 3 and 4 are those of run r71.
 
 To build it again, from a clean checkout with an empty build folder::
 

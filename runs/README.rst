@@ -96,6 +96,9 @@ r70 32         CI           +0.454  +0.387   0.000    +0.081 23        0        
 r71 32         sign-off     +0.454  +0.387   0.000    +0.081 23        0          6.59         r71_signoff
 r72 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r72_ci
 r73 32         CI           +0.454  +0.387   0.000    +0.081 23        0          6.59         r73_ci
+r74 32         clock rpt    n/a     n/a      n/a      n/a    n/a       n/a        6.59         r74_clock_vias
+r75 32         sign-off     +0.421  +0.383   0.000    +0.046 23        0          6.59         r75_signoff
+r76 32         layout       +0.421  +0.383   0.000    +0.046 23        0          6.59         r75_signoff
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -216,3 +219,15 @@ clean clones with empty build folders of the same commit and of commit
 9612475, which adds only documents and run records; both rebuilt r71's
 layout byte for byte (r72_ci, r73_ci).
 
+Run r74 is the clock report of r71's layout with parasitics that price each
+via cut at the technology LEF's 20 ohm, as sign-off's extraction does,
+where the flow had priced it at 0.002 ohm. It fails with two clock pins at
+0.194 ns, over the clock-path limit of 0.175 ns, and a clk_bus skew of
+0.610 ns (r74_clock_vias). Run r75, of commit 602cc88, is the whole ``make
+signoff`` of release 1.3.1 in the working checkout, whose flow extracts
+with those via values and repeats long clock wires in the clock trim; it
+ended SIGNOFF PASS with every own check passed. Run r76 rebuilt r75's
+layout byte for byte with ``make finish`` in a clean clone of the same
+commit (r75_signoff, section 5). The hold figures of r75 and r76 are the
+flow's worst over its scenes, with all corners loaded; sign-off's was
++0.078 ns.

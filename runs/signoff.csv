@@ -1,19 +1,19 @@
 name,figure,value
 dtu,bench_halt_latency_cycles,3
 dtu,bench_trace_gbps,17.07
-dtu,cell_area_um2,2.30345e+06
+dtu,cell_area_um2,2.30338e+06
 dtu,core_area_um2,6.37358e+06
 dtu,die_area_um2,6.59279e+06
 dtu,excepted_endpoints,25001
 dtu,exceptions,33
-dtu,hold_slack_ns,0.085019
+dtu,hold_slack_ns,0.077766
 dtu,max_delays_ns,6
 dtu,period_ns,7.5
-dtu,power_mw,43.6273
-dtu,setup_slack_ns,0.169104
+dtu,power_mw,43.6235
+dtu,setup_slack_ns,0.165556
 dtu,synth_cells,93921
 dtu,timed_endpoints,89894
-dtu,wire_length_um,1.1068e+07
+dtu,wire_length_um,1.10691e+07
 dtu_eco1,bench_halt_latency_cycles,3
 dtu_eco1,bench_trace_gbps,17.07
 dtu_eco1,cell_area_um2,2.25001e+06

@@ -13,62 +13,50 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of release 1.3 (run r71, commit 4a510d7).
+final layout of release 1.3.1 (run r75, commit 602cc88).
 
 ## Status
 
-### Release 1.3, signed off
+### Release 1.3.1, signed off
 
-**Release 1.3 is signed off.** Run r71, `make signoff` in a clean clone of
-commit 4a510d7 with an empty build folder, built the block `dtu` from
-synthesis to GDS and the hand-off views and ended **SIGNOFF PASS**: 30
-checks passed, the kit's DRC decks with the extra rules, LVS, timing in
-every mode and corner, IR drop and the faults check with 21 of 21 planted
-faults caught among them, and every own check passed on the same layout,
-the stricter antenna check with no marker among them
-(runs/r71_signoff.rst). `make ci` passed in clean clones with empty build
-folders of the same commit in 69 minutes (4,160 s, run r72) and of commit
-9612475, which adds only documents and run records, in 66 minutes (3,953 s,
-run r73). The commits after 4a510d7 change documents and run records only.
+**Release 1.3.1 is signed off.** Run r75, `make signoff` in the working
+checkout at commit 602cc88, made the GDS and hand-off views from the layout
+built there and ended **SIGNOFF PASS**: 30 checks passed, the kit's DRC
+decks with the extra rules, LVS, timing in every mode and corner, IR drop
+and the faults check with 21 of 21 planted faults caught among them, and
+every own check passed on the same layout, the clock report and the
+stricter antenna check with no marker among them (runs/r75_signoff.rst).
+Run r76 rebuilt the same final DEF byte for byte with `make finish` in a
+clean clone of that commit with an empty build folder. The commits after
+602cc88 change documents and run records only.
 
-Release 1.3 is a new layout of the block from its sources, which hold the
-function of release 1.2 and one repair of the AHB slave
-(doc/release_1_3.rst). It differs from release 1.2 at the ports only in the
-cases below (doc/release_1_3.rst, section 2):
+Release 1.3.1 is a new layout of the sources of release 1.3, with the same
+function, pins, floorplan and power grid (doc/release_1_3_1.rst). Only the
+routing stage changed: it extracts with each via cut at the technology
+LEF's 20 ohm, as sign-off's extraction does, where the flow had priced it
+at 0.002 ohm, and the clock trim puts a repeater halfway along a tree wire
+over the slew limit where its driver cannot be sized up.
 
-* A read in whose last cycle rst_bus_n is asserted, after ahb_hreadyout
-  has risen, completes with OKAY and the value read. Release 1.2 gave
-  OKAY with ahb_hrdata 0.
-* ahb_hrdata keeps the last read's value through rst_bus_n, and is unknown
-  from power-on until the first read.
+Closed for release 1.3.1:
 
-Closed for release 1.3:
-
-* The read data register of the AHB slave has no reset. ahb_hreadyout and
-  ahb_hresp had none already, so no output that the master samples at the
-  end of a transfer changes on a reset asserted in its last cycle.
-* The test `test=reset_in_read` (bench run 7) asserts rst_bus_n at the
-  middle of each eighth of a clk_bus period over the address phase and
-  every data-phase cycle of an ID read (32 points) and of a trace read (40
-  points). It fails with 20 errors on the RTL of release 1.2 and passes on
-  release 1.3. The sign-off command plants the earlier reset as the bench
-  fault read_data_reset, and the bench caught it in run r71.
-* The interface specification gives the read data register's reset
-  behaviour (section 3.2) and says that the ID version field gives the
-  register map's version (section 5.2). The release 1.2 notes give the W-2
-  boundary of a trigger's fields the right way round.
-* Release 1.3 was built from a clean clone with an empty build folder and
-  signed off by that run (r71), and `make ci` was run whole (r72, r73).
-* The TAP capture check has 22 cases, which cover every controller state
-  and every instruction, and fails on the planted faults tap_shift_gate and
-  tap_state_gate, the duals of the gates ahead of u_tap.dr[5] and
-  u_tap.state[1] (r71).
+* Release 1.3's layout (run r71) broke the constraints' clock-path slew
+  limit of 0.175 ns at the slow corner at clkbuf_3_1_0__001194_/A (0.1925
+  ns) and clkbuf_3_0_0__001194_/A (0.1919 ns), in the items
+  dtu:electrical:slew/func/slow_1p08V_125C,
+  dtu:electrical:slew/shift/slow_1p08V_125C and
+  dtu:electrical:slew/capture/slow_1p08V_125C. In release 1.3.1 the net
+  that fed them has a repeater, and the worst clock-path pin is at 0.166 ns
+  in the hand-off parasitics and in the sign-off command's own (run r75).
+* The clock report reads parasitics with the vias priced. It fails release
+  1.3's layout on those two pins in all three modes and on a clk_bus skew
+  of 0.610 ns, over 0.6 ns (run r74), and passes release 1.3.1's, whose
+  clk_bus skew is 0.557 ns.
 
 `signoff/pending` lists no item. Open points, which the sign-off command
 does not judge:
 
 * The release run under the release bars (`make release`) has not been
-  made of release 1.3, so the two faults that only a release plants were
+  made of release 1.3.1, so the two faults that only a release plants were
   not planted on its layout. The clock-tree fault expects the number of
   clock pins over the limit that release 1.0's layout gave.
 * If FINAL_STATE is changed after the stop while ENABLE stays 1, which the
@@ -78,26 +66,33 @@ does not judge:
 * A CLK_STOP_EN change next to a stop that a post-trigger count or limit
   makes is not tested, and the test of a FINAL_STATE write on the held
   state accepts evt_irq at either of two edges.
-* The ID register reads version 0x02 in releases 1.1 to 1.3, so software
-  cannot tell release 1.3 from release 1.2 by it.
+* The ID register reads version 0x02 in releases 1.1 to 1.3.1, so software
+  cannot tell release 1.3.1 from release 1.2 by it.
 * The testbench's AHB master model takes the response 1.5 ns after the
   clk_bus edge, not at the edge. Only `test=reset_in_read` also samples it
   just ahead of the edge, so the other tests would not see a response that
   changes later in the cycle.
-* The bench runs took 78 s in all in run r71, over the sign-off command's
+* The bench runs took 62 s in all in run r75, over the sign-off command's
   note of 40 s.
 * Mutant 26 (u_wb_in.sample_live stuck at 1) survives `test=stale_sample`,
   which starts runs with a matching sample left in the capture flops. It is
   held to be invisible at the ports, because the run-start warm-up keeps the
   sequencer from acting on the one cycle where the mutant differs; that was
   argued from the RTL, not proved. The sign-off command set it aside by its
-  rule, without proof, in run r71 and in CI run r72, so it was not drawn
+  rule, without proof, in runs r71, r72 and r75, so it was not drawn
   there.
 * The sign-off command's electrical check does not see a clock pin over the
-  constraints' clock-path limit of 0.175 ns: it passed on the first layout
-  of run r65 with a pin at 0.201 ns, as the timer's slew check did with one
-  at 0.1775 ns on the r50 layout. The clock report (`make clock-report`) is
-  therefore the only check of that limit.
+  constraints' clock-path limit of 0.175 ns: it passed on release 1.3's
+  layout with two pins at 0.1925 ns, as on the first layout of run r65 with
+  one at 0.201 ns. The clock report (`make clock-report`) is therefore the
+  only check of that limit here. Its worst pin in release 1.3.1 is the input
+  of clkbuf_0__000928_ at 0.166 ns, behind a clock gate, which the clock
+  trim does not repair.
+* Release 1.3.1 was signed off in the working checkout (r75). Its layout was
+  rebuilt byte for byte in a clean clone (r76), but the whole sign-off and
+  `make ci` were not run on that clone or on commit 602cc88.
+* The ECO stage of release 1.1.1 (`flow/eco.tcl`, run at commit e4cf24f)
+  still extracts with each via at 0.002 ohm.
 * The TAP capture simulation was tried only on the duals of the gates ahead
   of u_tap.dr[5], u_tap.state[1] and u_tap.state[2].
 * The controller checks and the TAP capture simulation run without delays.
@@ -110,23 +105,23 @@ does not judge:
 * No ATPG pattern set or fault coverage figure was made. The shift and TAP
   capture simulations check the chains and the capture path only.
 
-The figures of release 1.3 are listed below, all from the whole sign-off
-run r71 of commit 4a510d7: the sign-off command and the project's own
+The figures of release 1.3.1 are listed below, all from the whole sign-off
+run r75 of commit 602cc88: the sign-off command and the project's own
 checks on the same build.
 
-| Target | Specification | Measured (r71) | Status |
+| Target | Specification | Measured (r75) | Status |
 |---|---|---|---|
-| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.169 ns (func and capture, slow), worst hold +0.085 ns (func and capture, fast) | met |
+| Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.166 ns (func and capture, slow), worst hold +0.078 ns (func and capture, fast) | met |
 | At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
 | Uncertainty, derates, port budgets | 3% setup, 50 ps hold, 5% OCV | sign-off sdc check | met |
 | Trace throughput | >= 17 Gb/s | 17.07 Gb/s (test=workload) | met |
 | Retire-port match to halt request | <= 5 clk_core cycles | 3 cycles (test=workload) | met |
-| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.047 ns | met |
-| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.719 ns | met |
-| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.572 ns, clk_core 0.101 ns, tck 0.014 ns (slow, the worst corner) | met |
-| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.405 to 0.464 ns | met |
-| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.166 ns at slow (worst pin) | met |
-| Register clock-pin slew | <= 0.150 ns at typical | 0.087 ns | met |
+| Insertion delay, clk_bus | 3.0 +/- 0.15 ns at slow | 3.031 ns | met |
+| Insertion delay, clk_core | 2.7 +/- 0.15 ns at slow | 2.657 ns | met |
+| Skew within each domain | <= 0.6 ns, every mode and corner | clk_bus 0.557 ns, clk_core 0.092 ns, tck 0.013 ns (slow, the worst corner) | met |
+| Trace SRAM clock lead (review R9) | 0.40 to 0.50 ns at slow | 0.418 to 0.481 ns | met |
+| Clock-path slew (constraints) | <= 0.175 ns at every pin, mode and corner | 0.166 ns at slow (worst pin), with the vias priced as in sign-off's extraction | met |
+| Register clock-pin slew | <= 0.150 ns at typical | 0.088 ns | met |
 | Full scan and clock gating | every flop on 16 chains | 18,141 scan flops, 18,147 chain cells, chains of 1,134 to 1,135; shift simulation (2,424 edges) and TAP capture simulation pass | met |
 | Outline | rectangle, 55% start, < 7 mm2 | 0.55 at the freeze, 6.59 mm2 (2,712.48 x 2,430.54 um) | met |
 | Signal layers | Metal1 to Metal5 | route check and sign-off routing, 0 router violations | met |
@@ -141,7 +136,7 @@ checks on the same build.
 | Coverage | 90% lines and branches | 99.47% lines, 95.91% branches | met |
 | Mutants | 85% all modules, 70% control | 30 of 30 (three set aside by the command's rule and redrawn, mutant 26 among them), 20 of 20 | met |
 
-To build release 1.3 again and sign it off, from a clean checkout of the
+To build release 1.3.1 again and sign it off, from a clean checkout of the
 last commit with an empty build folder:
 
     make signoff
@@ -154,6 +149,7 @@ layout of release 1.2. Their records stay in `runs/` and their notes in
 
 | Release | State | Commit | Runs | Build |
 |---|---|---|---|---|
+| 1.3 | SIGNOFF PASS in run r71; its layout has two clock pins over the clock-path slew limit (0.1925 ns in sign-off's parasitics) and a clk_bus skew of 0.610 ns once vias are priced (r74); replaced by 1.3.1 | 4a510d7 | r71 (whole sign-off), r72, r73 (CI), r74 (clock report) | `git checkout 4a510d7 && make signoff` |
 | 1.2 | SIGNOFF PASS in run r66, made in the working checkout on the flow stages of run r65 and never rebuilt from a clean checkout; replaced by 1.3 | d4b07be | r65 (layout), r66 (whole sign-off) | `git checkout d4b07be && make signoff` |
 | 1.1.1 | signed off, replaced by 1.2 | e4cf24f | r63 (whole sign-off), r64 (release) | `git checkout e4cf24f && make release-eco1` |
 | 1.1 | SIGNOFF FAIL on the ECO's goal of at most 1,200 rerouted nets (1,352), replaced by 1.1.1 | 9ee0a07 | r59 (release) | `git checkout 9ee0a07 && make release-eco1` |
@@ -185,6 +181,7 @@ reach.
 | `doc/plan.rst` | block specification: units, pipelines, memories, clocks, clock trees, test modes, floorplan, sizes, RTL freeze |
 | `doc/interface.rst` | ports, registers, records and behaviour at the ports |
 | `doc/integration.rst` | pins, supplies, clocks, resets, test modes, the tester protocol and the hand-off views |
+| `doc/release_1_3_1.rst` | release 1.3.1, the new layout with vias priced in extraction and repeated clock wires: changes, sign-off runs, figures and open points |
 | `doc/release_1_3.rst` | release 1.3, the new layout with the AHB read repair: changes, sign-off runs, figures and open points |
 | `doc/release_1_2.rst` | release 1.2, the new layout of the repaired RTL: changes, sign-off runs, figures and open points |
 | `doc/release.rst` | release 1.0: contents, sign-off runs, figures and open points |
@@ -216,6 +213,7 @@ simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
 to the RTL, and the stricter antenna check on a bad case. `make ci` in a
 fresh clone of commit 9612475 passed in 66 minutes (3,953 s, run r73).
+It has not been run on commit 602cc88 or later.
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off and then every own check on the final layout, and fails at
