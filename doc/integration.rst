@@ -654,7 +654,8 @@ power on the workload 43.63 mW at the typical corner (run r71).
 Release 1.3.1 is a new layout of the sources of release 1.3, made by a
 routing stage that extracts with each via cut at the technology LEF's
 resistance and repeats long clock-tree wires (Chiavari-DTU release 1.3.1,
-section 2). It is signed off by the whole sign-off run r75, and replaces
+section 2). It is signed off by the whole sign-off run r77, made in a clean clone,
+and replaces
 release 1.3. Its GDS, abstract, netlists, timing views and parasitics
 replace those of release 1.3, and are made and read back as in section 8;
 its parasitics carry the vias' resistance. The items of section 12 hold
@@ -662,7 +663,8 @@ unchanged: pins, outline, supplies, power grid, feed points, clocks,
 resets, test modes, scan chains and crossings.
 
 The figures of the release 1.3.1 layout are listed below, from the hand-off
-views of run r75 (runs/r75_signoff.rst).
+views of run r75 (runs/r75_signoff.rst); run r77 rebuilt the same layout
+and gave the same figures (runs/r77_signoff.rst).
 
 ========================================== ================ =======================
 Figure                                     Limit            Measured

@@ -16,13 +16,13 @@ trim changed (section 2). It replaces release 1.3 for chip integration.
 Its function, ports, registers and ID (0x02) are those of release 1.3
 (Chiavari-DTU release 1.3, section 2).
 
-Release 1.3.1 is signed off. Run r75, ``make signoff`` in the working
-checkout at commit 602cc88 on the layout stages built there, ended SIGNOFF
-PASS with 30 checks passed, and every own check passed on the same layout
-(section 3). Run r76 built the layout again in a clean clone of the same
-commit with an empty build folder, and its final DEF is that of r75 byte
-for byte (sha256 ed69d3a0...). The whole sign-off was not run in that
-clone, and ``make ci`` was not run on this release.
+Release 1.3.1 is signed off. Run r77, ``make signoff`` in a clean clone of
+commit 602cc88 with an empty build folder, ended SIGNOFF PASS with 30
+checks passed, and every own check passed on the same layout (section 3).
+Its final DEF (sha256 ed69d3a0...) is byte for byte that of run r75, the
+same target in the working checkout, and of run r76. ``make ci`` passed in
+a clean clone of commit 0d07034, which adds only documents and run records
+(run r78).
 
 To build it again, from a clean checkout with an empty build folder::
 
@@ -79,6 +79,15 @@ The release rests on the runs below.
   also passed: worst clock-path slew 0.166 ns, clk_bus skew 0.564 ns.
 * r76, ``make finish`` in a clean clone of commit 602cc88 with an empty
   build folder: the same final DEF as r75, byte for byte.
+* r77, ``make signoff`` in a clean clone of commit 602cc88 with an empty
+  build folder, from synthesis on (runs/r77_signoff.rst). It ended SIGNOFF
+  PASS with 30 checks passed and every own check passed, and the stricter
+  antenna check had no marker. Its final DEF, pictures, runs/signoff.csv
+  and clock report are identical to those of r75. The whole target took 2
+  hours 8 minutes.
+* r78, ``.ci/run`` in a clean clone of commit 0d07034 with an empty build
+  folder: ``make ci`` passed in 43 minutes (2,581 s), with the same final
+  DEF (runs/r78_ci.rst).
 
 The sign-off command's electrical check of this machine does not judge
 clock pins against the constraints' clock-path limit, so the clock report
@@ -88,7 +97,7 @@ is this project's check of it (section 5).
 =========
 
 The figures of release 1.3.1 from run r75 are listed below beside those of
-release 1.3 from run r71.
+release 1.3 from run r71. Run r77 gave the same figures for release 1.3.1.
 
 ========================================== ================ ================
 Figure                                     Release 1.3      Release 1.3.1
@@ -111,7 +120,8 @@ run r75. Every figure of release 1.3.1 is within its limit (Chiavari-DTU
 block specification). Coverage was 99.47% of lines and 95.91% of branches,
 and the mutant check caught 30 of 30 and 20 of 20 in control logic, with
 mutants 10, 19 and 26 set aside by the command's rule and redrawn. The
-bench runs took 62 s in all.
+bench runs took 62 s in all in run r75 and 51 s in run r77, over the
+sign-off command's note of 40 s.
 
 5 Open points
 =============
@@ -124,8 +134,5 @@ and the following are added:
   of that limit here. Its worst pin at the slow corner is the input of
   clkbuf_0__000928_ at 0.166 ns, driven by a clock gate, which the trim
   does not repair.
-* Release 1.3.1 was signed off in the working checkout. Its layout was
-  rebuilt in a clean clone (r76), but the whole sign-off and ``make ci`` were
-  not run there.
 * The ECO stage of release 1.1.1 (``flow/eco.tcl``, at commit e4cf24f)
   still extracts with each via at 0.002 ohm.

@@ -99,6 +99,8 @@ r73 32         CI           +0.454  +0.387   0.000    +0.081 23        0        
 r74 32         clock rpt    n/a     n/a      n/a      n/a    n/a       n/a        6.59         r74_clock_vias
 r75 32         sign-off     +0.421  +0.383   0.000    +0.046 23        0          6.59         r75_signoff
 r76 32         layout       +0.421  +0.383   0.000    +0.046 23        0          6.59         r75_signoff
+r77 32         sign-off     +0.421  +0.383   0.000    +0.046 23        0          6.59         r77_signoff
+r78 32         CI           +0.421  +0.383   0.000    +0.046 23        0          6.59         r78_ci
 === ========== ============ ======= ======== ======== ====== ========= ========== ============ =================================
 
 Runs r02 to r07 were made before the crossing constraints existed, with a
@@ -231,3 +233,9 @@ layout byte for byte with ``make finish`` in a clean clone of the same
 commit (r75_signoff, section 5). The hold figures of r75 and r76 are the
 flow's worst over its scenes, with all corners loaded; sign-off's was
 +0.078 ns.
+
+Run r77 is the whole ``make signoff`` of release 1.3.1 in a clean clone of
+commit 602cc88 with an empty build folder. It rebuilt r75's layout byte for
+byte and ended SIGNOFF PASS with every own check passed (r77_signoff). Run
+r78 is ``make ci`` in a clean clone of commit 0d07034, which adds only
+documents and run records; it passed and rebuilt the same layout (r78_ci).

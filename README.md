@@ -13,22 +13,25 @@ the dump port.
 ![Routed layout](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.tcl) from the
-final layout of release 1.3.1 (run r75, commit 602cc88).
+final layout of release 1.3.1 (runs r75 and r77, commit 602cc88).
 
 ## Status
 
 ### Release 1.3.1, signed off
 
-**Release 1.3.1 is signed off.** Run r75, `make signoff` in the working
-checkout at commit 602cc88, made the GDS and hand-off views from the layout
-built there and ended **SIGNOFF PASS**: 30 checks passed, the kit's DRC
-decks with the extra rules, LVS, timing in every mode and corner, IR drop
-and the faults check with 21 of 21 planted faults caught among them, and
-every own check passed on the same layout, the clock report and the
-stricter antenna check with no marker among them (runs/r75_signoff.rst).
-Run r76 rebuilt the same final DEF byte for byte with `make finish` in a
-clean clone of that commit with an empty build folder. The commits after
-602cc88 change documents and run records only.
+**Release 1.3.1 is signed off.** Run r77, `make signoff` in a clean clone
+of commit 602cc88 with an empty build folder, built the block `dtu` from
+synthesis to GDS and the hand-off views and ended **SIGNOFF PASS**: 30
+checks passed, the kit's DRC decks with the extra rules, LVS, timing in
+every mode and corner, IR drop and the faults check with 21 of 21 planted
+faults caught among them, and every own check passed on the same layout,
+the clock report and the stricter antenna check with no marker among them
+(runs/r77_signoff.rst). Its final DEF, figures, pictures and clock report
+are those of run r75, the same target in the working checkout at that
+commit (runs/r75_signoff.rst). `make ci` passed in a clean clone of commit
+0d07034, which adds only documents and run records, in 43 minutes (2,581
+s, run r78). The commits after 602cc88 change documents and run records
+only.
 
 Release 1.3.1 is a new layout of the sources of release 1.3, with the same
 function, pins, floorplan and power grid (doc/release_1_3_1.rst). Only the
@@ -51,6 +54,9 @@ Closed for release 1.3.1:
   1.3's layout on those two pins in all three modes and on a clk_bus skew
   of 0.610 ns, over 0.6 ns (run r74), and passes release 1.3.1's, whose
   clk_bus skew is 0.557 ns.
+* Release 1.3.1 was built from a clean clone with an empty build folder and
+  signed off by that run (r77), and `make ci` was run whole on a clean
+  clone (r78).
 
 `signoff/pending` lists no item. Open points, which the sign-off command
 does not judge:
@@ -72,14 +78,14 @@ does not judge:
   clk_bus edge, not at the edge. Only `test=reset_in_read` also samples it
   just ahead of the edge, so the other tests would not see a response that
   changes later in the cycle.
-* The bench runs took 62 s in all in run r75, over the sign-off command's
+* The bench runs took 51 s in all in run r77, over the sign-off command's
   note of 40 s.
 * Mutant 26 (u_wb_in.sample_live stuck at 1) survives `test=stale_sample`,
   which starts runs with a matching sample left in the capture flops. It is
   held to be invisible at the ports, because the run-start warm-up keeps the
   sequencer from acting on the one cycle where the mutant differs; that was
   argued from the RTL, not proved. The sign-off command set it aside by its
-  rule, without proof, in runs r71, r72 and r75, so it was not drawn
+  rule, without proof, in runs r71, r72, r75, r77 and r78, so it was not drawn
   there.
 * The sign-off command's electrical check does not see a clock pin over the
   constraints' clock-path limit of 0.175 ns: it passed on release 1.3's
@@ -88,9 +94,6 @@ does not judge:
   only check of that limit here. Its worst pin in release 1.3.1 is the input
   of clkbuf_0__000928_ at 0.166 ns, behind a clock gate, which the clock
   trim does not repair.
-* Release 1.3.1 was signed off in the working checkout (r75). Its layout was
-  rebuilt byte for byte in a clean clone (r76), but the whole sign-off and
-  `make ci` were not run on that clone or on commit 602cc88.
 * The ECO stage of release 1.1.1 (`flow/eco.tcl`, run at commit e4cf24f)
   still extracts with each via at 0.002 ohm.
 * The TAP capture simulation was tried only on the duals of the gates ahead
@@ -106,10 +109,10 @@ does not judge:
   capture simulations check the chains and the capture path only.
 
 The figures of release 1.3.1 are listed below, all from the whole sign-off
-run r75 of commit 602cc88: the sign-off command and the project's own
-checks on the same build.
+runs r75 and r77 of commit 602cc88, which gave the same figures: the
+sign-off command and the project's own checks on the same build.
 
-| Target | Specification | Measured (r75) | Status |
+| Target | Specification | Measured (r75, r77) | Status |
 |---|---|---|---|
 | Setup at slow, hold at slow and fast, all modes | slack >= 0 | 57 of 57 slack items; worst setup +0.166 ns (func and capture, slow), worst hold +0.078 ns (func and capture, fast) | met |
 | At-speed capture at the functional frequency | clk_bus 7.5 ns, clk_core 6.0 ns | capture mode timed at both periods | met |
@@ -212,8 +215,7 @@ the scan shift simulation, the TAP capture
 simulation, the four-state reset check, the crossing assertions, the
 control-bit proof, the TM2.bR check and the equivalence of the routed netlist
 to the RTL, and the stricter antenna check on a bad case. `make ci` in a
-fresh clone of commit 9612475 passed in 66 minutes (3,953 s, run r73).
-It has not been run on commit 602cc88 or later.
+fresh clone of commit 0d07034 passed in 43 minutes (2,581 s, run r78).
 
 `make signoff` builds the layout to GDS and the hand-off views, runs the
 whole sign-off and then every own check on the final layout, and fails at
